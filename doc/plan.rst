@@ -1,0 +1,433 @@
+Hurley-SOVA specification
+=========================
+
+Hurley-SOVA is the write-verify detector of the tape controller. The drive writes 32 tracks at
+once and reads them back behind the write head. The read-channel front end delivers equalized
+samples in segments of 1,024 samples per track, and the data-set buffer manager delivers the bits
+that were written. We detect each segment with a pattern-dependent noise-predictive (PDNP) Viterbi
+detector and a soft-output traceback, compare the decisions with the written bits, and return one
+64-bit verdict per segment: bit errors, low-margin bits and the longest error burst. The buffer
+manager uses the verdicts to decide which segments to rewrite before ECC.
+
+The block is one flat level (``hurley_sova``) on ASAP7 with about 80,000 cells and 25 SRAM
+macros. The core clock ``clk`` runs at 1.12 GHz (0.8928 ns) and the AXI4-Lite clock ``aclk`` at
+560 MHz, both at SS, 0.63 V, 100 C. This document is the specification that the RTL, the
+reference model in ``model/`` and the testbench are written from. Port timing and the register map
+are in the interface specification (``doc/interface.rst``).
+
+Rates and sizes
+---------------
+
+Thirty-two tracks at 130 Mb/s need 4.16 Gb/s. One lane detects one channel bit per cycle, which is
+1.12 Gb/s at 1.12 GHz, so four lanes give 4.48 Gb/s. Each lane must therefore be busy with useful
+bits for at least 4.16 / 4.48 = 92.9% of its cycles, and the remaining 7% (about 79 cycles per
+segment) covers segment turnaround. Two lanes serve half tape speed. The number of lanes is the
+parameter ``LANES`` (2 to 4, set to 4 after the first synthesis).
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Segment
+     - 1,024 samples, 128 sample beats of 8 samples, 16 reference beats of 64 bits
+   * - Block
+     - 128 trellis steps, one survivor bank
+   * - Tracks
+     - 32, tagged by ``track[4:0]`` and a per-track segment number ``seq[1:0]``
+   * - Trellis
+     - 8 states, 16 branches, radix 2
+   * - SRAMs
+     - 4 x fakeram7_128x64 per lane, 8 x fakeram7_128x64 reference, 1 x fakeram_256x64 coefficients
+
+Data flow
+---------
+
+Samples enter from the north over the hub. The dispatcher binds each new segment to a free lane,
+reads that track's coefficient set from the coefficient table, and sends the set and then the
+segment's beats along the feed bus. The lane computes branch metrics, runs the add-compare-select
+(ACS) recursion, writes survivor words into its banks, and traces back with soft output. Its
+decisions go to the grader in the hub, which compares them with the reference from the reference
+buffer and pushes one verdict into the verdict queue.
+
+Sample interface and dispatcher
+-------------------------------
+
+A sample beat carries eight 8-bit two's-complement samples. Sample 0 (bits 7:0) is the earliest.
+The tag is ``smp_track``, ``smp_seq`` and ``smp_first``. A segment is exactly 128 beats of one
+(track, seq) pair, the first of which has ``smp_first`` set.
+
+The source sends one beat of each open segment in turn and keeps at most ``LANES`` segments open.
+Because a lane takes one beat every eight cycles, only this order gives full rate. Two open
+segments of one track are allowed when their segment numbers differ, and they are handled
+independently.
+
+The dispatcher keeps one entry per lane with the (track, seq) that it is feeding and a beat count.
+An accepted beat is handled as follows.
+
+#. If its (track, seq) matches an entry, it is sent to that lane, whatever ``smp_first`` says.
+   After the 128th beat the entry is freed, and the lane is free for the next segment.
+#. Otherwise, if ``smp_first`` is clear, the beat is dropped. This is how the block finds the
+   framing again after its own reset.
+#. Otherwise it opens a segment. While opening is disabled (enable bit clear, or the AXI domain in
+   reset) the opening beat is accepted and dropped, and the reference buffer is told to release
+   that segment's reference (see below), so the rest of the segment is dropped by rule 2. Otherwise
+   the beat waits in the holding register until a lane is free, a verdict queue entry can be
+   reserved and the coefficient table is not busy. It then takes the lowest-numbered free lane.
+
+Opening a segment sends nine words down the feed bus to the lane's idle coefficient set: eight
+coefficient words read from the table (one per cycle) and one snapshot word with the tag, the
+target and the threshold. The segment's beats follow. A lane accepts beats into a two-entry FIFO
+and the dispatcher keeps a credit count per lane, so it only sends into free entries. The feed bus
+is one 64-bit bus with a lane address and a word kind, registered at each lane boundary, and it
+runs west to lanes 0 and 1 and east to lanes 2 and 3.
+
+The sample port has a one-beat holding register. ``smp_ready`` is a flip-flop output that falls in
+the cycle after a beat has to wait.
+
+Lane
+----
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+The state after step k is the last three bits (a_k, a_k-1, a_k-2), numbered s = 4 a_k + 2 a_k-1
++ a_k-2. A branch is the 4-bit pattern a = (a_k, a_k-1, a_k-2, a_k-3), numbered 8 a_k + 4 a_k-1 +
+2 a_k-2 + a_k-3. It leaves state 4 a_k-1 + 2 a_k-2 + a_k-3 and enters state s, so branch 2s + j
+enters state s from state 2 (s mod 4) + j.
+
+The ideal sample is t(a_k, a_k-1) = g0 x_k + g1 x_k-1 with x = 2a - 1, where g0 and g1 are the
+signed 8-bit target taps. The four values of t are exact 10-bit signed numbers. For a branch the
+three errors are
+
+* e0 = y_k - t(a_k, a_k-1)
+* e1 = y_k-1 - t(a_k-1, a_k-2)
+* e2 = y_k-2 - t(a_k-2, a_k-3)
+
+each an exact 10-bit signed number. At the first sample of a segment e1 and e2 are zero, and at
+the second sample e2 is zero. This keeps an all-zero history from biasing the first metrics.
+
+The coefficients of pattern a are p1 and p2 (signed 8 bits, six fraction bits), scale (unsigned 8
+bits) and bias (unsigned 8 bits). The whitened error and the metric are
+
+* F = 64 e0 - p1 e1 - p2 e2 (exact)
+* f = (F + 32) >> 6, an arithmetic shift, then saturated to -128 .. 127
+* bm = min(255, bias + ((scale f^2 + 128) >> 8))
+
+This is the PDNP metric of "Multitrack Detection for Magnetic Recording", section 1.3.2, with the
+predictor taps p1 and p2, the inverse noise variance as scale and the log-variance as bias.
+
+Coefficient sets
+~~~~~~~~~~~~~~~~
+
+A set is 16 patterns of 32 bits in eight 64-bit words. Word w holds pattern 2w in bits 31:0 and
+pattern 2w + 1 in bits 63:32. A pattern's 32 bits are p1 (7:0), p2 (15:8), scale (23:16) and
+bias (31:24). The table holds the set of track t in words 8t to 8t + 7.
+
+The snapshot word holds track (4:0), seq (9:8), g0 (23:16), g1 (31:24) and the threshold (38:32).
+
+Each lane holds two sets with their snapshots. A new segment's words fill the idle set, and a
+marker that travels with the segment's first sample switches the branch metrics to it, so the
+previous segment's tail is scored with its own set and no gap is needed.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Path metrics are 12-bit numbers compared modulo 4096. With metrics of at most 255 the spread of
+the eight metrics stays below 1,020, so the difference of two candidates read as a signed 12-bit
+number always has the right sign and no normalization is needed. At the first step of a segment
+all eight metrics are zero.
+
+For state s, the candidates are c_j = PM[2 (s mod 4) + j] + bm[2s + j] (mod 4096), j = 0, 1. The
+decision d_s is 1 when c_1 - c_0, read as a signed 12-bit number, is negative, and 0 otherwise, so
+a tie keeps j = 0. The new metric is c_d and the path-metric difference is |c_1 - c_0| (signed 12-bit
+difference) saturated to 127. The eight ACS units close in one cycle.
+
+A step writes one 64-bit survivor word: decision d_s in bit s (7:0) and the difference of state s
+in bits 8 + 7s + 6 .. 8 + 7s. The best state of a step is the one with the lowest metric (modulo
+compare), the lowest number on a tie.
+
+Traceback from state s at step k gives the bit a_k = s >> 2 and the state at step k - 1, which is
+2 (s mod 4) + d_s read from the survivor word of step k.
+
+Survivor banks and schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane works in periods. In period p it writes block p into bank p mod 4, the trace pointer T
+works on bank p - 1 and the decode pointer D on bank p - 3. Bank p - 2 waits. Each bank therefore
+has one agent per cycle, so the single-port macros suffice.
+
+* T traces block p - 1 from its last step to its first, starting from that block's best final
+  state. It ends holding the state at the last step of block p - 2.
+* D decodes block p - 3 from its last step to its first, starting from the state that T found in
+  period p - 1. It gives one decision and its margin per step.
+* When block p - 1 is the last block of its segment, T also gives decisions: it decodes that block
+  from the best final state of the segment.
+
+T and D read one word per step, at addresses 127 down to 0. The write side writes one word per
+accepted sample. A period starts when the previous period's reads are all issued and the previous
+block is completely written. Within a period the reads run at one per cycle and the writes at the
+sample rate. When no segment is in progress, a period with no write (a flush period) runs as long
+as T or D have work. A new segment may begin writing in such a period, into its bank p.
+
+For a segment written in periods P to P + 7, this gives:
+
+.. list-table:: Block order of one segment
+   :header-rows: 1
+
+   * - Period
+     - Write
+     - T
+     - D
+   * - P + 2
+     - block 2
+     - trace block 1
+     - (previous segment)
+   * - P + 3 .. P + 7
+     - blocks 3 .. 7
+     - trace blocks 2 .. 6
+     - decode blocks 0 .. 4
+   * - P + 8
+     - next segment
+     - decode block 7
+     - decode block 5
+   * - P + 9
+     - next segment
+     - trace next segment's block 0
+     - decode block 6
+
+Soft output
+~~~~~~~~~~~
+
+Both pointers carry 16 competitor trackers in a shift register. At every step a pointer in state
+s spawns a tracker on the discarded branch into s: its state is 2 (s mod 4) + (1 - d_s) and its
+reliability is the path-metric difference of s. Every tracker then follows its own survivor path
+through the same word, one step per cycle. After 16 steps a tracker drops out of the register, and
+it drops out earlier when its state equals the pointer's state at the same step (the paths have
+merged).
+
+At each step where a pointer gives a decision, the margin of that bit is the smallest reliability
+of the live trackers whose bit (state >> 2) differs from the decision, or 127 when there is none.
+A bit is low-margin when its margin is below the segment's threshold.
+
+A bit near the start of block b needs competitors spawned in block b + 1, which D never reads. T
+reads block b + 1 in the period before, so T's trackers (spawned at every step, of which the last
+16 survive) are handed to D with T's final state at the period boundary, and D starts block b with
+them.
+
+At the end of a segment, T starts the last block from the best final state, and also starts
+seven more trackers, one from each other final state, with its metric excess over the best state
+(saturated to 127) as reliability. These live for 16 steps like the others. Without them the last
+three bits of every segment could never be low-margin, because every spawned competitor ends in
+the best final state.
+
+D's trackers past step 0 of block 0 have nothing to compare and are dropped. The pointers give
+decisions in reverse order within a block.
+
+Reference buffer
+----------------
+
+The reference port delivers 16 beats of 64 written bits per segment. Bit i of beat w is the
+written bit of position 64 w + i. The tag is ``ref_track``, ``ref_seq`` and ``ref_first``, with the
+same meaning as for samples. References arrive in the order of their segments per track, at most
+two segments ahead, and references of different tracks may be interleaved beat by beat.
+
+Each track has two slots of 16 words, slot = seq mod 2, in bank track / 4 at word
+32 (track mod 4) + 16 slot + beat. So 32 tracks x 2 slots x 16 words fill the eight banks.
+
+A slot is empty, filling (with its seq and beat count) or complete. An accepted reference beat is
+handled as follows.
+
+#. If the track is discarding this seq, the beat is dropped. The discard ends after the 16th beat.
+#. If a slot of the track is filling this seq, the beat is written there.
+#. If it is a first beat and the slot for its seq is empty, the slot starts filling.
+#. If it is a first beat and that slot is occupied, the beat waits in the holding register until
+   the slot is freed, and ``ref_ready`` falls.
+#. Otherwise the beat is dropped.
+
+When a segment's decoding starts (see below), the grader looks up its reference. If the slot is
+complete for that seq, the segment is graded against it and the slot is freed when the verdict is
+formed. Otherwise the verdict says no reference, counts only low-margin bits, and the slot is freed
+at once. If the slot was filling, the rest of that reference is discarded. If nothing of it has
+arrived, the track is marked to discard that seq when its first beat arrives. No discard is set if
+a later reference of the track has already begun, and a pending discard is cancelled when a first
+beat of another seq of that track arrives, because references of a track come in order and a
+reference that was lost to a core reset will never come.
+
+The same release happens for a segment whose opening beat was dropped because opening was
+disabled, so no slot stays occupied by a reference that nothing will read.
+
+A segment's decoding starts when its lane begins the period that writes its block 2 (after 256
+samples), one period before D decodes block 0. The reference must be complete by then.
+
+Grader and verdicts
+-------------------
+
+The grader has two comparison streams per lane, one for D and one for T. Each stream compares its
+decisions with the reference bits as they come, one bit per cycle, and counts bit errors and
+low-margin bits. Reference words are fetched ahead, so the comparison never waits.
+
+The longest burst is the longest run of consecutive positions in error within the segment. The
+decoding order (blocks 0 to 5 by D, then 7 by T, then 6 by D, each in reverse) is joined by keeping
+for every block the run at its low end, the run at its high end and whether it is in error
+throughout.
+
+The verdict is formed when the segment's last block has been decoded and is pushed into the
+verdict queue.
+
+.. list-table:: Verdict
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 4:0
+     - track
+     - the segment's track
+   * - 6:5
+     - seq
+     - the segment's number within the track
+   * - 8:7
+     - lane
+     - the lane that detected it
+   * - 19:9
+     - errors
+     - decisions that differ from the reference (0 without reference)
+   * - 30:20
+     - low_margin
+     - bits with margin below the threshold
+   * - 41:31
+     - burst
+     - longest run of errors (0 without reference)
+   * - 42
+     - no_reference
+     - the reference was not complete when decoding started
+   * - 63:43
+     - (reserved)
+     - zero
+
+The queue has ``2 LANES`` entries. A segment reserves an entry when it opens and the entry is
+released when its verdict leaves on the port, so a lane never waits to push a verdict. When two
+verdicts are formed in one cycle, the lower lane's is queued first. ``vrd_valid`` comes from a
+flip-flop.
+
+Latency
+-------
+
+The latency of a segment is counted from its last accepted sample beat to the cycle in which its
+verdict is first offered, with no contention on the verdict port. The budget below is a cap on the
+RTL's stages in the case where the lane's FIFO is full when the last beat arrives.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - holding register, dispatcher and feed bus to the farthest lane
+     - 5
+   * - two beats ahead in the FIFO, then the last beat
+     - 24
+   * - branch metrics
+     - 8
+   * - ACS, survivor write, best-state search
+     - 4
+   * - T decodes the last block, then D decodes block 6
+     - 256
+   * - SRAM read pipeline
+     - 3
+   * - grader, verdict queue, output register
+     - 6
+   * - total (limit 320)
+     - 306
+
+Control
+-------
+
+The register file is on ``aclk`` and is reset by ``aresetn``. A coefficient set is written into a
+512-bit staging buffer and committed to the table by one write that names the track. The commit
+copies eight words into the table on ``clk``. A commit and a lane load exclude each other on the
+table, so a segment always gets a whole old set or a whole new one. Debug reads of the table go
+through the same request path.
+
+Requests and completions between the two domains are levels held until the other side answers,
+because ``aclk`` samples only every second ``clk`` edge. The staging buffer and the commit track
+are not reset. A copy that has started is finished even if ``aresetn`` is asserted, and the AXI
+ready outputs stay low after ``aresetn`` until the core reports that the copy is done.
+
+The target and threshold are copied into the lane's idle set when a segment opens, so a change
+applies to segments opened after it.
+
+Clocks, resets and test
+-----------------------
+
+``aclk`` is a phase-aligned divide by two of ``clk``, made outside the block and delivered on its
+own port. The two clocks are timed together as synchronous, and paths between them get one core
+period.
+
+Each reset goes through a two-flop synchronizer with asynchronous assertion in its own domain,
+followed by two plain flip-flops on the same clock. All synchronous resets of that domain and the
+reset state sent to the other domain come from the last of them, so a reset assertion reaches the
+logic on a clock edge. Only control state is reset. ``test_mode`` bypasses the synchronizers so
+that the tester controls the resets.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Event
+     - Behaviour
+   * - ``rst_n`` asserted alone
+     - Lanes, dispatcher, reference buffer, grader and verdict queue are cleared. No sample or
+       reference beat is accepted and no verdict is offered. AXI accepts no transfer, and an access
+       waiting for the core is answered with SLVERR.
+   * - ``rst_n`` released
+     - Sample beats are dropped until a first beat, and reference beats until a first beat.
+   * - ``aresetn`` asserted alone
+     - Registers are cleared (enable, target, threshold), the staging buffer is kept. No segment
+       opens: opening beats are dropped. Open segments finish with the set they hold.
+   * - ``aresetn`` released
+     - AXI accepts transfers once the core is out of reset and any commit copy has finished.
+
+Modes are ``func`` and ``shift``. In shift both clock ports run at 100 MHz with ``scan_en`` and
+``test_mode`` high. There are 64 scan chains, each within one clock domain. Clock gates are ICG
+cells behind a wrapper with ``scan_en`` on the test enable. Each lane has three: one for the
+datapath while the lane is idle and one for each coefficient set.
+
+Floorplan
+---------
+
+The die is a 6:1 strip between the read-channel front end (north) and the buffer manager (south).
+From west to east: lane 0, lane 1, hub, lane 2, lane 3. The longest feed-bus run is then two
+lanes. Each lane's four banks form a 2 x 2 group on the south edge, the west column mirrored so
+that all pins face a central channel that holds the traceback pointers, trackers and the SRAM
+inputs' hold buffers. The hub's reference banks form two 2 x 2 groups on the south edge with the
+grader and the upright coefficient table between them, and the dispatcher above them by the
+sample pins. The AXI slave sits at the west end above lane 0's banks.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+   * - samples, ``clk``, ``rst_n``
+     - north, over the hub
+   * - reference, verdicts
+     - south, under the hub
+   * - AXI4-Lite, ``aclk``, ``aresetn``, scan and test
+     - west
+
+Signals route on M1 to M7. The grid has M1 followpin rails, M5 and M6 straps (M5 over every SRAM
+to reach its M4 supply pins) and a mesh on M8 and M9. The outline is set at RTL freeze so that
+standard cells with scan plus macros fill 62% of the core.
+
+Timing plan
+-----------
+
+The period is 893 ps with 27 ps of setup uncertainty on ``clk`` and 54 ps on ``aclk``, 8 ps of
+hold uncertainty and 5% OCV. Two loops cannot be pipelined. The ACS step (add, compare, select) is
+planned at about 470 ps. The traceback step (SRAM clock to output of 218 ps plus 10% for the
+typical-only view, 8:1 decision select, setup) is planned at about 420 ps. The SRAM clock pins are
+tapped about 50 ps early, which gives the traceback loop more time. The typical-only SRAM view
+keeps a 50 ps hold at every corner, so up to three hold buffers are budgeted on each SRAM input
+and hold is checked at FF after the clock tree. Everything else is feed-forward and is pipelined in
+the RTL. Timing figures that depend on the SRAMs rest on their typical-only view and are
+estimates.
