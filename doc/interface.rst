@@ -2,7 +2,7 @@ Hurley-SOVA interface
 =====================
 
 This is what is seen at the ports and registers of ``hurley_sova``. The detection itself, the
-verdict format and the reference pairing rules are in the specification (``doc/plan.rst``).
+verdict format and the reference pairing rules are in the Hurley-SOVA specification.
 
 Ports
 -----
@@ -120,7 +120,7 @@ Registers
 
 Addresses are byte addresses of 32-bit registers. Writes honour ``s_axi_wstrb``. An address that
 is not listed, and a write to a read-only register, is answered with SLVERR (2'b10) and changes
-nothing; a read of such an address returns zero.
+nothing. A read of such an address returns zero.
 
 .. list-table::
    :header-rows: 1
@@ -165,5 +165,272 @@ nothing; a read of such an address returns zero.
      - table word 8 t + w of track t, half h, at 0x800 + 64 t + 8 w + 4 h. The read response
        waits for the core.
 
-All registers but STAGING are reset by ``aresetn`` to zero. lane_busy is set while a lane has a
-segment open, in detection or waiting for its verdict.
+All registers but STAGING and COMMIT are reset by ``aresetn`` to zero. COMMIT holds the commit
+track, which is kept through ``aresetn`` so that a copy under way finishes for the right track.
+lane_busy is set while a lane has a segment open, in detection or waiting for its verdict.
+
+Sample port
+-----------
+
+Cycles are counted on ``clk``, and a transfer in a cycle takes effect at the edge that ends it.
+While no beat has to wait, ``smp_ready`` stays high and the source may send a beat in every
+cycle. A beat whose (track, seq) matches an open segment goes to the lane of that segment. The
+lane takes one beat every eight cycles into its two-entry FIFO, and the dispatcher sends only into
+free entries.
+
+The source must send one beat of each open segment in turn and keep at most ``LANES`` segments
+open. With segments A, B, C and D open, the stream is A0, B0, C0, D0, A1, B1 and so on, where A1
+is beat 1 of segment A. When A has sent its 128th beat, the next segment's opening beat takes the
+place of A in the rotation. Each lane then gets every fourth beat, which is the only order in
+which all four lanes stay busy. A segment opened beyond ``LANES`` cannot be served. Its opening
+beat blocks the stream, and the open segments behind it can never finish.
+
+An opening beat (E below) waits when no lane is free, when no verdict queue entry can be
+reserved, or while the coefficient table is busy with a lane load, a commit copy or a table
+read. A beat for a lane whose FIFO has no free entry waits in the same way.
+
+.. list-table:: An opening beat that waits
+   :header-rows: 1
+
+   * - Cycle
+     - Ports
+     - Inside
+   * - 0
+     - ``smp_valid``, ``smp_ready`` and ``smp_first`` high, E transfers
+     -
+   * - 1
+     - ``smp_ready`` may still be high, and a beat that transfers now is kept behind E
+     - E cannot open and waits in the holding register
+   * - 2 to n
+     - ``smp_ready`` low
+     - E waits
+   * - n
+     -
+     - E takes the lowest-numbered free lane. Eight coefficient words and the snapshot word go
+       down the feed bus, one per cycle, and E follows them.
+   * - after n
+     - ``smp_ready`` rises in the cycle after E and any beat kept behind it have moved on
+     -
+
+No beat is lost or overtaken while ``smp_ready`` is low.
+
+With another source order the block still detects every segment correctly, but at a lower rate,
+because a lane takes one beat every eight cycles and its FIFO holds only two. A run of more
+than two beats of one segment stalls the whole stream until that lane has taken them.
+
+.. list-table:: Rate by source order (four lanes)
+   :header-rows: 1
+
+   * - Source order
+     - Lanes busy
+     - Rate
+   * - one beat of each of four open segments in turn
+     - 4
+     - up to 4.48 Gb/s, of which 4.16 Gb/s is needed
+   * - one beat of each of two open segments in turn
+     - 2
+     - about 2.2 Gb/s
+   * - whole segments one after another
+     - 1
+     - about 1.1 Gb/s, one lane at a time
+
+Reference port
+--------------
+
+A reference beat transfers like a sample beat. While no beat waits, the port takes a beat at
+least every second cycle, which is far more than the references need. A reference is 16 beats
+in order, the first with ``ref_first`` set, and references of different tracks may be
+interleaved beat by beat. Each track's references come in the order of its segments, at most two
+segments ahead.
+
+The grader looks up a segment's reference when the lane starts to write the segment's block 2.
+That happens after the segment's 32nd sample beat has transferred, so a reference whose 16th
+beat has transferred by then is always in time. A reference that is not complete at the lookup
+gives a verdict with no_reference set, and the rest of it is dropped as it arrives (with the
+exceptions given in the Hurley-SOVA specification, Reference buffer).
+
+Each track has two slots, one for even and one for odd seq. A first beat whose slot still holds
+the reference of the segment two before it waits in the holding register, and ``ref_ready`` is
+low from the next cycle. Every reference beat behind it waits as well, whatever its track.
+``ref_ready`` rises again once the slot is freed, which is when the older segment's verdict is
+formed or its reference is released.
+
+Verdict port
+------------
+
+``vrd_valid`` rises with ``vrd_data`` when a verdict reaches the head of the queue, and both stay
+unchanged until the cycle in which ``vrd_ready`` is high. The verdict leaves at the end of that
+cycle, and the next queued verdict can follow. The buffer manager may hold ``vrd_ready`` high.
+
+Verdicts leave in the order in which their segments finish decoding, which is not the order in
+which they opened, so the buffer manager matches them by track and seq. A low ``vrd_ready`` does
+not stall detection. However, every open segment holds a queue entry until its verdict has left,
+so once all ``2 LANES`` entries are in use no segment opens and the sample port stalls behind the
+waiting opening beat.
+
+AXI4-Lite
+---------
+
+Cycles are counted on ``aclk``. The slave carries out one access at a time, and its ready outputs
+are low while it is idle. When the slave is idle and sees ``s_axi_awvalid`` and ``s_axi_wvalid``
+both high, it raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle, and address and
+data transfer in that cycle. It takes a read the same way with ``s_axi_arready``, but only in a
+cycle in which neither ``s_axi_awvalid`` nor ``s_axi_wvalid`` is high, so a write offered at the
+same time goes first. The master must hold each valid until its transfer, as AXI requires. The
+slave starts nothing while either domain is in reset, while a commit copy runs, or while a
+completion from the core has not yet fallen.
+
+A write to a register goes as follows.
+
+.. list-table:: A write to CTRL
+   :header-rows: 1
+
+   * - Cycle
+     - Ports
+     - Inside
+   * - 0
+     - ``s_axi_awvalid`` and ``s_axi_wvalid`` high
+     - the idle slave sees a whole write
+   * - 1
+     - ``s_axi_awready`` and ``s_axi_wready`` high, address and data transfer
+     -
+   * - 2
+     - ready outputs low
+     - CTRL is written at the end of the cycle
+   * - 3 on
+     - ``s_axi_bvalid`` high with OKAY until the cycle in which ``s_axi_bready`` is high
+     - the core already sees the new value
+   * - after the response
+     -
+     - the slave is idle and can take the next access one cycle later
+
+A read of a register other than TABLE goes the same way on AR and R, with ``s_axi_rdata`` and
+``s_axi_rresp`` held while ``s_axi_rvalid`` is high. An address that is not listed and a write to
+a read-only register are answered with SLVERR as described under Registers. A master that offers
+a write address without its data holds off every read until the data comes.
+
+Requests from the AXI slave to the core (a commit or a table read) and the completions that come
+back are levels. The slave raises a request and holds it. The core carries it out, raises its
+completion and holds that until the request falls. The slave sees the completion on its next
+``aclk`` edge, which is at most two ``clk`` cycles later, drops the request and gives the
+response. The core then drops the completion, and the next request waits until it has fallen.
+Each request therefore gets exactly one completion, whichever ``clk`` phase it starts on.
+
+A commit goes as follows.
+
+#. A write to COMMIT with ``s_axi_wstrb[0]`` set starts it, and STATUS.commit_busy is set. A
+   write to COMMIT without byte 0 changes nothing and is answered with OKAY.
+#. If a lane load is reading the table or is about to start, the copy starts once its eight
+   reads are done. Otherwise it starts at once.
+#. The core copies the eight staging words into table words 8 t to 8 t + 7, one per ``clk``
+   cycle. No lane load or table read starts meanwhile.
+#. The core raises its completion. The slave clears commit_busy and gives the write response
+   with OKAY.
+
+A read of TABLE goes the same way. The slave passes word 8 t + w to the core, which reads it
+once no lane load or copy holds the table and returns it with its completion. The slave then
+gives half h in ``rdata`` with OKAY.
+
+Resets at the ports
+-------------------
+
+Each reset is asserted at once and released on the clock of its domain, through a synchronizer
+and two plain flip-flops. The logic of a domain and its port outputs therefore enter reset on
+the third edge of its clock after the reset falls, and leave it on the fifth edge after the reset
+rises. With ``test_mode`` high the reset acts at once. What the block does inside is in the
+Hurley-SOVA specification (Clocks, resets and test). At the ports it looks as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Event
+     - Sample and reference ports
+     - Verdict port
+     - AXI
+   * - ``rst_n`` falls
+     - ``smp_ready`` and ``ref_ready`` fall on the third edge. Beats that transferred before
+       then belong to segments that the reset discards.
+     - ``vrd_valid`` falls on the third edge. Queued verdicts and those of open segments are
+       lost. A verdict that transferred before then is valid.
+     - No transfer is accepted once the slave sees the core in reset. An access waiting for the
+       core is answered with SLVERR (``rdata`` zero). A COMMIT answered so may have left a
+       mixed set for its track and must be repeated.
+   * - ``rst_n`` held
+     - no transfer
+     - no verdict
+     - no transfer
+   * - ``rst_n`` rises
+     - The ready outputs rise. Sample beats are dropped until a first beat, and reference beats
+       likewise.
+     - Verdicts come only from segments opened after the release.
+     - The slave accepts again once it sees the core out of reset. The registers keep their
+       values, and the table keeps its sets.
+   * - ``aresetn`` falls or is held
+     - Beats are accepted as usual. Opening beats are dropped and their references released,
+       and those segments get no verdict. Open segments finish with the set they hold.
+     - Verdicts of open segments come as usual.
+     - No transfer. A response not yet given is lost. A commit copy already started finishes,
+       and one not yet started does not happen, so the track keeps a whole set.
+   * - ``aresetn`` rises
+     - Opening beats are still dropped, because enable is clear.
+     - as usual
+     - The slave accepts once the core is out of reset and any commit copy has finished.
+       Registers read zero except STAGING, COMMIT and the read-only fields, and the table keeps
+       its sets.
+
+An access or beat offered in the first cycle after a reset rises is not taken in that cycle. The
+slave or port takes it when its ready output rises, and the master or source must hold it until
+then. After ``aresetn`` alone, software writes TARGET and THRESHOLD and sets enable again. The
+sets in the table stay valid, and only a COMMIT that got no response has to be repeated.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Place
+     - Requests
+     - Outcome
+   * - table words of track t
+     - a commit of track t and the lane load of a segment of track t
+     - Whichever starts first holds the table until its eight words are done, and the other
+       waits. When both are ready to start in one cycle, the lane load goes first. The segment
+       gets the whole old set or the whole new one, and a segment that opens after the COMMIT
+       response always gets the new set.
+   * - coefficient table
+     - a TABLE read and a lane load or commit copy
+     - The read waits for the load or copy. A read that was pending together with a COMMIT write
+       returns the committed word, because the write goes first.
+   * - dispatcher
+     - two open segments of one track with different seq
+     - Allowed and independent. Each has its own lane, set, snapshot, reference slot (seq mod 2)
+       and verdict.
+   * - dispatcher
+     - a beat with ``smp_first`` set whose (track, seq) is already open
+     - It is a beat of the open segment and goes to its lane.
+   * - reference slot of a track
+     - a first beat while the slot for its seq is still occupied
+     - The beat waits in the holding register and ``ref_ready`` falls, as described under
+       Reference port.
+   * - verdict queue
+     - two verdicts formed in one cycle
+     - The lower lane's verdict is queued first and leaves first.
+   * - AXI slave
+     - a write and a read offered together
+     - The write goes first, and the read is taken once no write is offered.
+   * - AXI slave
+     - any access while either domain is in reset
+     - Not accepted until both domains are out of reset, as described under Resets at the
+       ports.
+   * - TARGET, THRESHOLD
+     - a write and a segment opening
+     - The snapshot is taken when the segment opens. Segments that open after the write
+       response use the new value. For one opening in the same cycle as the write, the order
+       is free.
+   * - STAGING
+     - a write and a commit copy
+     - They cannot meet, because the slave carries out one access at a time and the copy ends
+       before the COMMIT write is answered.

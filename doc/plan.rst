@@ -13,7 +13,7 @@ The block is one flat level (``hurley_sova``) on ASAP7 with about 80,000 cells a
 macros. The core clock ``clk`` runs at 1.12 GHz (0.8928 ns) and the AXI4-Lite clock ``aclk`` at
 560 MHz, both at SS, 0.63 V, 100 C. This document is the specification that the RTL, the
 reference model in ``model/`` and the testbench are written from. Port timing and the register map
-are in the interface specification (``doc/interface.rst``).
+are in the interface specification, "Hurley-SOVA interface".
 
 Rates and sizes
 ---------------
@@ -140,7 +140,7 @@ all eight metrics are zero.
 
 For state s, the candidates are c_j = PM[2 (s mod 4) + j] + bm[2s + j] (mod 4096), j = 0, 1. The
 decision d_s is 1 when c_1 - c_0, read as a signed 12-bit number, is negative, and 0 otherwise, so
-a tie keeps j = 0. The new metric is c_d and the path-metric difference is |c_1 - c_0| (signed 12-bit
+a tie keeps j = 0. The new metric is c_d and the path-metric difference is the magnitude of c_1 - c_0 (signed 12-bit
 difference) saturated to 127. The eight ACS units close in one cycle.
 
 A step writes one 64-bit survivor word: decision d_s in bit s (7:0) and the difference of state s
