@@ -221,8 +221,15 @@ seven more trackers, one from each other final state, with its metric excess ove
 three bits of every segment could never be low-margin, because every spawned competitor ends in
 the best final state.
 
-D's trackers past step 0 of block 0 have nothing to compare and are dropped. The pointers give
-decisions in reverse order within a block.
+The timing within a step is exact, because the model and the RTL must agree bit for bit. When a
+pointer handles step k, its register holds the trackers spawned at steps k + 1 to k + 16, each
+with its state at step k. The margin of bit k is formed from them first. Then every tracker and
+the pointer move through the word of step k, a tracker whose new state equals the pointer's new
+state is dropped, and the tracker spawned at step k enters with its state at step k - 1. The
+final-state trackers are handled as if spawned at step 1024, so they are compared at steps 1023
+down to 1008. T starts every trace with an empty register, apart from the final-state trackers of
+a segment's last block, and D's register is replaced by T's at every block start. The pointers
+give decisions in reverse order within a block.
 
 Reference buffer
 ----------------
