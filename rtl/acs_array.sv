@@ -1,6 +1,6 @@
-// Eight radix-2 add-compare-select units with 12-bit metrics compared modulo 4096. The units
-// close in one cycle, so the survivor word, with each difference saturated to 127, is formed
-// from the registered results.
+// Eight radix-2 add-compare-select units with 12-bit metrics compared modulo 4096. Each unit
+// closes in one cycle; the magnitude of its difference, saturated to 127, leaves the loop and is
+// registered with the decision as part of the survivor word.
 module acs_array #(
   parameter int TAG_WIDTH = 1
 ) (
@@ -18,9 +18,9 @@ module acs_array #(
 );
 
   logic [7:0][11:0] path_metric_next;
-  logic [7:0][11:0] difference_next;
+  logic [7:0][6:0]  reliability_next;
   logic [7:0]       decision_next;
-  logic [7:0][11:0] difference;
+  logic [7:0][6:0]  reliability;
   logic [7:0]       decision;
 
   // add, compare, select
@@ -29,15 +29,19 @@ module acs_array #(
     logic [11:0] origin1;
     logic [11:0] candidate0;
     logic [11:0] candidate1;
+    logic [11:0] difference;
+    logic [11:0] magnitude;
     for (int state = 0; state < 8; state++) begin
       // all metrics start from zero at a segment's first step
       origin0                 = metric_first ? 12'd0 : path_metric[2*(state % 4)];
       origin1                 = metric_first ? 12'd0 : path_metric[2*(state % 4) + 1];
       candidate0              = origin0 + 12'(metric[2*state]);
       candidate1              = origin1 + 12'(metric[2*state + 1]);
-      difference_next[state]  = candidate1 - candidate0;
-      decision_next[state]    = difference_next[state][11];
+      difference              = candidate1 - candidate0;
+      decision_next[state]    = difference[11];
       path_metric_next[state] = decision_next[state] ? candidate1 : candidate0;
+      magnitude               = difference[11] ? 12'd0 - difference : difference;
+      reliability_next[state] = (magnitude > 12'd127) ? 7'd127 : magnitude[6:0];
     end
   end
 
@@ -50,22 +54,15 @@ module acs_array #(
   end
 
   always_ff @(posedge datapath_clk) begin
-    decision   <= decision_next;
-    difference <= difference_next;
-    step_tag   <= metric_tag;
+    decision    <= decision_next;
+    reliability <= reliability_next;
+    step_tag    <= metric_tag;
     if (metric_valid) begin
       path_metric <= path_metric_next;
     end
   end
 
-  // survivor word: decisions in 7:0, differences from bit 8 up
-  always_comb begin
-    logic [11:0] magnitude;
-    survivor_word[7:0] = decision;
-    for (int state = 0; state < 8; state++) begin
-      magnitude = difference[state][11] ? 12'd0 - difference[state] : difference[state];
-      survivor_word[8 + 7*state +: 7] = (magnitude > 12'd127) ? 7'd127 : magnitude[6:0];
-    end
-  end
+  // survivor word
+  assign survivor_word = {reliability, decision};
 
 endmodule

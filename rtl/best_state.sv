@@ -26,14 +26,14 @@ module best_state (
 
   assign busy = pair_valid;
 
-  // modulo compare: the higher-numbered state wins only when strictly lower
+  // The higher-numbered state wins only when its metric is strictly lower, modulo 4096.
   function automatic logic below(input logic [11:0] challenger, input logic [11:0] holder);
     logic [11:0] gap;
     gap   = challenger - holder;
     below = gap[11];
   endfunction
 
-  // stage 1: pairs
+  // stage 1, pairs
   always_comb begin
     for (int pair = 0; pair < 4; pair++) begin
       pair_pick_next[pair]   = below(path_metric[2*pair + 1], path_metric[2*pair]);
@@ -57,7 +57,7 @@ module best_state (
     end
   end
 
-  // stage 2: pairs of pairs, then the two halves
+  // stage 2, halves and best
   always_comb begin
     lower_pick   = below(pair_metric[1], pair_metric[0]);
     upper_pick   = below(pair_metric[3], pair_metric[2]);

@@ -40,16 +40,14 @@ module branch_metrics #(
   logic signed [9:0]  error1 [4];
   logic signed [9:0]  error2 [4];
   logic signed [9:0]  error0_late [4];
-  logic signed [17:0] product1 [16];
-  logic signed [17:0] product2 [16];
+  logic signed [18:0] prediction [16];
   logic signed [7:0]  whitened [16];
   logic        [14:0] square [16];
   logic        [13:0] scaled [16];
 
   // combinational results
   logic signed [9:0]  error_now [4];
-  logic signed [17:0] product1_next [16];
-  logic signed [17:0] product2_next [16];
+  logic signed [18:0] prediction_next [16];
   logic signed [7:0]  whitened_next [16];
   logic        [14:0] square_next [16];
   logic        [13:0] scaled_next [16];
@@ -80,14 +78,14 @@ module branch_metrics #(
     tag   <= {tag[STAGES-2:0], issue_tag};
   end
 
-  // stage 0: sample
+  // stage 0, sample
   always_ff @(posedge datapath_clk) begin
     sample <= issue_sample;
   end
 
-  // stage 1: errors against the four ideal samples g0 x_k + g1 x_k-1, index 2 a_k + a_k-1. The
-  // registers shift only with a valid sample and take zeros for the history of a segment's first
-  // two samples.
+  // stage 1, errors against the ideal samples g0 x_k + g1 x_k-1 (index 2 a_k + a_k-1)
+  // These registers shift only with a valid sample, and a segment's first two samples take zeros
+  // for the history they lack.
   assign second = after_first & ~first[0];
 
   always_comb begin
@@ -113,32 +111,29 @@ module branch_metrics #(
     end
   end
 
-  // stage 2: predictor products
+  // stage 2, noise prediction p1 e1 + p2 e2
   always_comb begin
     logic signed [7:0] tap1;
     logic signed [7:0] tap2;
     for (int branch = 0; branch < 16; branch++) begin
-      tap1                  = patterns[set[1]][branch][7:0];
-      tap2                  = patterns[set[1]][branch][15:8];
-      product1_next[branch] = tap1 * error1[(branch >> 1) & 3];
-      product2_next[branch] = tap2 * error2[branch & 3];
+      tap1                    = patterns[set[1]][branch][7:0];
+      tap2                    = patterns[set[1]][branch][15:8];
+      prediction_next[branch] = tap1 * error1[(branch >> 1) & 3] + tap2 * error2[branch & 3];
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    product1    <= product1_next;
-    product2    <= product2_next;
+    prediction  <= prediction_next;
     error0_late <= error0;
   end
 
-  // stage 3: whitened error, rounded and saturated to 8 bits
+  // stage 3, whitened error rounded and saturated
   always_comb begin
-    logic signed [19:0] full;
+    logic [19:0]        full;
     logic signed [13:0] rounded;
     for (int branch = 0; branch < 16; branch++) begin
       full    = {{4{error0_late[branch >> 2][9]}}, error0_late[branch >> 2], 6'd0}
-                - {{2{product1[branch][17]}}, product1[branch]}
-                - {{2{product2[branch][17]}}, product2[branch]}
+                - {prediction[branch][18], prediction[branch]}
                 + 20'd32;
       rounded = full[19:6];
       if (rounded > 14'sd127) begin
@@ -155,7 +150,7 @@ module branch_metrics #(
     whitened <= whitened_next;
   end
 
-  // stage 4: squares
+  // stage 4, squares
   always_comb begin
     logic signed [15:0] power;
     for (int branch = 0; branch < 16; branch++) begin
@@ -168,7 +163,7 @@ module branch_metrics #(
     square <= square_next;
   end
 
-  // stage 5: inverse variance, rounded
+  // stage 5, inverse variance
   always_comb begin
     logic [22:0] weighted;
     for (int branch = 0; branch < 16; branch++) begin
@@ -181,7 +176,7 @@ module branch_metrics #(
     scaled <= scaled_next;
   end
 
-  // stage 6: log-variance bias and the 8-bit ceiling
+  // stage 6, log-variance bias and ceiling
   always_comb begin
     logic [14:0] total;
     for (int branch = 0; branch < 16; branch++) begin

@@ -2,7 +2,7 @@
 // and every signal between the hub and a lane has one register stage per lane boundary it
 // crosses. Scan chains are stitched after placement, so scan_out is tied low here.
 module hurley_sova #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -211,7 +211,7 @@ module lane_schedule (
     end
   end
 
-  // read side: T reads bank p - 1, words 127 down to 0
+  // T reads bank p - 1, words 127 down to 0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_on      <= 1'b0;

@@ -1,8 +1,7 @@
-// One detector lane: sample FIFO, two coefficient sets, PDNP branch metrics, an 8-state ACS
-// writing four survivor banks, and two traceback pointers with soft output. The trace pointer T
-// walks each block from its best final state and hands its state and trackers to the decode
-// pointer D, which gives the decisions of the block below; at a segment's end T decodes the
-// last block itself.
+// One detector lane. Samples from the FIFO go through the PDNP branch metrics into an 8-state
+// ACS that writes one survivor word per step into four banks. The trace pointer T walks each
+// block back from its best final state and hands its state and trackers to the decode pointer D,
+// which gives the decisions of the block below. At a segment's end T decodes the last block.
 module sova_lane (
   input  logic        clk,
   input  logic        rst_n,

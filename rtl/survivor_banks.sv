@@ -1,5 +1,4 @@
-// Four survivor banks of 128 words. Every macro input comes straight from a register: one write
-// data register shared by the banks, and per bank its enable, write and address.
+// Four survivor banks of 128 words, every macro input straight from a register
 module survivor_banks (
   input  logic            clk,
   input  logic            datapath_clk,
@@ -31,7 +30,7 @@ module survivor_banks (
     logic       write_reg;
     logic [6:0] address_reg;
 
-    // the schedule gives each bank at most one agent per cycle
+    // at most one agent per bank and cycle
     assign write_here  = write & (write_bank == bank);
     assign trace_here  = trace_read & (trace_bank == bank);
     assign decode_here = decode_read & (decode_bank == bank);

@@ -1,8 +1,8 @@
 // Traceback pointer with sixteen competitor trackers in a shift register. Each step reads one
 // survivor word, spawns a tracker on the branch the pointer discards and moves every tracker
-// along its own survivor. A tracker only keeps whether its reliability is below the segment's
-// threshold, which is all a low-margin flag needs, so the margin itself is never formed. The
-// trace pointer (FINAL_STATES set) can also start one tracker from each other final state.
+// along its own survivor. A tracker keeps only whether its reliability is below the segment's
+// threshold, because that is all the low-margin flag needs. With FINAL_STATES set the pointer can
+// also start seven trackers from the other final states of a segment.
 module trace_pointer #(
   parameter bit FINAL_STATES = 1'b0
 ) (
@@ -38,8 +38,8 @@ module trace_pointer #(
   logic             taken;
   logic             final_low;
 
-  // The read data goes straight into these selects; the bank select is part of the same
-  // AND-OR so that no extra stage sits between the macros and the step.
+  // The read data goes straight into these selects. The bank select is folded into the same
+  // AND-OR, so nothing else sits between the macros and the step.
   always_comb begin
     decisions        = '0;
     spawn_difference = '0;
@@ -55,15 +55,15 @@ module trace_pointer #(
     next_state       = {state[1:0], taken};
     next_trackers[0] = {state[1:0], ~taken};
     next_valid[0]    = 1'b1;
-    next_marginal[0]     = spawn_difference < threshold;
+    next_marginal[0] = spawn_difference < threshold;
     for (int i = 1; i < 16; i++) begin
       next_trackers[i] = {trackers[i-1][1:0], decisions[trackers[i-1]]};
       next_valid[i]    = valid[i-1] & (trackers[i-1] != state);
-      next_marginal[i]     = marginal[i-1];
+      next_marginal[i] = marginal[i-1];
     end
   end
 
-  // decision and low-margin flag of the current step
+  // decision and low-margin flag
   assign decision = state[2];
 
   always_comb begin
@@ -105,7 +105,7 @@ module trace_pointer #(
     logic [6:0]      final_low_reliability;
     logic [3:0]      final_age;
 
-    // tracker j starts from final state j, or j + 1 from the best state on
+    // Tracker j starts from final state j below the best state and from j + 1 above it.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         final_valid <= '0;
