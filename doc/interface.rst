@@ -209,7 +209,8 @@ read. A beat for a lane whose FIFO has no free entry waits in the same way.
      - E takes the lowest-numbered free lane. Eight coefficient words and the snapshot word go
        down the feed bus, one per cycle, and E follows them.
    * - after n
-     - ``smp_ready`` rises in the cycle after E and any beat kept behind it have moved on
+     - ``smp_ready`` rises in the cycle after E has moved on, and falls again if the beat kept
+       behind it must wait in turn
      -
 
 No beat is lost or overtaken while ``smp_ready`` is low.

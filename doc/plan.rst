@@ -167,8 +167,11 @@ has one agent per cycle, so the single-port macros suffice.
 T and D read one word per step, at addresses 127 down to 0. The write side writes one word per
 accepted sample. A period starts when the previous period's reads are all issued and the previous
 block is completely written. Within a period the reads run at one per cycle and the writes at the
-sample rate. When no segment is in progress, a period with no write (a flush period) runs as long
-as T or D have work. A new segment may begin writing in such a period, into its bank p.
+sample rate. When no segment is in progress, a period with no write (a flush period) runs while T
+has a block to trace. A new segment may begin writing in such a period, into its bank p, and the
+period then lasts until that block is written. D decodes a segment's block 6 as soon as T has
+finished block 7, in the bank that no other agent uses then, so a segment that opens inside a flush
+period does not delay the previous segment's verdict. This changes no decision.
 
 For a segment written in periods P to P + 7, this gives:
 
