@@ -42,7 +42,7 @@ module grader #(
   localparam int PER_BLOCK = 128 / CHUNK_BITS;
   localparam int WORD_SHIFT = 6 - CHUNK_SHIFT;
 
-  // chunk order: D takes blocks 0 to 6, T takes block 7, each block from its top chunk down
+  // D takes blocks 0 to 6 and T takes block 7, each block from its top chunk down
   localparam logic [INDEX_BITS-1:0] D_FIRST = '0;
   localparam logic [INDEX_BITS-1:0] D_LAST = INDEX_BITS'(7 * PER_BLOCK - 1);
   localparam logic [INDEX_BITS-1:0] T_FIRST = INDEX_BITS'(7 * PER_BLOCK);
@@ -332,9 +332,10 @@ module grader #(
   // block ends of D for the join, and the bottom run of T's block 7
   logic [LANES-1:0] edge_valid;
   logic [LANES-1:0] edge_whole;
-  logic [7:0]       edge_low [LANES];
+  logic [10:0]      edge_joined [LANES];
   logic [7:0]       edge_high [LANES];
   logic [7:0]       tail_low [LANES];
+  logic [7:0]       peak_both [LANES];
   logic [10:0]      carry [LANES];
   logic [10:0]      longest [LANES];
 
@@ -379,10 +380,12 @@ module grader #(
         high_found[stream] <= found_base[stream] | ~compare_error[stream];
       end
     end
+    // carry holds still within a block, so the join's sum is taken here
     for (int lane = 0; lane < LANES; lane++) begin
-      edge_low[lane] <= run_next[2*lane];
+      edge_joined[lane] <= carry[lane] + 11'(run_next[2*lane]);
       edge_high[lane] <= high_next[2*lane];
       edge_whole[lane] <= compare_error[2*lane] & ~found_base[2*lane];
+      peak_both[lane] <= (peak[2*lane] > peak[2*lane+1]) ? peak[2*lane] : peak[2*lane+1];
     end
   end
 
@@ -397,32 +400,32 @@ module grader #(
   end
 
   // join across block edges, then the verdict's burst
-  logic [10:0] joined [LANES];
+  logic [10:0] carry_next [LANES];
   logic [10:0] tail_joined [LANES];
-  logic [10:0] burst_stream [LANES];
-  logic [10:0] burst_join [LANES];
+  logic [10:0] burst_inner [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      joined[lane] = carry[lane] + 11'(edge_low[lane]);
-      tail_joined[lane] = carry[lane] + 11'(tail_low[lane]);
-      burst_stream[lane] = (peak[2*lane] > peak[2*lane+1]) ? 11'(peak[2*lane]) : 11'(peak[2*lane+1]);
-      burst_join[lane] = (longest[lane] > tail_joined[lane]) ? longest[lane] : tail_joined[lane];
+      carry_next[lane] = carry[lane];
+      if (edge_valid[lane]) begin
+        carry_next[lane] = edge_whole[lane] ? edge_joined[lane] : 11'(edge_high[lane]);
+      end
+      burst_inner[lane] = (longest[lane] > 11'(peak_both[lane])) ? longest[lane] : 11'(peak_both[lane]);
     end
   end
 
+  // Block 7 sits on top of block 6, and its bottom run is added to the final carry a cycle
+  // ahead of the verdict.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
+      carry[lane] <= begin_segment[lane] ? 11'd0 : carry_next[lane];
+      tail_joined[lane] <= carry_next[lane] + 11'(tail_low[lane]);
       if (begin_segment[lane]) begin
-        carry[lane] <= '0;
         longest[lane] <= '0;
       end else if (form[lane]) begin
-        longest[lane] <= (burst_join[lane] > burst_stream[lane]) ? burst_join[lane] : burst_stream[lane];
-      end else if (edge_valid[lane]) begin
-        carry[lane] <= edge_whole[lane] ? joined[lane] : 11'(edge_high[lane]);
-        if (joined[lane] > longest[lane]) begin
-          longest[lane] <= joined[lane];
-        end
+        longest[lane] <= (tail_joined[lane] > burst_inner[lane]) ? tail_joined[lane] : burst_inner[lane];
+      end else if (edge_valid[lane] & (edge_joined[lane] > longest[lane])) begin
+        longest[lane] <= edge_joined[lane];
       end
     end
   end

@@ -1,8 +1,9 @@
 // Reference buffer: holds the written bits of up to two segments per track in eight banks, with
 // one slot per track and seq parity. A beat from the port sits in a one-beat holding register
 // while the slot rules decide to write, drop or wait. The grader's lookups, releases and the
-// dispatcher's drops are serialized through one control register, and the grader's word fetches
-// always win a bank over a port write, so a fetch returns a fixed three cycles later.
+// dispatcher's drops are serialized through one control register, which takes the track state
+// ahead of the port for that cycle. The grader's word fetches always win a bank over a port
+// write, so a fetch returns a fixed three cycles later.
 module ref_buffer #(
   parameter int LANES = 4
 ) (
@@ -41,9 +42,9 @@ module ref_buffer #(
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
-  // slot and track state
-  logic [1:0] slot_state [64];
-  logic       slot_high  [64];
+  // per-track state, one read and one write per cycle
+  logic [1:0] slot_state [32][2];
+  logic       slot_high  [32][2];
   logic [3:0] beat_count [32];
   logic       discard_valid [32];
   logic [1:0] discard_seq   [32];
@@ -73,65 +74,11 @@ module ref_buffer #(
   logic [2:0]  read_bank_issue;
   logic [2:0]  read_bank_data;
 
-  // port beat rules
-  logic [5:0] hold_slot;
-  logic [5:0] hold_other;
-  logic [1:0] hold_state;
-  logic [1:0] hold_other_state;
-  logic       hold_discard;
-  logic       hold_filling;
-  logic       hold_opens;
-  logic       hold_waits;
-  logic       hold_stall;
-  logic       hold_go;
-  logic       hold_done;
-  logic       port_write;
-  logic [3:0] port_beat;
-  logic       accept;
+  logic accept;
 
   assign accept = ref_valid & ref_ready;
 
-  assign hold_slot = {hold_track, hold_seq[0]};
-  assign hold_other = {hold_track, ~hold_seq[0]};
-  assign hold_state = slot_state[hold_slot];
-  assign hold_other_state = slot_state[hold_other];
-
-  assign hold_discard = discard_valid[hold_track] & (discard_seq[hold_track] == hold_seq);
-  assign hold_filling = (hold_state == FILLING) & (slot_high[hold_slot] == hold_seq[1]);
-  assign hold_opens = hold_first & (hold_state == EMPTY);
-  assign hold_waits = ~hold_discard & ~hold_filling & hold_first & (hold_state != EMPTY);
-
-  // a control action or a fetch on the same track or bank goes first
-  assign hold_stall = (control_valid & (control_track == hold_track))
-                    | (fetch_valid & (fetch_track[4:2] == hold_track[4:2]));
-
-  assign hold_go = hold_valid & ~hold_stall;
-  assign hold_done = hold_go & ~hold_waits;
-  assign port_write = hold_go & ~hold_discard & (hold_filling | hold_opens);
-  assign port_beat = hold_filling ? beat_count[hold_track] : 4'd0;
-
-  // Ready stays low while the holding register is full, which also keeps its data stable for
-  // the bank write in the cycle after the decision.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid <= 1'b0;
-      ref_ready <= 1'b0;
-    end else begin
-      hold_valid <= accept | (hold_valid & ~hold_done);
-      ref_ready <= ~(accept | (hold_valid & ~hold_done));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ref_ready) begin
-      hold_data <= ref_data;
-      hold_track <= ref_track;
-      hold_seq <= ref_seq;
-      hold_first <= ref_first;
-    end
-  end
-
-  // control arbitration: drop, then releases, then lookups
+  // control arbitration, drops first, then releases, then lookups
   logic                 pick_valid;
   logic [1:0]           pick_kind;
   logic [LANE_BITS-1:0] pick_lane;
@@ -187,36 +134,85 @@ module ref_buffer #(
     control_seq <= pick_seq;
   end
 
+  // the track under access: the control action if any, else the held beat
+  logic [4:0] track;
+  logic [1:0] seq;
+  logic       slot;
+  logic [1:0] state;
+  logic [1:0] other_state;
+  logic       high;
+  logic       other_high;
+  logic [3:0] count;
+  logic       discarding;
+  logic       holds_seq;
+  logic       complete_seq;
+  logic       filling_seq;
+
+  assign track = control_valid ? control_track : hold_track;
+  assign seq = control_valid ? control_seq : hold_seq;
+  assign slot = seq[0];
+  assign state = slot_state[track][slot];
+  assign other_state = slot_state[track][~slot];
+  assign high = slot_high[track][slot];
+  assign other_high = slot_high[track][~slot];
+  assign count = beat_count[track];
+  assign discarding = discard_valid[track] & (discard_seq[track] == seq);
+  assign holds_seq = (state != EMPTY) & (high == seq[1]);
+  assign complete_seq = (state == COMPLETE) & (high == seq[1]);
+  assign filling_seq = (state == FILLING) & (high == seq[1]);
+
+  // port beat rules
+  logic       hold_opens;
+  logic       hold_waits;
+  logic       hold_go;
+  logic       hold_done;
+  logic       port_write;
+  logic [3:0] port_beat;
+
+  assign hold_opens = hold_first & (state == EMPTY);
+  assign hold_waits = ~discarding & ~filling_seq & hold_first & (state != EMPTY);
+
+  // a control action or a fetch from the same bank goes first
+  assign hold_go = hold_valid & ~control_valid & ~(fetch_valid & (fetch_track[4:2] == hold_track[4:2]));
+  assign hold_done = hold_go & ~hold_waits;
+  assign port_write = hold_go & ~discarding & (filling_seq | hold_opens);
+  assign port_beat = filling_seq ? count : 4'd0;
+
+  // Ready stays low while the holding register is full, which also keeps its data stable for
+  // the bank write in the cycle after the decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      ref_ready <= 1'b0;
+    end else begin
+      hold_valid <= accept | (hold_valid & ~hold_done);
+      ref_ready <= ~(accept | (hold_valid & ~hold_done));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ref_ready) begin
+      hold_data <= ref_data;
+      hold_track <= ref_track;
+      hold_seq <= ref_seq;
+      hold_first <= ref_first;
+    end
+  end
+
   // control action
-  logic [5:0] control_slot;
-  logic [5:0] control_other;
-  logic [1:0] control_state;
-  logic [1:0] control_other_state;
-  logic       control_next_high;
-  logic       control_holds;
-  logic       control_complete;
-  logic       control_later;
-  logic       control_hit;
-  logic       control_free;
-  logic       control_discard;
-
-  assign control_slot = {control_track, control_seq[0]};
-  assign control_other = {control_track, ~control_seq[0]};
-  assign control_state = slot_state[control_slot];
-  assign control_other_state = slot_state[control_other];
-  assign control_next_high = control_seq[1] ^ control_seq[0];
-
-  assign control_holds = (control_state != EMPTY) & (slot_high[control_slot] == control_seq[1]);
-  assign control_complete = (control_state == COMPLETE) & (slot_high[control_slot] == control_seq[1]);
+  logic later_begun;
+  logic control_hit;
+  logic control_free;
+  logic control_discard;
 
   // A later reference has begun when the other slot holds seq + 1 or this slot is filling
   // seq + 2. A complete slot with seq + 2 is taken as the earlier seq - 2 still being graded.
-  assign control_later = ((control_other_state != EMPTY) & (slot_high[control_other] == control_next_high))
-                       | ((control_state == FILLING) & (slot_high[control_slot] != control_seq[1]));
+  assign later_begun = ((other_state != EMPTY) & (other_high == (seq[1] ^ seq[0])))
+                     | ((state == FILLING) & (high != seq[1]));
 
-  assign control_hit = control_valid & (control_kind == KIND_LOOKUP) & control_complete;
-  assign control_free = control_valid & control_holds & ~control_hit;
-  assign control_discard = control_valid & (control_kind != KIND_RELEASE) & ~control_holds & ~control_later;
+  assign control_hit = control_valid & (control_kind == KIND_LOOKUP) & complete_seq;
+  assign control_free = control_valid & holds_seq & ~control_hit;
+  assign control_discard = control_valid & (control_kind != KIND_RELEASE) & ~holds_seq & ~later_begun;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,46 +228,64 @@ module ref_buffer #(
     lookup_hit <= control_hit;
   end
 
-  // Slot updates. The port and the control register never act on the same track in one cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int slot = 0; slot < 64; slot++) begin
-        slot_state[slot] <= EMPTY;
-      end
-      for (int track = 0; track < 32; track++) begin
-        discard_valid[track] <= 1'b0;
-      end
-    end else begin
-      if (hold_go & hold_first & discard_valid[hold_track]) begin
-        discard_valid[hold_track] <= 1'b0;
-      end
-      if (port_write & hold_filling & (beat_count[hold_track] == 4'd15)) begin
-        slot_state[hold_slot] <= COMPLETE;
-      end
-      if (port_write & hold_opens) begin
-        slot_state[hold_slot] <= FILLING;
-      end
-      if (port_write & hold_opens & (hold_other_state == FILLING)) begin
-        slot_state[hold_other] <= EMPTY;
-      end
+  // next state of the track under access
+  logic [1:0] state_next;
+  logic [1:0] other_state_next;
+  logic       discard_next;
+
+  always_comb begin
+    state_next = state;
+    other_state_next = other_state;
+    discard_next = discard_valid[track];
+    if (control_valid) begin
       if (control_free) begin
-        slot_state[control_slot] <= EMPTY;
+        state_next = EMPTY;
       end
       if (control_discard) begin
-        discard_valid[control_track] <= 1'b1;
+        discard_next = 1'b1;
+      end
+    end else begin
+      // Any first beat ends a discard. One of the discarded seq is dropped, and one of another
+      // seq cancels it.
+      if (hold_go & hold_first) begin
+        discard_next = 1'b0;
+      end
+      if (port_write & filling_seq & (count == 4'd15)) begin
+        state_next = COMPLETE;
+      end
+      if (port_write & hold_opens) begin
+        state_next = FILLING;
+      end
+      // only one reference of a track fills at a time, so a new one abandons the other slot
+      if (port_write & hold_opens & (other_state == FILLING)) begin
+        other_state_next = EMPTY;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 32; index++) begin
+        slot_state[index][0] <= EMPTY;
+        slot_state[index][1] <= EMPTY;
+        discard_valid[index] <= 1'b0;
+      end
+    end else if (control_valid | hold_go) begin
+      slot_state[track][slot] <= state_next;
+      slot_state[track][~slot] <= other_state_next;
+      discard_valid[track] <= discard_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (port_write) begin
-      beat_count[hold_track] <= port_beat + 4'd1;
+      beat_count[track] <= port_beat + 4'd1;
     end
     if (port_write & hold_opens) begin
-      slot_high[hold_slot] <= hold_seq[1];
+      slot_high[track][slot] <= seq[1];
     end
     if (control_discard) begin
-      discard_seq[control_track] <= control_seq;
+      discard_seq[track] <= seq;
     end
   end
 
