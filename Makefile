@@ -1,0 +1,46 @@
+# Hurley-SOVA build
+# Every target works from a clean checkout; results go under build/.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/hurley_sova.toml
+
+.PHONY: all cases model-test bench function early ci signoff
+
+all: place
+
+# reference model and bench data
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# sign-off of the sources: lock, design, bench and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+include tb/bench.mk
+include tools/sim.mk
+include tools/tools.mk
+
+# continuous integration: each step runs, and the summary line counts them
+CI_STEPS := model-test function-ci synth place check-floorplan early picture
+
+.PHONY: function-ci $(addprefix ci-,$(CI_STEPS))
+
+function-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+$(addprefix ci-,$(CI_STEPS)): ci-%:
+	@echo "=== $*"
+	@$(MAKE) --no-print-directory $* && echo "STEP PASS $*" || { echo "STEP FAIL $*"; exit 1; }
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,47 @@
+# Layout settings of hurley_sova, by stage
+
+# floorplan
+set floorplan(utilization) 0.62
+set floorplan(aspect) 6.0
+set floorplan(core_space) 2.16
+set floorplan(regions) {lane0 lane1 hub lane2 lane3}
+set floorplan(halo) 2.0
+set floorplan(channel) 12.0
+set floorplan(stack_gap) 2.0
+set floorplan(lane_pattern) {^g_lane\\?\[([0-9]+)\\?\]\.}
+set floorplan(table_master) fakeram_256x64
+
+# pins
+set pins(north) {smp_* clk rst_n}
+set pins(south) {ref_* vrd_*}
+set pins(west) {s_axi_* aclk aresetn scan_* test_mode}
+set pins(min_distance) 2
+
+# taps
+set taps(distance) 25
+
+# power grid
+set grid(rail_width) 0.018
+set grid(m5_width) 0.12
+set grid(m5_pitch) 5.4
+set grid(m5_offset) 0.3
+set grid(m6_width) 0.288
+set grid(m6_pitch) 5.4
+set grid(m6_offset) 0.513
+set grid(sram_m5_pitch) 2.7
+set grid(sram_halo) 1.0
+set grid(m8_width) 1.6
+set grid(m8_pitch) 12.0
+set grid(m9_width) 1.6
+set grid(m9_pitch) 20.0
+set grid(m6_m8_cut_pitch) 0.114
+set grid(m8_m9_cut_pitch) 0.114
+
+# placement
+set place(density) 0.60
+set place(seed) 1
+
+# scan
+set scan(chains) 64
+set scan(domains) {clk aclk}
+set scan(synchronizers) {^u_(core|axi)_reset\.}
