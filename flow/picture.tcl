@@ -15,4 +15,5 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 3000 $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 3000}]
+save_image -width $width $::env(IMAGE)

@@ -89,6 +89,7 @@ module verdict_queue #(
   logic [POINTER_BITS-1:0] tail;
   logic [COUNT_BITS-1:0]   stored;
   logic [42:0]             out_data;
+  logic [42:0]             head_entry;
   logic                    out_free;
   logic                    from_store;
   logic                    bypass;
@@ -123,9 +124,19 @@ module verdict_queue #(
     end
   end
 
+  // the head never passes the last entry, and the read is spelled out so that no index is left open
+  always_comb begin
+    head_entry = entry[0];
+    for (int index = 1; index < DEPTH; index++) begin
+      if (head == POINTER_BITS'(index)) begin
+        head_entry = entry[index];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (from_store) begin
-      out_data <= entry[head];
+      out_data <= head_entry;
     end else if (bypass) begin
       out_data <= push_data;
     end
