@@ -26,7 +26,7 @@ include tools/sim.mk
 include tools/tools.mk
 
 # continuous integration: each step runs, and the summary line counts them
-CI_STEPS := model-test function-ci synth place check-floorplan early picture
+CI_STEPS := model-test function-ci synth place timing check-floorplan early picture
 
 .PHONY: function-ci $(addprefix ci-,$(CI_STEPS))
 
