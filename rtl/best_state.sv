@@ -1,14 +1,17 @@
-// Best state at the end of every block, found over two stages and held for the trace pointer
-// together with the block's final metrics
+// Best state at the end of every block, found over two stages and held for the trace pointer.
+// Each final metric is held less the threshold, so a state is marginal when this limit is below
+// the best metric. The spread of the metrics stays under 1,020, so the modulo compare is exact
+// and matches the saturated excess against the threshold.
 module best_state (
   input  logic             clk,
   input  logic             datapath_clk,
   input  logic             rst_n,
   input  logic             block_end,
   input  logic [7:0][11:0] path_metric,
+  input  logic [6:0]       threshold,
   output logic [2:0]       best,
   output logic [11:0]      best_metric,
-  output logic [7:0][11:0] final_metric,
+  output logic [7:0][11:0] final_limit,
   output logic             busy
 );
 
@@ -53,7 +56,9 @@ module best_state (
     if (block_end) begin
       pair_pick    <= pair_pick_next;
       pair_metric  <= pair_metric_next;
-      final_metric <= path_metric;
+      for (int state = 0; state < 8; state++) begin
+        final_limit[state] <= path_metric[state] - 12'(threshold);
+      end
     end
   end
 

@@ -33,6 +33,7 @@ module branch_metrics #(
   logic [STAGES-1:0][TAG_WIDTH-1:0] tag;
   logic                             after_first;
   logic                             second;
+  logic [15:0]                      scale_set;
 
   // stage registers
   logic signed [7:0]  sample;
@@ -40,6 +41,8 @@ module branch_metrics #(
   logic signed [9:0]  error1 [4];
   logic signed [9:0]  error2 [4];
   logic signed [9:0]  error0_late [4];
+  logic signed [7:0]  tap1 [16];
+  logic signed [7:0]  tap2 [16];
   logic signed [18:0] prediction [16];
   logic signed [7:0]  whitened [16];
   logic        [14:0] square [16];
@@ -78,6 +81,12 @@ module branch_metrics #(
     tag   <= {tag[STAGES-2:0], issue_tag};
   end
 
+  // One copy of the set bit per branch for the scale select. A single bit would drive over a
+  // hundred mux inputs through a buffer tree in front of the multipliers.
+  always_ff @(posedge datapath_clk) begin
+    scale_set <= {16{set[3]}};
+  end
+
   // stage 0, sample
   always_ff @(posedge datapath_clk) begin
     sample <= issue_sample;
@@ -101,6 +110,14 @@ module branch_metrics #(
     error_now[3] = sample_wide - g0_wide - g1_wide;
   end
 
+  // The predictor taps of the sample are picked here, so that stage 2 starts at registers.
+  always_ff @(posedge datapath_clk) begin
+    for (int branch = 0; branch < 16; branch++) begin
+      tap1[branch] <= patterns[set[0]][branch][7:0];
+      tap2[branch] <= patterns[set[0]][branch][15:8];
+    end
+  end
+
   always_ff @(posedge datapath_clk) begin
     if (valid[0]) begin
       for (int level = 0; level < 4; level++) begin
@@ -113,12 +130,8 @@ module branch_metrics #(
 
   // stage 2, noise prediction p1 e1 + p2 e2
   always_comb begin
-    logic signed [7:0] tap1;
-    logic signed [7:0] tap2;
     for (int branch = 0; branch < 16; branch++) begin
-      tap1                    = patterns[set[1]][branch][7:0];
-      tap2                    = patterns[set[1]][branch][15:8];
-      prediction_next[branch] = tap1 * error1[(branch >> 1) & 3] + tap2 * error2[branch & 3];
+      prediction_next[branch] = tap1[branch] * error1[(branch >> 1) & 3] + tap2[branch] * error2[branch & 3];
     end
   end
 
@@ -167,7 +180,7 @@ module branch_metrics #(
   always_comb begin
     logic [22:0] weighted;
     for (int branch = 0; branch < 16; branch++) begin
-      weighted            = patterns[set[4]][branch][23:16] * square[branch] + 23'd128;
+      weighted            = patterns[scale_set[branch]][branch][23:16] * square[branch] + 23'd128;
       scaled_next[branch] = weighted[21:8];
     end
   end

@@ -80,7 +80,7 @@ module sova_lane (
   logic             block_end;
   logic [2:0]       best;
   logic [11:0]      best_metric;
-  logic [7:0][11:0] final_metric;
+  logic [7:0][11:0] final_limit;
   logic             best_busy;
   logic [3:0][63:0] read_data;
 
@@ -216,15 +216,19 @@ module sova_lane (
 
   assign block_end = step_valid & (step_tag[6:0] == 7'd127);
 
+  // The threshold is taken at every block end, but only a segment's last block uses the limits.
+  // By then the segment's own threshold has been loaded, and the next one is loaded only after T
+  // has started that block.
   best_state u_best (
     .clk          (clk),
     .datapath_clk (datapath_clk),
     .rst_n        (rst_n),
     .block_end    (block_end),
     .path_metric  (path_metric),
+    .threshold    (decode_threshold),
     .best         (best),
     .best_metric  (best_metric),
-    .final_metric (final_metric),
+    .final_limit  (final_limit),
     .busy         (best_busy)
   );
 
@@ -254,10 +258,10 @@ module sova_lane (
 
   // final states whose excess over the best state is below the threshold
   always_comb begin
-    logic [11:0] excess;
+    logic [11:0] gap;
     for (int state = 0; state < 8; state++) begin
-      excess            = final_metric[state] - best_metric;
-      final_marginal[state] = (excess[11:7] == 5'd0) & (excess[6:0] < decode_threshold);
+      gap                   = final_limit[state] - best_metric;
+      final_marginal[state] = gap[11];
     end
   end
 

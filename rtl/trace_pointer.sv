@@ -34,18 +34,27 @@ module trace_pointer #(
   logic [15:0][2:0] trackers;
   logic [15:0]      marginal;
   logic [7:0]       decisions;
-  logic [6:0]       spawn_difference;
+  logic [7:0][6:0]  differences;
+  logic [7:0]       differences_low;
   logic             taken;
   logic             final_low;
 
   // The read data goes straight into these selects. The bank select is folded into the same
   // AND-OR, so nothing else sits between the macros and the step.
   always_comb begin
-    decisions        = '0;
-    spawn_difference = '0;
+    decisions   = '0;
+    differences = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      decisions        = decisions | (read_data[bank][7:0] & {8{bank_select[bank]}});
-      spawn_difference = spawn_difference | (read_data[bank][8 + 7*state +: 7] & {7{bank_select[bank]}});
+      decisions   = decisions | (read_data[bank][7:0] & {8{bank_select[bank]}});
+      differences = differences | (read_data[bank][63:8] & {56{bank_select[bank]}});
+    end
+  end
+
+  // Every difference is compared before the state picks one, which keeps the state's fan-out
+  // small and off the comparator.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      differences_low[s] = differences[s] < threshold;
     end
   end
 
@@ -55,7 +64,7 @@ module trace_pointer #(
     next_state       = {state[1:0], taken};
     next_trackers[0] = {state[1:0], ~taken};
     next_valid[0]    = 1'b1;
-    next_marginal[0] = spawn_difference < threshold;
+    next_marginal[0] = differences_low[state];
     for (int i = 1; i < 16; i++) begin
       next_trackers[i] = {trackers[i-1][1:0], decisions[trackers[i-1]]};
       next_valid[i]    = valid[i-1] & (trackers[i-1] != state);
@@ -100,21 +109,24 @@ module trace_pointer #(
   end
 
   if (FINAL_STATES) begin : g_finals
-    logic [6:0]      final_valid;
-    logic [6:0][2:0] final_state;
-    logic [6:0]      final_low_reliability;
+    logic [7:0]      final_valid;
+    logic [7:0][2:0] final_state;
+    logic [7:0]      final_low_reliability;
     logic [3:0]      final_age;
 
-    // Tracker j starts from final state j below the best state and from j + 1 above it.
+    // Tracker j starts from final state j, and the one of the best state stays empty. Keeping
+    // the trackers in state order takes the start state off the path from the best metric.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         final_valid <= '0;
         final_age   <= '0;
       end else if (start) begin
-        final_valid <= {7{start_finals}};
-        final_age   <= '0;
+        for (int j = 0; j < 8; j++) begin
+          final_valid[j] <= start_finals & (3'(j) != start_state);
+        end
+        final_age <= '0;
       end else if (step) begin
-        for (int j = 0; j < 7; j++) begin
+        for (int j = 0; j < 8; j++) begin
           final_valid[j] <= final_valid[j] & (final_state[j] != state) & (final_age != 4'd15);
         end
         final_age <= final_age + 4'd1;
@@ -122,10 +134,10 @@ module trace_pointer #(
     end
 
     always_ff @(posedge clk) begin
-      for (int j = 0; j < 7; j++) begin
+      for (int j = 0; j < 8; j++) begin
         if (start) begin
-          final_state[j]           <= (3'(j) < start_state) ? 3'(j) : 3'(j + 1);
-          final_low_reliability[j] <= (3'(j) < start_state) ? final_marginal[j] : final_marginal[j + 1];
+          final_state[j]           <= 3'(j);
+          final_low_reliability[j] <= final_marginal[j];
         end else if (step) begin
           final_state[j] <= {final_state[j][1:0], decisions[final_state[j]]};
         end
@@ -134,7 +146,7 @@ module trace_pointer #(
 
     always_comb begin
       final_low = 1'b0;
-      for (int j = 0; j < 7; j++) begin
+      for (int j = 0; j < 8; j++) begin
         final_low = final_low | (final_valid[j] & final_low_reliability[j] & (final_state[j][2] ^ state[2]));
       end
     end
