@@ -41,7 +41,8 @@ set_timing_derate -late 1.10 -cell_delay
 # An always-enabled gate would otherwise be dropped.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
 
-synthesize -effort $env(SYNTH_EFFORT)
+# inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort $env(SYNTH_EFFORT) -stages [file join $out_dir stages]
 
 # results
 report_results > [file join $out_dir report_results.txt]
