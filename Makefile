@@ -24,9 +24,16 @@ function:
 include tb/bench.mk
 include tools/sim.mk
 include tools/tools.mk
+include tools/checks.mk
+
+# share of SLVT cells, the specification's leakage budget
+.PHONY: check-slvt
+check-slvt: $(CHECK_NETLIST)
+	$(PYTHON) checks/slvt_share.py $(CHECK_NETLIST)
 
 # continuous integration: each step runs, and the summary line counts them
-CI_STEPS := model-test function-ci synth place timing check-floorplan early picture
+CI_STEPS := model-test function-ci synth place timing check-floorplan early picture \
+            check-scan-shift check-reset-x check-slvt check-equivalence
 
 .PHONY: function-ci $(addprefix ci-,$(CI_STEPS))
 
