@@ -10,6 +10,11 @@ to C6 from a second reading of the revised plan. Every fix below is now in the s
 A finding is serious when the block would hang, lose or misreport a verdict, or miss its rate. It
 is minor when a budget or an estimate was wrong but the block would still work. Bench runs are
 named by their plusarg (``+test=edges``). A row stays open until its test or run exists and passes.
+"Passes" means that the named runs and checks pass at commit ad433fd: all twelve bench runs in
+the sign-off command's bench check, the model's self-checks, and the floorplan check and early
+sign-off run on the placed design (runs P8 and CI). R12 waits for the clock tree, C1 for the
+crossing check on the final netlist, and C6 for a directed run of several segments of one track
+after a core reset.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -30,7 +35,7 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
      - T spawns trackers over the last 16 steps of its block and hands them to D with its final
        state at the period boundary.
      - ``+test=edges``, with margins compared against the reference model
-     - open
+     - passes
    * - R2
      - With one coefficient set per lane, the next segment's words either overwrote the set still
        scoring the previous segment's last 30 samples, or the opening waited about 48 cycles for
@@ -40,7 +45,7 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
      - Two sets per lane. A marker that travels with the first sample switches to the new set,
        and the target and threshold are snapshotted with it.
      - ``+test=workload``, with lane_throughput_pct at least 92.9 and bit-exact verdicts
-     - open
+     - passes
    * - R3
      - The plan let the source send whole segments one after another. The single sample stream
        then stays on one lane and the block reaches about 1.1 Gb/s in all.
@@ -48,7 +53,7 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
      - The source must send one beat of each open segment in turn. The interface specification
        gives the rate for other orders.
      - ``+test=workload``, in the required source order
-     - open
+     - passes
    * - R4
      - The latency budget left out the beats queued ahead in the lane FIFO. With the queue full
        the latency came to 303 to 312 cycles instead of the 288 budgeted.
@@ -56,7 +61,7 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
      - A two-beat FIFO with credits, and a budget of capped stages counted from the full-FIFO
        case (306 cycles).
      - ``+test=latency``, with verdict_latency_cycles at most 320
-     - open
+     - passes
    * - R5
      - A core reset at beat 70 of a segment made beat 71 look like the first beat of the next
        segment, and from then on every reference of that track was graded against the wrong
@@ -66,7 +71,7 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
        track with no open segment are dropped until a first beat, and the grader pairs a
        reference with its segment by track and segment number.
      - ``+test=core_reset``
-     - open
+     - passes
    * - R6
      - A reference arriving after its segment had been graded filled a slot that nothing read,
        and the next reference of that track then stopped the whole port. A buffer manager that
@@ -76,7 +81,7 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
        discarded as it arrives. References come in sample order, at most two segments ahead per
        track.
      - ``+test=late_ref``
-     - open
+     - passes
    * - R7
      - With ``rst_n`` held and ``aresetn`` released, coefficient writes were answered OKAY and
        dropped. With ``aresetn`` asserted alone, lanes opened segments with a zero target and
@@ -86,7 +91,7 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
        domain is in reset, and no segment opens while the AXI domain is in reset or enable is
        clear.
      - ``+test=core_reset`` and ``+test=axi_reset``
-     - open
+     - passes
    * - R8
      - A table-read completion valid for one ``clk`` cycle between two ``aclk`` edges was never
        seen by the AXI side. Static timing passes such a path.
@@ -94,7 +99,7 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
      - Requests and completions between the domains are levels, held until the other side
        acknowledges them.
      - ``+test=axi_phase``, with one completion for each request assertion
-     - open
+     - passes
    * - R9
      - A track rewritten word by word during traffic let a segment open with new coefficients
        for patterns 0 to 7 and old ones for patterns 8 to 15.
@@ -102,14 +107,14 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
      - A 512-bit staging buffer and a commit write that names the track. The commit copy and a
        lane load exclude each other on the table.
      - ``+test=commit_race``
-     - open
+     - passes
    * - R10
      - The first two samples of a segment saw an all-zero history, so e1 = -t(a_k-1, a_k-2),
        which reaches ``|g0| + |g1|``, biased the first branch metrics.
      - minor
      - e1 and e2 are zero at the first sample of a segment, and e2 at the second.
      - model self-check, and the model comparison in every bench run
-     - open
+     - passes
    * - R11
      - Holding a beat by its tag made ready depend on the tag in the same cycle. That leaves
        893 - 360 - 360 - 27 = 146 ps at the reference port, and on AXI the 890 + 890 + 54 ps
@@ -118,7 +123,7 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
      - Every ready output comes from a flip-flop, with one-beat holding registers.
      - floorplan check script (ready outputs from flip-flops) and placed timing (no port-to-port
        path)
-     - open
+     - passes
    * - R12
      - The SRAM clock tap, taken about 50 ps early, was meant to cover the macros' 50 ps hold.
        At FF the tap is only 25 to 30 ps early, so up to 1,825 SRAM inputs still need about
@@ -135,7 +140,7 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
      - The table stands between the two reference groups, the AXI slave sits above the banks of
        lane 0, and the widths follow the outline set at RTL freeze.
      - floorplan check script and the placed layout picture
-     - open
+     - passes
    * - C1
      - The output of the AXI reset synchronizer changed between ``clk`` edges when ``aresetn``
        was asserted. One flip-flop took the old value and another the new one, and a lane could
@@ -151,7 +156,7 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
      - serious
      - The verdict carries the 2-bit seq.
      - verdict format (seq field), checked in every bench run
-     - open
+     - passes
    * - C3
      - With enable clear, an opening beat waiting in the holding register blocked the beats of
        the open segments behind it in the same stream, so those segments could never finish.
@@ -159,7 +164,7 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
      - While opening is disabled, opening beats are accepted and dropped, and their references
        are released.
      - ``+test=disable``
-     - open
+     - passes
    * - C4
      - Every competitor spawned in the last block of a segment ends in the best final state, so
        the last three bits of a segment could never be low-margin.
@@ -167,7 +172,7 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
      - At the end of a segment T also starts seven trackers, one from each other final state,
        with its metric excess over the best state as the reliability.
      - ``+test=edges``, with competitors at segment ends
-     - open
+     - passes
    * - C5
      - ``aresetn`` asserted during a commit copy left a set in the table that was partly new and
        partly old.
@@ -175,7 +180,7 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
      - The staging buffer and the commit track are not reset, the core finishes a copy it has
        started, and the AXI ready outputs stay low after ``aresetn`` until the copy is done.
      - ``+test=axi_reset``, with a reset during a commit
-     - open
+     - passes
    * - C6
      - After a core reset, the late-reference rule kept discarding good references, and every
        fourth segment of a track lost its check.
