@@ -9,8 +9,8 @@ detector and a soft-output traceback, compare the decisions with the written bit
 64-bit verdict per segment: bit errors, low-margin bits and the longest error burst. The buffer
 manager uses the verdicts to decide which segments to rewrite before ECC.
 
-The block is one flat level (``hurley_sova``) on ASAP7 with about 80,000 cells and 25 SRAM
-macros. The core clock ``clk`` runs at 1.12 GHz (0.8928 ns) and the AXI4-Lite clock ``aclk`` at
+The block is one flat level (``hurley_sova``) on ASAP7 with three lanes, about 90,000 cells and 21
+SRAM macros. The core clock ``clk`` runs at 1.12 GHz (0.8928 ns) and the AXI4-Lite clock ``aclk`` at
 560 MHz, both at SS, 0.63 V, 100 C. This document is the specification that the RTL, the
 reference model in ``model/`` and the testbench are written from. Port timing and the register map
 are in the interface specification, "Hurley-SOVA interface".
@@ -22,7 +22,9 @@ Thirty-two tracks at 130 Mb/s need 4.16 Gb/s. One lane detects one channel bit p
 1.12 Gb/s at 1.12 GHz, so four lanes give 4.48 Gb/s. Each lane must therefore be busy with useful
 bits for at least 4.16 / 4.48 = 92.9% of its cycles, and the remaining 7% (about 79 cycles per
 segment) covers segment turnaround. Two lanes serve half tape speed. The number of lanes is the
-parameter ``LANES`` (2 to 4, set to 4 after the first synthesis).
+parameter ``LANES`` (2 to 4). The first synthesis with four lanes gave about 118,000 cells against
+the planned 80,000, and three lanes (about 89,000) came nearest the plan, so ``LANES`` is 3. Three
+lanes verify the 32 tracks at three quarters of the top tape speed.
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -38,7 +40,8 @@ parameter ``LANES`` (2 to 4, set to 4 after the first synthesis).
    * - Trellis
      - 8 states, 16 branches, radix 2
    * - SRAMs
-     - 4 x fakeram7_128x64 per lane, 8 x fakeram7_128x64 reference, 1 x fakeram_256x64 coefficients
+     - 4 x fakeram7_128x64 per lane, 8 x fakeram7_128x64 reference, 1 x fakeram_256x64
+       coefficients (21 with three lanes)
 
 Data flow
 ---------
@@ -80,7 +83,7 @@ coefficient words read from the table (one per cycle) and one snapshot word with
 target and the threshold. The segment's beats follow. A lane accepts beats into a two-entry FIFO
 and the dispatcher keeps a credit count per lane, so it only sends into free entries. The feed bus
 is one 64-bit bus with a lane address and a word kind, registered at each lane boundary, and it
-runs west to lanes 0 and 1 and east to lanes 2 and 3.
+runs west to lanes 0 and 1 and east to lanes 2 and 3 (lane 2 alone with three lanes).
 
 The sample port has a one-beat holding register. ``smp_ready`` is a flip-flop output that falls in
 the cycle after a beat has to wait.
@@ -406,8 +409,8 @@ Floorplan
 ---------
 
 The die is a 6:1 strip between the read-channel front end (north) and the buffer manager (south).
-From west to east: lane 0, lane 1, hub, lane 2, lane 3. The longest feed-bus run is then two
-lanes. Each lane's four banks form a 2 x 2 group on the south edge, the west column mirrored so
+From west to east: lane 0, lane 1, hub, lane 2 and, with four lanes, lane 3. The longest feed-bus
+run is then two lanes. Each lane's four banks form a 2 x 2 group on the south edge, the west column mirrored so
 that all pins face a central channel that holds the traceback pointers, trackers and the SRAM
 inputs' hold buffers. The hub's reference banks form two 2 x 2 groups on the south edge with the
 grader and the upright coefficient table between them, and the dispatcher above them by the
