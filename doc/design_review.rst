@@ -12,9 +12,9 @@ is minor when a budget or an estimate was wrong but the block would still work. 
 named by their plusarg (``+test=edges``). A row stays open until its test or run exists and passes.
 "Passes" means that the named runs and checks pass at commit ad433fd: all twelve bench runs in
 the sign-off command's bench check, the model's self-checks, and the floorplan check and early
-sign-off run on the placed design (runs P8 and CI). R12 waits for the clock tree, C1 for the
-crossing check on the final netlist, and C6 for a directed run of several segments of one track
-after a core reset.
+sign-off run on the placed design (runs P8 and CI). C6 passes with the directed sequences of the
+``late_ref`` run added at a later commit. R12 waits for the FF hold report of the clock tree in a
+committed run, and C1 for the crossing check on the final netlist.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -188,7 +188,7 @@ after a core reset.
      - No discard is set if a later reference of the track has already begun, and a pending
        discard is cancelled when a later reference begins.
      - ``+test=late_ref``, after a core reset
-     - open
+     - passes
 
 Two points were noted and left to the design, with no failing case to show yet. The static IR
 drop of 3% per rail is 18.9 mV at about 143 mA, which needs less than 0.13 ohm per rail from bump
