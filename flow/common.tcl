@@ -1,7 +1,8 @@
 # Shared set-up of the layout stages
 
 source [file join $::env(SETUP_DIR) setup.tcl]
-source [file join [file dirname [info script]] settings.tcl]
+set flow_home [file dirname [info script]]
+source [file join $flow_home settings.tcl]
 set flow_dir $::env(FLOW_DIR)
 set report_dir [file join $flow_dir reports]
 file mkdir $report_dir
@@ -26,6 +27,17 @@ proc read_stage {stage} {
   read_db [file join $::flow_dir $stage.odb]
 }
 
+# slow and fast corners in one session, for setup and hold repair after the tree
+proc read_stage_corners {stage} {
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach lib $::setup(libs_$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db [file join $::flow_dir $stage.odb]
+}
+
 proc save_stage {stage} {
   write_db [file join $::flow_dir $stage.odb]
   write_def [file join $::flow_dir $stage.def]
@@ -40,11 +52,54 @@ proc read_constraints {} {
   read_sdc $::env(SDC)
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_false_path -setup -from [get_ports {scan_en test_mode}]
-  source $::setup(rc_script)
+  read_wire_rc
   set_dont_use $::setup(dont_use)
+}
+
+# The fitted layer values replace the platform's where the fit exists.
+proc read_wire_rc {} {
+  source $::setup(rc_script)
+  set fit [file join $::flow_home layer_rc.tcl]
+  if {[file exists $fit]} {
+    source $fit
+  }
 }
 
 proc master_area {master} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# setup at the slow corner and hold at the fast one, by clock, with the worst paths
+proc report_stage_timing {stage} {
+  set summary [open [file join $::report_dir ${stage}_summary.txt] w]
+  foreach clock {clk aclk} {
+    set setup_ends [find_timing_paths -path_group $clock -path_delay max -corner ss -group_path_count 100000 -slack_max 0]
+    set total 0.0
+    foreach end $setup_ends {
+      set total [expr {$total + [$end slack]}]
+    }
+    set hold_ends [find_timing_paths -path_group $clock -path_delay min -corner ff -group_path_count 100000 -slack_max 0]
+    set worst [lindex [find_timing_paths -path_group $clock -path_delay max -corner ss] 0]
+    set hold [lindex [find_timing_paths -path_group $clock -path_delay min -corner ff] 0]
+    puts $summary [format "%-5s setup WNS %7.1f ps  TNS %9.1f ps  failing %5d  hold WNS %6.1f ps  failing %5d" $clock \
+      [sta::time_sta_ui [$worst slack]] [sta::time_sta_ui $total] [llength $setup_ends] \
+      [sta::time_sta_ui [$hold slack]] [llength $hold_ends]]
+  }
+  set srams [get_cells -filter "ref_name =~ fakeram*"]
+  set sram_hold [lindex [find_timing_paths -to [get_pins -of_objects $srams -filter "direction == input"] \
+    -path_delay min -corner ff] 0]
+  puts $summary [format "SRAM inputs hold WNS %.1f ps" [sta::time_sta_ui [$sram_hold slack]]]
+  close $summary
+  set setup_report [file join $::report_dir ${stage}_setup.txt]
+  set hold_report [file join $::report_dir ${stage}_hold.txt]
+  file delete $setup_report $hold_report
+  foreach clock {clk aclk} {
+    report_checks -path_group $clock -path_delay max -corner ss -group_path_count 5 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $setup_report
+    report_checks -path_group $clock -path_delay min -corner ff -group_path_count 5 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $hold_report
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $::report_dir ${stage}_electrical.txt]
+  exec cat [file join $::report_dir ${stage}_summary.txt] >@ stdout
 }

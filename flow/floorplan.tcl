@@ -142,8 +142,9 @@ foreach region $regions {
 
 # one 2x2 group of banks, pins facing the channel
 proc place_group {banks x} {
+  set step $::floorplan(macro_step)
   set low $::space
-  set high [expr {$::space + $::bank_height + $::floorplan(stack_gap)}]
+  set high [expr {$::space + ceil(($::bank_height + $::floorplan(stack_gap)) / $step) * $step}]
   set east [expr {$x + $::bank_width + $::floorplan(channel)}]
   set spots [list [list $x $low MY] [list $east $low R0] [list $x $high MY] [list $east $high R0]]
   foreach inst $banks spot $spots {

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 read_stage 4_place
 read_sdc $::env(SDC)
-source $setup(rc_script)
+read_wire_rc
 estimate_parasitics -placement
 
 set summary [open [file join $report_dir placed_summary.txt] w]

@@ -8,6 +8,10 @@ set floorplan(regions) {lane0 lane1 hub lane2 lane3}
 set floorplan(halo) 2.0
 set floorplan(channel) 12.0
 set floorplan(stack_gap) 2.0
+# Upper banks stand a multiple of 2.16 um above the lower ones, the least common multiple of
+# the row height (0.27) and the M4 track pitch (0.048). Their M4 pins are otherwise off the
+# tracks and the router finds no access to them.
+set floorplan(macro_step) 2.16
 set floorplan(lane_pattern) {^g_lane\\?\[([0-9]+)\\?\]\.}
 set floorplan(table_master) fakeram_256x64
 
@@ -45,3 +49,13 @@ set place(seed) 1
 set scan(chains) 64
 set scan(domains) {clk aclk}
 set scan(synchronizers) {^u_(core|axi)_reset\.}
+
+# clock tree
+set cts(sram_lead) 50.0
+set cts(hold_margin) 10.0
+set cts(ndr) half
+
+# routing
+set route(adjustment) 0.2
+set route(hold_margin) 5.0
+set route(port_hold_margin) 30.0

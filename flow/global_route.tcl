@@ -1,0 +1,50 @@
+# Global route, repair on routed estimates
+
+source [file join [file dirname [info script]] common.tcl]
+read_stage_corners 5_cts
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal [join $setup(router_layers) -] -clock [join $setup(clock_layers) -]
+set_global_routing_layer_adjustment [join $setup(router_layers) -] $route(adjustment)
+
+# first route
+global_route -congestion_report_file [file join $report_dir 6_grt_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_stage_timing 6_grt_first
+
+# repair, then the touched nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+unset_dont_use [lsearch -all -inline $setup(hold_cells) HB*]
+repair_timing -hold -hold_margin $route(hold_margin) -skip_pin_swap
+
+# hold from the input ports
+# Sign-off picks the reference register of the port budgets at each corner alone, and found the
+# scan inputs' hold at FF 15 ps tighter than this two-corner session. Each input path short of
+# the port margin gets a delay cell at its end.
+set delay_cell [lindex [lsearch -all -inline $setup(hold_cells) HB2*] 0]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set short [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner ff \
+    -group_path_count 10000 -slack_max $route(port_hold_margin)]
+  if {![llength $short]} break
+  foreach path $short {
+    insert_buffer -buffer_cell $delay_cell -load_pins [list [get_full_name [$path pin]]]
+  }
+  estimate_parasitics -global_routing
+}
+set_dont_use [lsearch -all -inline $setup(hold_cells) HB*]
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir 6_grt_congestion.rpt]
+check_placement -verbose
+
+# reports
+estimate_parasitics -global_routing -spef_file [file join $flow_dir 6_grt.spef]
+report_stage_timing 6_grt
+set antennas [check_antennas -report_file [file join $report_dir 6_grt_antenna.txt]]
+set summary [open [file join $report_dir 6_grt_summary.txt] a]
+puts $summary "antenna violations $antennas"
+close $summary
+report_design_area
+
+save_stage 6_grt

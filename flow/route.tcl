@@ -1,0 +1,38 @@
+# Detailed route, fill, and timing on extracted wires
+
+source [file join [file dirname [info script]] common.tcl]
+read_stage_corners 6_grt
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal [join $setup(router_layers) -] -clock [join $setup(clock_layers) -]
+set_global_routing_layer_adjustment [join $setup(router_layers) -] $route(adjustment)
+
+# guides for the router
+global_route
+
+# detailed route
+lassign $setup(router_layers) bottom top
+detailed_route -output_drc [file join $report_dir 7_route_drc.rpt] \
+  -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+set antennas [check_antennas -report_file [file join $report_dir 7_route_antenna.txt]]
+
+# fill
+filler_placement $setup(fillers)
+global_connect
+check_placement -verbose
+
+# Write the routed design before extraction, which drops the router's patches.
+save_stage 7_route
+write_def [file join $flow_dir final.def]
+
+# extracted timing
+extract_parasitics -ext_model_file $setup(rcx_rules)
+write_spef [file join $flow_dir 7_route.spef]
+read_spef [file join $flow_dir 7_route.spef]
+report_stage_timing 7_route
+set violations [detailed_route_num_drvs]
+set summary [open [file join $report_dir 7_route_summary.txt] a]
+puts $summary "router violations $violations"
+puts $summary "antenna violations $antennas"
+close $summary
+report_design_area
