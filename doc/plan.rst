@@ -428,8 +428,9 @@ sample pins. The AXI slave sits at the west end above lane 0's banks.
    * - AXI4-Lite, ``aclk``, ``aresetn``, scan and test
      - west
 
-Signals route on M1 to M7. The grid has M1 followpin rails, M5 and M6 straps (M5 over every SRAM
-to reach its M4 supply pins) and a mesh on M8 and M9. The outline is set at RTL freeze so that
+Signals route on M1 to M7 (the router uses M2 to M7, and M1 only for pin access). The grid has
+M1 followpin rails, M5 and M6 straps (M5 over every SRAM to reach its M4 supply pins) and a mesh
+on M8 and M9. The outline is set at RTL freeze so that
 standard cells with scan plus macros fill 62% of the core.
 
 Timing plan

@@ -81,9 +81,55 @@ and the reasons.
      -
      - 12,442
 
+   * - P9
+     - 121bef1 (RTL), 91133eb (flow)
+     - placement
+     - 90,825
+     - +24.9 / +241.6
+     - 0
+     - 17.7 / 29.6
+     - -
+     - -
+     - 12,397
+   * - R5
+     - 121bef1 (RTL), 91133eb (flow)
+     - clock tree
+     -
+     - +2.1 / +54.5
+     - 0
+     - +10.0 / +13.8 (FF)
+     - -
+     - -
+     - 12,675
+   * - R5
+     - 121bef1 (RTL), 91133eb (flow)
+     - global route
+     -
+     - +14.2 / +44.4
+     - 0
+     - +8.8 / +13.9 (FF)
+     - 1 edge, by one track
+     - -
+     - 12,799
+   * - R5
+     - 121bef1 (RTL), 91133eb (flow)
+     - routed, extracted
+     -
+     - +12.8 / +42.1
+     - 0
+     - +9.5 / +14.4 (FF)
+     - -
+     - 0
+     - 12,799
+
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925
 with three). Placement areas are standard cells alone. The overflow of P7 is that of a global
 route on the placed design.
 
-Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the placed timing).
+From the clock tree on, setup is at SS and hold at FF on propagated clocks, and after routing the
+wires are extracted. R5 used 2,340 hold buffers. The overflow of R5 is one global-route edge over
+the derated capacity by one track; detailed routing ended with no violation.
+
+Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the placed timing),
+``clock_tree_and_routing.rst`` (trees, SRAM taps, routing and the layer fit).
