@@ -73,6 +73,10 @@ foreach region $floorplan(regions) {
 set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
 set rows [expr {int(round(sqrt($core_area / $floorplan(aspect)) / $row_height))}]
 set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
+if {[info exists floorplan(frozen_rows)]} {
+  set rows $floorplan(frozen_rows)
+  set sites $floorplan(frozen_sites)
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set space $floorplan(core_space)

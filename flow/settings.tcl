@@ -3,6 +3,11 @@
 # floorplan
 set floorplan(utilization) 0.62
 set floorplan(aspect) 6.0
+
+# Outline frozen with the RTL of 121bef1: 12,061 um2 of cells with scan and 7,925 um2 of
+# macros at 62% and 6:1 give a core of 8,159 sites by 271 rows (440.586 x 73.170 um).
+set floorplan(frozen_rows) 271
+set floorplan(frozen_sites) 8159
 set floorplan(core_space) 2.16
 set floorplan(regions) {lane0 lane1 hub lane2 lane3}
 set floorplan(halo) 2.0
