@@ -39,6 +39,20 @@ from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the tester controls reset"
 
+[[allow]]
+what = "constant_output"
+names = ["vrd_data[43]", "vrd_data[44]", "vrd_data[45]", "vrd_data[46]", "vrd_data[47]", "vrd_data[48]", "vrd_data[49]", "vrd_data[50]", "vrd_data[51]", "vrd_data[52]", "vrd_data[53]", "vrd_data[54]", "vrd_data[55]", "vrd_data[56]", "vrd_data[57]", "vrd_data[58]", "vrd_data[59]", "vrd_data[60]", "vrd_data[61]", "vrd_data[62]", "vrd_data[63]"]
+reason = "reserved verdict bits, zero by the verdict format"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "byte-offset bits of the 32-bit register addresses, which the register map ignores"
+
+[[retimed]]
+registers = ["g_lane*.u_lane.u_metrics.metric", "g_lane*.u_lane.u_metrics.error1", "u_grading.u_grader.in_*"]
+reason = "the rtl check pairs none of these registers of the RTL with the final netlist (612 of 11,359 in a whole run, all in these arrays), while the equivalence proof of the final netlist against the RTL (make check-equivalence) proves the whole design"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
