@@ -13,8 +13,9 @@ named by their plusarg (``+test=edges``). A row stays open until its test or run
 "Passes" means that the named runs and checks pass at commit ad433fd: all twelve bench runs in
 the sign-off command's bench check, the model's self-checks, and the floorplan check and early
 sign-off run on the placed design (runs P8 and CI). C6 passes with the directed sequences of the
-``late_ref`` run added at a later commit. R12 waits for the FF hold report of the clock tree in a
-committed run, and C1 for the crossing check on the final netlist.
+``late_ref`` run added at a later commit. R12 passes with the clock tree of run R5 (hold +10.0 ps at FF
+after the tree, 2,340 hold buffers, SRAM inputs +17.7 ps) and the first whole sign-off run (hold
++9.2 ps at FF). C1 passes with the reset runs and the crossing check of that run.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -132,7 +133,7 @@ committed run, and C1 for the crossing check on the final netlist.
      - Keep the tap, budget up to three hold buffers per SRAM input in the pin channels, and
        check FF hold after the clock tree.
      - FF hold report after the clock tree, and the hold-buffer count in ``runs/``
-     - open
+     - passes
    * - R13
      - Four 83 um lanes and a 115 um hub needed 447 um on a 444 um core, and the 42 um
        coefficient table could not stand above a 43.2 um reference group in a 74 um strip.
@@ -149,7 +150,7 @@ committed run, and C1 for the crossing check on the final netlist.
      - Two plain flip-flops follow each asynchronously cleared synchronizer. All synchronous
        resets of the domain, and the reset state sent to the other domain, come from the second.
      - ``+test=core_reset`` and ``+test=axi_reset``, and the crossing check
-     - open
+     - passes
    * - C2
      - Verdicts carried no segment number, so after a core reset the buffer manager assigned a
        track's verdicts to the segment one off.
