@@ -23,6 +23,9 @@ function:
 
 include tb/bench.mk
 include tools/sim.mk
+# own checks read the routed netlist
+CHECK_NETLIST = $(FLOW_DIR)/final.v
+
 include tools/tools.mk
 include tools/checks.mk
 
@@ -33,12 +36,24 @@ check-slvt: $(CHECK_NETLIST)
 
 # continuous integration: each step runs, and the summary line counts them
 CI_STEPS := model-test function-ci synth place timing check-floorplan early picture \
-            check-scan-shift check-reset-x check-slvt check-equivalence
+            final check-routed check-scan-shift check-reset-x check-slvt check-equivalence
 
-.PHONY: function-ci $(addprefix ci-,$(CI_STEPS))
+.PHONY: function-ci check-routed $(addprefix ci-,$(CI_STEPS))
 
 function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# legal macros, connected supplies, every net routed without a router violation, and no negative
+# slack in any mode or corner, each unless signoff/pending lists it
+check-routed: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack --out build/signoff/routed
+
+# the whole sign-off run and the own checks, from a clean checkout to GDS
+signoff: final
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	$(MAKE) --no-print-directory check-floorplan check-scan-shift check-reset-x check-slvt check-equivalence \
+	  || status=1; \
+	exit $$status
 
 $(addprefix ci-,$(CI_STEPS)): ci-%:
 	@echo "=== $*"
