@@ -5,40 +5,54 @@ read-back of 32 freshly written tracks with pattern-dependent noise-predictive s
 lanes, compares the decisions with the written bits, and returns one 64-bit verdict per 1,024-bit
 segment (bit errors, low-margin bits, longest burst). The block is one flat level on ASAP7 with
 three detector lanes, a dispatcher, a reference buffer, a grader and an AXI4-Lite register file:
-about 93,500 placed cells and 21 SRAMs, aimed at 1.12 GHz at SS, 0.63 V, 100 C.
+86,874 synthesized cells and 21 SRAMs, closed at 1.12 GHz at SS, 0.63 V, 100 C in its first whole
+sign-off run. It is not signed off yet: the grid's DRC and IR drop are open.
 
 ![Placed layout: lane 0, lane 1, hub with the reference banks and the coefficient table, lane 2](runs/placed.png)
 
 ## Targets and results
 
-Figures name the run and commit that gave them (see `runs/`). Timing figures rest on the SRAMs'
+Figures name the run that gave them (see `runs/`). W1 is the first whole sign-off run, on the
+routed design R5 (RTL of 121bef1, flow of 91133eb). Timing figures rest on the SRAMs'
 typical-only timing view and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (placed, ideal clocks) | 892.8 ps met | WNS -18.5 ps, 2 endpoints | P8, 035c561 |
-| AXI clock at SS (placed, ideal clocks) | 1785.6 ps met | WNS +242.1 ps | P8, 035c561 |
-| Lane throughput (workload run) | at least 92.9% | 93.84% | bench, 035c561 |
-| Verdict latency (latency run) | at most 320 cycles | 302 cycles | bench, 035c561 |
-| Cells, planned 80,000 (LANES from 2 to 4) | nearest with LANES | 89,204 synthesized with LANES = 3 | S2, 035c561 |
-| SLVT share of cells | at most 32% | 0% (placed) | P8, 035c561 |
-| Placed utilization, 6:1 outline | 62% | 63.6%, core 440.0 x 73.4 um | P8, 035c561 |
-| Static IR drop per rail | at most 3% | not run yet | |
-| Hold at FF after the clock tree | met | not run yet | |
-| Global-route capacitance and WNS correlation | 10% on 90% of nets, 25 ps | not run yet | |
+| Core and AXI clocks at SS, both modes | 892.8 ps and 1785.6 ps met | setup +19.8 ps, all corners and modes pass | W1 |
+| Hold at FF after the clock tree | met | +9.2 ps | W1 |
+| Lane throughput (workload run) | at least 92.9% | 93.84% | W1 |
+| Verdict latency (latency run) | at most 320 cycles | 302 cycles | W1 |
+| Cells, planned 80,000 (LANES from 2 to 4) | nearest with LANES | 86,874 synthesized with LANES = 3 | W1 |
+| SLVT share of cells | at most 32% | 0% | R5 |
+| Utilization, 6:1 outline | 62% at RTL freeze | 62% by synthesis, 64.8% routed; core 440.6 x 73.2 um | R5 |
+| Static IR drop per rail | at most 3% | VDD 12.67%, VSS 10.98% (open) | W1 |
+| DRC | no class beyond a stock block's | 1,808 grid via markers (open) | W1 |
+| Global-route capacitance within 10% of extracted | 90% of nets over 20 um | 57.6% (open) | R5 |
+| Global-route WNS within 25 ps of signed-off WNS | 25 ps | 5.6 ps (global route +14.2 ps, signed off +19.8 ps) | R5, W1 |
+| ACS and traceback step | one cycle each | one cycle each (RTL) | |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and the review table (`doc/`); the bit-exact reference
-model and its generated bench data; the full RTL with three lanes; the self-checking testbench
-with twelve runs, which passes in the sign-off command's `lock`, `design` and `bench` checks; the
-constraints of both modes; synthesis, the designed floorplan, power grid, scan swap and stitch,
-and timing-driven placement, which CI runs at full size with the early sign-off run and the
-floorplan check.
+RTL freeze is declared at commit 121bef1: the RTL has not changed since, and later changes need a
+reason from a report, a review or a failing test. The outline is frozen with it: 62% utilization
+of the synthesized cells with scan plus the macros at 6:1 gives a core of 440.6 x 73.2 um and a
+die of 444.9 x 77.5 um (34,476 um2).
 
-Open: the mutant bars (see `signoff/pending` where listed), the clock tree, routing and the GDS,
-the whole sign-off run in both modes, coverage, equivalence and the project's own checks on the
-routed design. The design is not signed off.
+Closed: the specification, the interface and the review table (`doc/`); the bit-exact reference
+model and its bench data; the RTL with three lanes; the self-checking testbench with twelve runs;
+the constraints of both modes; synthesis, floorplan, power grid, scan, placement, clock trees,
+routing and the GDS. In W1, 23 checks pass, among them bench and gate-level simulation, coverage
+(lines 99.4%, branches 98.5%), equivalence, crossings, slack in both modes at SS, TT and FF,
+clocks, electrical, LVS, routing and power (127 mW). The project's own checks pass on the routed
+netlist: scan shift through all 64 chains, no unknown control output after reset, SLVT share, the
+floorplan check and the equivalence proof against the RTL.
+
+Open, each listed in `signoff/pending` with its figure: the grid's DRC markers (V6 spacing and
+M7 width in the stacked M6-to-M8 via arrays), the static IR drop, the control-mutant bar (13 of
+20; the seven survivors were traced and none is reachable from legal inputs), and the
+capacitance correlation. The structure and rtl misses of W1 are answered in
+`signoff/hurley_sova.toml` (reserved verdict bits and ignored address bits under `[[allow]]`, and
+three register arrays that the own equivalence proof covers under `[[retimed]]`).
 
 ## Building and testing
 
@@ -46,18 +60,20 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the model's self-checks, the sign-off command's `lock`, `design`, `bench` and `mutants`
-checks, synthesis, the layout through placement, placed timing, the floorplan and scan check, the
-early sign-off run on the placed DEF and the layout picture, and ends with a line
-`N passed, N failed`. Single steps: `make bench` (Verilator), `make sim` (the four-state
-simulator), `make synth`, `make place`, `make timing`, `make check-floorplan`, `make early`.
-Results go under `build/`.
+It runs the model's self-checks; the sign-off command's `lock`, `design`, `bench` and `mutants`
+checks; synthesis, the layout to the routed design and GDS; placed timing, the floorplan and scan
+check and the early sign-off run; the sign-off command's `macros`, `grid`, `routing` and `slack`
+checks on the routed design; the scan shift, reset, SLVT and equivalence checks; and ends with a
+line `N passed, N failed`. `make signoff` builds the GDS and runs the whole sign-off and the own
+checks. Single steps: `make bench` (Verilator), `make sim` (four-state simulator), `make synth`,
+`make place`, `make route`, `make final`, `make check-floorplan`, `make early`. Results go under
+`build/`.
 
 ## Tools
 
-The project needs the machine's `signoff` command for sign-off, Verilator, OpenROAD and Python 3
-with NumPy. Synthesis, layout, four-state simulation and equivalence use the tools listed in
-`tools/README.rst`, which also says which tool runs each step.
+The project needs the machine's `signoff` command for sign-off, Verilator, OpenROAD, KLayout and
+Python 3 with NumPy. Synthesis, layout, four-state simulation and equivalence use the tools listed
+in `tools/README.rst`, which also says which tool runs each step.
 
 ## Layout of the repository
 
@@ -68,9 +84,10 @@ with NumPy. Synthesis, layout, four-state simulation and equivalence use the too
 | `tb/` | testbench and behavioural models of the SRAMs and the clock gate |
 | `model/` | reference model, its self-checks and the bench data generator |
 | `tests/cases/` | bench data written by the generator |
+| `tests/` | scripts that show each own check failing on a damaged input |
 | `constraints/` | SDC by mode |
 | `flow/` | technology set-up generator and layout scripts |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `runs/` | table and records of the runs |
+| `runs/` | table and records of the runs, the first whole sign-off record and `signoff.csv` |
 | `tools/` | tool rules, synthesis script and tool notes |
