@@ -37,3 +37,7 @@ no overflow; it was not repeated on P8. The floorplan check passes on
 the placed DEF (pins on their edges, banks facing their channels, 64 chains of 211 to 213 flops,
 signals on M1 to M7, every handshake output from a flip-flop), and the early sign-off run passes.
 Not run at this stage: clock tree, detailed routing, hold at FF, IR drop.
+
+The picture in ``placed.png`` is of run P9 (RTL of 121bef1, flow of 91133eb), which is the
+placement that the routed runs and the first whole sign-off run start from, and ``routed.png`` is
+of run R5.
