@@ -57,8 +57,8 @@ arrays (the branch metrics' ``metric`` and ``error1``, and the grader's input re
 final netlist, although the equivalence check of the same run proved every register of the final
 netlist equal to the synthesized one, and the project's own proof of the final netlist against the
 RTL (``make check-equivalence``) passes. They are listed under ``[[retimed]]``. A later run of the structure and rtl checks alone,
-with these entries, passed both (rtl on 64 random runs of 20,000 cycles for the unpaired
-registers, 25 minutes).
+with these entries, passed both in 25 minutes. Its note says that 2,336 of 44,815 compare points rest on 20,000
+random cycles rather than a proof.
 
 The DRC markers come from the grid. pdngen joins the M6 straps to the M8 mesh with stacked
 via arrays whose V6 cuts stand closer than the deck's 45 nm, and whose M7 landing shapes are
