@@ -39,11 +39,15 @@ set grid(m6_pitch) 5.4
 set grid(m6_offset) 0.513
 set grid(sram_m5_pitch) 2.7
 set grid(sram_halo) 1.0
+set grid(m7_width) 0.544
+set grid(m7_pitch) 5.4
+set grid(m7_offset) 1.35
 set grid(m8_width) 1.6
-set grid(m8_pitch) 12.0
+set grid(m8_pitch) 6.0
 set grid(m9_width) 1.6
-set grid(m9_pitch) 20.0
-set grid(m6_m8_cut_pitch) 0.114
+set grid(m9_pitch) 10.0
+set grid(m6_m7_cut_pitch) 0.078
+set grid(m7_m8_cut_pitch) 0.078
 set grid(m8_m9_cut_pitch) 0.114
 
 # placement
