@@ -6,7 +6,8 @@ lanes, compares the decisions with the written bits, and returns one 64-bit verd
 segment (bit errors, low-margin bits, longest burst). The block is one flat level on ASAP7 with
 three detector lanes, a dispatcher, a reference buffer, a grader and an AXI4-Lite register file:
 86,874 synthesized cells and 21 SRAMs, closed at 1.12 GHz at SS, 0.63 V, 100 C in its first whole
-sign-off run. It is not signed off yet: the grid's DRC and IR drop are open.
+sign-off run. It is not signed off yet: the control-mutant bar and the capacitance correlation are
+open, and the whole run has not been repeated since the grid was mended.
 
 ![Placed layout: lane 0, lane 1, hub with the reference banks and the coefficient table, lane 2](runs/placed.png)
 
@@ -25,8 +26,8 @@ typical-only timing view and are estimates.
 | Cells, planned 80,000 (LANES from 2 to 4) | nearest with LANES | 86,874 synthesized with LANES = 3 | W1 |
 | SLVT share of cells | at most 32% | 0% | R5 |
 | Utilization, 6:1 outline | 62% at RTL freeze | 62% by synthesis, 64.8% routed; core 440.6 x 73.2 um | R5 |
-| Static IR drop per rail | at most 3% | VDD 12.67%, VSS 10.98% (open) | W1 |
-| DRC | no class beyond a stock block's | 1,808 grid via markers (open) | W1 |
+| Static IR drop per rail | at most 3% | VDD 1.39%, VSS 0.79%, fed at every M9 strap (W1: 12.67%) | R6 |
+| DRC | no class beyond a stock block's | 0 (W1: 1,808 grid via markers) | R6 |
 | Global-route capacitance within 10% of extracted | 90% of nets over 20 um | 57.6% (open) | R5 |
 | Global-route WNS within 25 ps of signed-off WNS | 25 ps | 5.6 ps (global route +14.2 ps, signed off +19.8 ps) | R5, W1 |
 | ACS and traceback step | one cycle each | one cycle each (RTL) | |
@@ -47,10 +48,13 @@ clocks, electrical, LVS, routing and power (127 mW). The project's own checks pa
 netlist: scan shift through all 64 chains, no unknown control output after reset, SLVT share, the
 floorplan check and the equivalence proof against the RTL.
 
-Open, each listed in `signoff/pending` with its figure: the grid's DRC markers (V6 spacing and
-M7 width in the stacked M6-to-M8 via arrays), the static IR drop, the control-mutant bar (13 of
-20; the seven survivors were traced and none is reachable from legal inputs), and the
-capacitance correlation. The structure and rtl misses of W1 are answered in
+Open, each listed in `signoff/pending` with its figure: the control-mutant bar (13 of 20; the
+seven survivors were traced and none is reachable from legal inputs) and the capacitance
+correlation (57.6% of long nets within 10%, against 90%). W1 also failed the grid's DRC and IR
+drop; the grid now joins M6 to the M8/M9 mesh through vertical M7 straps, and in the trial build
+R6 both checks pass, with routing and slack, but the whole run has not been repeated on it. The
+IR figure feeds each rail at every M9 strap; the bump array over the block is not modelled yet,
+so it is a lower bound. The structure and rtl misses of W1 are answered in
 `signoff/hurley_sova.toml` (reserved verdict bits and ignored address bits under `[[allow]]`, and
 three register arrays that the own equivalence proof covers under `[[retimed]]`).
 
