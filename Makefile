@@ -51,7 +51,7 @@ check-routed: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v
 # the whole sign-off run and the own checks, from a clean checkout to GDS
 signoff: final
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	$(MAKE) --no-print-directory check-floorplan check-scan-shift check-reset-x check-slvt check-equivalence \
+	$(MAKE) --no-print-directory check-floorplan check-scan-shift check-reset-x check-slvt check-equivalence correlate \
 	  || status=1; \
 	exit $$status
 
