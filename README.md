@@ -19,8 +19,8 @@ typical-only timing view and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core and AXI clocks at SS, both modes | 892.8 ps and 1785.6 ps met | setup +19.8 ps, all corners and modes pass | W1 |
-| Hold at FF after the clock tree | met | +9.2 ps | W1 |
+| Core and AXI clocks at SS, both modes | 892.8 ps and 1785.6 ps met | setup +19.8 ps, all corners and modes pass; +17.2 ps with the mended grid | W1, R6 |
+| Hold at FF after the clock tree | met | +9.2 ps; +8.0 ps with the mended grid | W1, R6 |
 | Lane throughput (workload run) | at least 92.9% | 93.84% | W1 |
 | Verdict latency (latency run) | at most 320 cycles | 302 cycles | W1 |
 | Cells, planned 80,000 (LANES from 2 to 4) | nearest with LANES | 86,874 synthesized with LANES = 3 | W1 |
