@@ -21,7 +21,7 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 run_logged = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 .PHONY: setup synth floorplan place timing picture check-floorplan early setup-always FORCE \
-  cts grt route final gds correlate
+  cts grt route final gds correlate views
 
 # Each stage depends on a stamp that is rewritten only when the content of its inputs changes,
 # so a fresh checkout or a touched file with the same content redoes nothing.
@@ -125,6 +125,30 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/picture.tcl
 correlate: $(FLOW_DIR)/reports/correlation.txt
 $(FLOW_DIR)/reports/correlation.txt: $(FLOW_DIR)/7_route.odb flow/correlate.py
 	python3 flow/correlate.py --flow-dir $(FLOW_DIR) --setup $(SETUP_DIR)/setup.mk --fit $(FLOW_DIR)/layer_rc.tcl
+
+# Hand-off views: abstract LEF and a timing model a corner, each corner in a session of its own,
+# beside copies of the routed netlist, GDS, parasitics and constraints.
+VIEW_DIR ?= $(BUILD)/views
+VIEW_SDC ?= constraints/views.sdc
+VIEW_COPIES := $(VIEW_DIR)/hurley_sova.v $(VIEW_DIR)/hurley_sova.gds $(VIEW_DIR)/hurley_sova.spef \
+  $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc $(VIEW_DIR)/netlist_trace.tcl
+views: $(VIEW_DIR)/hurley_sova_ss.lib $(VIEW_DIR)/hurley_sova_ff.lib $(VIEW_DIR)/hurley_sova.lef $(VIEW_COPIES)
+STAMP_INPUTS_views = $(FLOW_DIR)/final.def flow/views.tcl $(VIEW_SDC) $(FLOW_COMMON)
+$(call layout_stamp,views): $(FLOW_DIR)/7_route.odb
+$(VIEW_DIR)/hurley_sova_%.lib: $(call layout_stamp,views)
+	mkdir -p $(VIEW_DIR)
+	$(call run_logged,$(FLOW_ENV) CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_SDC) $(LAYPNR) flow/views.tcl,$(VIEW_DIR)/views_$*.log)
+$(VIEW_DIR)/hurley_sova.lef: $(VIEW_DIR)/hurley_sova_ss.lib
+$(VIEW_DIR)/hurley_sova.v: $(FLOW_DIR)/final.v
+	mkdir -p $(VIEW_DIR) && cp $< $@
+$(VIEW_DIR)/hurley_sova.gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(VIEW_DIR) && cp $< $@
+$(VIEW_DIR)/hurley_sova.spef: $(FLOW_DIR)/7_route.odb
+	mkdir -p $(VIEW_DIR) && cp $(FLOW_DIR)/7_route.spef $@
+$(VIEW_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(VIEW_DIR) && cp $< $@
+$(VIEW_DIR)/netlist_trace.tcl: constraints/netlist_trace.tcl
+	mkdir -p $(VIEW_DIR) && cp $< $@
 
 $(FLOW_DIR)/reports/placed_timing.txt: $(FLOW_DIR)/4_place.odb flow/report_timing.tcl $(FLOW_COMMON)
 	$(call run_logged,$(FLOW_ENV) $(LAYPNR) flow/report_timing.tcl,$(FLOW_DIR)/logs/5_timing.log)
