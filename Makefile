@@ -34,9 +34,15 @@ include tools/checks.mk
 check-slvt: $(CHECK_NETLIST)
 	$(PYTHON) checks/slvt_share.py $(CHECK_NETLIST)
 
+# the hand-off views against the routed netlist and layout
+.PHONY: check-views
+check-views: views
+	$(PYTHON) checks/views_check.py --netlist $(VIEW_DIR)/hurley_sova.v --def $(FLOW_DIR)/final.def \
+	  --lef $(VIEW_DIR)/hurley_sova.lef --slow $(VIEW_DIR)/hurley_sova_ss.lib --fast $(VIEW_DIR)/hurley_sova_ff.lib
+
 # continuous integration: each step runs, and the summary line counts them
 CI_STEPS := model-test function-ci synth place timing check-floorplan early picture \
-            final check-routed check-scan-shift check-reset-x check-slvt check-equivalence
+            final check-routed check-scan-shift check-reset-x check-slvt check-views check-equivalence
 
 .PHONY: function-ci check-routed $(addprefix ci-,$(CI_STEPS))
 
@@ -51,7 +57,7 @@ check-routed: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v
 # the whole sign-off run and the own checks, from a clean checkout to GDS
 signoff: final
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	$(MAKE) --no-print-directory check-floorplan check-scan-shift check-reset-x check-slvt check-equivalence correlate \
+	$(MAKE) --no-print-directory check-floorplan check-scan-shift check-reset-x check-slvt check-views check-equivalence correlate \
 	  || status=1; \
 	exit $$status
 

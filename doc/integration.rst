@@ -171,27 +171,50 @@ block.
 Hand-off views
 --------------
 
-The Makefile builds every view from the final routed layout.
+``make views`` writes every view from the routed layout into ``build/views/``, and
+``make check-views`` holds them to the routed netlist and layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - the layout with the SRAM macros merged
+     - ``hurley_sova.gds``
+     - the layout with the standard cells merged; the SRAMs stay abstract cells
    * - LEF
-     - outline, pins and routing blockages
+     - ``hurley_sova.lef``
+     - outline, signal pins, the VDD and VSS pins, and every layer that the block uses blocked
+       over the whole die
    * - Liberty
-     - timing model at the slow and fast corners
+     - ``hurley_sova_ss.lib``, ``hurley_sova_ff.lib``
+     - timing model at the slow (SS) and the fast (FF) corner, each written in a session with that
+       corner alone
    * - netlist
-     - routed gate-level Verilog with the scan chains stitched
+     - ``hurley_sova.v``
+     - routed gate-level Verilog with the scan chains stitched; fill and tap cells left out
    * - SPEF
-     - extracted parasitics at each corner
+     - ``hurley_sova.spef``
+     - parasitics of the routed layout, extracted with the kit's one set of extraction rules
    * - SDC
-     - the block's constraints for the functional and shift modes
+     - ``func.sdc``, ``shift.sdc``, ``netlist_trace.tcl``
+     - the block's constraints for the functional and shift modes; both source the sign-off
+       command's helper for the mean clock arrival, and ``netlist_trace.tcl`` beside them
 
-The SRAMs have only a typical timing view, so every timing figure through them is an estimate.
+The timing models are written with ``constraints/views.sdc``: the two clocks on the built tree and
+the functional mode, without port budgets, drivers, loads, uncertainty or on-chip variation, which
+belong to the level that places the block. A driving cell in that file would be counted into every
+arc of the models. The check fails when a port is missing from the LEF or a model or has another
+direction there, when the LEF's outline is not the die, when a model lacks the clock pins or the
+setup, hold and clock-to-output arcs of either clock, or when a clock-to-output arc of the fast
+model is not faster than the slow one's, which is what a model written with both corners loaded
+shows. ``tests/views_fails.sh`` shows it failing on a LEF without one pin and on the slow model
+standing as the fast one.
+
+The SRAMs have only a typical timing view, so every timing figure through them is an estimate. The
+clock insertion delay in the models is 194 to 297 ps at SS and 117 to 178 ps at FF (layout
+built at commit 8082ffb, read from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs).
 
 Bringing the block up
 ---------------------

@@ -1,0 +1,20 @@
+# Hand-off views of the routed block, one corner a session
+# A session with several corners loaded gives the fast view the slow corner's delays, so each
+# corner's timing model is written by a session of its own (CORNER = ss or ff). The abstract LEF
+# does not depend on the corner and is written with the slow one.
+
+source [file join [file dirname [info script]] common.tcl]
+set corner $::env(CORNER)
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+
+read_libraries $corner
+read_db [file join $flow_dir 7_route.odb]
+read_spef [file join $flow_dir 7_route.spef]
+read_sdc $::env(VIEW_SDC)
+
+write_timing_model -library_name hurley_sova_$corner -cell_name hurley_sova \
+  [file join $view_dir hurley_sova_$corner.lib]
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers [file join $view_dir hurley_sova.lef]
+}
