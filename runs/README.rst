@@ -144,6 +144,17 @@ and the reasons.
      - 0
      -
 
+   * - W2
+     - 121bef1 (RTL), b1abb3a (layout as R6)
+     - whole sign-off
+     - 86,874 (synthesized)
+     - +17.2 (worst of both clocks)
+     - 0
+     - +8.0 (FF)
+     -
+     - 0
+     - 12,815
+
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925
 with three). Placement areas are standard cells alone. The overflow of P7 is that of a global
@@ -156,7 +167,7 @@ the derated capacity by one track; detailed routing ended with no violation.
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the placed timing),
 ``clock_tree_and_routing.rst`` (trees, SRAM taps, routing and the layer fit),
 ``signoff_first_whole.rst`` (the first whole sign-off run, W1), ``grid.rst`` (the grid's DRC and
-IR fix, R6).
+IR fix, R6), ``signoff_second_whole.rst`` (the whole run on the mended grid, W2).
 
 RTL freeze is at 121bef1, and the outline is frozen with it: a core of 440.6 x 73.2 um (8,159
 sites by 271 rows) and a die of 444.9 x 77.5 um, from 62% utilization of the synthesized cells

@@ -5,31 +5,32 @@ read-back of 32 freshly written tracks with pattern-dependent noise-predictive s
 lanes, compares the decisions with the written bits, and returns one 64-bit verdict per 1,024-bit
 segment (bit errors, low-margin bits, longest burst). The block is one flat level on ASAP7 with
 three detector lanes, a dispatcher, a reference buffer, a grader and an AXI4-Lite register file:
-86,874 synthesized cells and 21 SRAMs, closed at 1.12 GHz at SS, 0.63 V, 100 C in its first whole
+86,874 synthesized cells and 21 SRAMs, closed at 1.12 GHz at SS, 0.63 V, 100 C in its whole
 sign-off run. It is not signed off yet: the control-mutant bar and the capacitance correlation are
-open, and the whole run has not been repeated since the grid was mended.
+open.
 
 ![Placed layout: lane 0, lane 1, hub with the reference banks and the coefficient table, lane 2](runs/placed.png)
 
 ## Targets and results
 
-Figures name the run that gave them (see `runs/`). W1 is the first whole sign-off run, on the
-routed design R5 (RTL of 121bef1, flow of 91133eb). Timing figures rest on the SRAMs'
-typical-only timing view and are estimates.
+Figures name the run that gave them (see `runs/`). W2 is the whole sign-off run on the routed
+design with the mended grid (RTL of 121bef1, layout built at b1abb3a); W1 was the first one, on the
+old grid. Timing figures rest on the SRAMs' typical-only timing view and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core and AXI clocks at SS, both modes | 892.8 ps and 1785.6 ps met | setup +19.8 ps, all corners and modes pass; +17.2 ps with the mended grid | W1, R6 |
-| Hold at FF after the clock tree | met | +9.2 ps; +8.0 ps with the mended grid | W1, R6 |
-| Lane throughput (workload run) | at least 92.9% | 93.84% | W1 |
-| Verdict latency (latency run) | at most 320 cycles | 302 cycles | W1 |
-| Cells, planned 80,000 (LANES from 2 to 4) | nearest with LANES | 86,874 synthesized with LANES = 3 | W1 |
+| Core and AXI clocks at SS, both modes | 892.8 ps and 1785.6 ps met | setup +17.2 ps, all corners and modes pass | W2 |
+| Hold at FF after the clock tree | met | +8.0 ps | W2 |
+| Lane throughput (workload run) | at least 92.9% | 93.84% | W2 |
+| Verdict latency (latency run) | at most 320 cycles | 302 cycles | W2 |
+| Cells, planned 80,000 (LANES from 2 to 4) | nearest with LANES | 86,874 synthesized with LANES = 3 | W2 |
 | SLVT share of cells | at most 32% | 0% | R5 |
 | Utilization, 6:1 outline | 62% at RTL freeze | 62% by synthesis, 64.8% routed; core 440.6 x 73.2 um | R5 |
-| Static IR drop per rail | at most 3% | VDD 1.39%, VSS 0.79%, fed at every M9 strap (W1: 12.67%) | R6 |
-| DRC | no class beyond a stock block's | 0 (W1: 1,808 grid via markers) | R6 |
-| Global-route capacitance within 10% of extracted | 90% of nets over 20 um | 57.6% (open) | R5 |
-| Global-route WNS within 25 ps of signed-off WNS | 25 ps | 5.6 ps (global route +14.2 ps, signed off +19.8 ps) | R5, W1 |
+| Static IR drop per rail | at most 3% | VDD 1.39%, VSS 0.79%, fed at every M9 strap (W1: 12.67%) | W2 |
+| DRC | no class beyond a stock block's | 0 (W1: 1,808 grid via markers) | W2 |
+| Power on the workload run | reported | 127.2 mW at SS | W2 |
+| Global-route capacitance within 10% of extracted | 90% of nets over 20 um | 58.1% (open) | R6 |
+| Global-route WNS within 25 ps of signed-off WNS | 25 ps | 4.1 ps (global route +13.1 ps, signed off +17.2 ps) | R6, W2 |
 | ACS and traceback step | one cycle each | one cycle each (RTL) | |
 
 ## What is closed and what is open
@@ -42,21 +43,17 @@ die of 444.9 x 77.5 um (34,476 um2).
 Closed: the specification, the interface and the review table (`doc/`); the bit-exact reference
 model and its bench data; the RTL with three lanes; the self-checking testbench with twelve runs;
 the constraints of both modes; synthesis, floorplan, power grid, scan, placement, clock trees,
-routing and the GDS. In W1, 23 checks pass, among them bench and gate-level simulation, coverage
-(lines 99.4%, branches 98.5%), equivalence, crossings, slack in both modes at SS, TT and FF,
-clocks, electrical, LVS, routing and power (127 mW). The project's own checks pass on the routed
-netlist: scan shift through all 64 chains, no unknown control output after reset, SLVT share, the
-floorplan check and the equivalence proof against the RTL.
+routing and the GDS; the hand-off views. In W2, 27 checks pass, among them bench and gate-level
+simulation, coverage (lines 99.4%, branches 98.5%), equivalence, structure, the rtl proof,
+crossings, slack in both modes at SS, TT and FF, clocks, electrical, LVS, routing, DRC, power
+(127 mW) and IR drop. The project's own checks pass on the routed netlist: scan shift through all
+64 chains, no unknown control output after reset, SLVT share, the floorplan check, the hand-off
+views and the equivalence proof against the RTL.
 
-Open, each listed in `signoff/pending` with its figure: the control-mutant bar (13 of 20; the
-seven survivors were traced and none is reachable from legal inputs) and the capacitance
-correlation (57.6% of long nets within 10%, against 90%). W1 also failed the grid's DRC and IR
-drop; the grid now joins M6 to the M8/M9 mesh through vertical M7 straps, and in the trial build
-R6 both checks pass, with routing and slack, but the whole run has not been repeated on it. The
-IR figure feeds each rail at every M9 strap; the bump array over the block is not modelled yet,
-so it is a lower bound. The structure and rtl misses of W1 are answered in
-`signoff/hurley_sova.toml` (reserved verdict bits and ignored address bits under `[[allow]]`, and
-three register arrays that the own equivalence proof covers under `[[retimed]]`).
+Open, each listed in `signoff/pending` with its figure: the control-mutant bar (13 of 20 in W2)
+and the capacitance correlation (58.1% of long nets within 10%, against 90%). The IR figure feeds
+each rail at its 44 M9 pin shapes, which is the block's own share of the drop. The chip's bump
+pitch is not fixed yet, so no run with the bumps as sources has been made.
 
 ## Building and testing
 
@@ -67,9 +64,11 @@ The test command, which CI runs on a clean checkout, is:
 It runs the model's self-checks; the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks; synthesis, the layout to the routed design and GDS; placed timing, the floorplan and scan
 check and the early sign-off run; the sign-off command's `macros`, `grid`, `routing` and `slack`
-checks on the routed design; the scan shift, reset, SLVT and equivalence checks; and ends with a
-line `N passed, N failed`. `make signoff` builds the GDS and runs the whole sign-off and the own
-checks. Single steps: `make bench` (Verilator), `make sim` (four-state simulator), `make synth`,
+checks on the routed design; the scan shift, reset, SLVT, hand-off view and equivalence checks;
+and ends with a line `N passed, N failed`. `make signoff` builds the GDS and runs the whole
+sign-off and the own checks. `make views` writes the hand-off views (GDS, abstract LEF, Liberty at
+SS and FF, routed netlist, SPEF and SDC) into `build/views/`, as the integration notes describe.
+Single steps: `make bench` (Verilator), `make sim` (four-state simulator), `make synth`,
 `make place`, `make route`, `make final`, `make check-floorplan`, `make early`. Results go under
 `build/`.
 
