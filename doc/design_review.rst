@@ -5,7 +5,8 @@ The plan was reviewed before any design work began. Each reading was independent
 only the requirements and the plan. The readers worked concrete cases through the plan step by
 step (normal traffic, resets and mode changes, timing and floorplan budgets) and reported only the
 faults they could show with a failing case. Findings R1 to R13 come from the first round and C1
-to C6 from a second reading of the revised plan. Every fix below is now in the specification.
+to C6 from a second reading of the revised plan. C7 came up later, while a directed test of the
+late-reference rule was written. Every fix below is now in the specification.
 
 A finding is serious when the block would hang, lose or misreport a verdict, or miss its rate. It
 is minor when a budget or an estimate was wrong but the block would still work. Bench runs are
@@ -190,10 +191,22 @@ after the tree, 2,340 hold buffers, SRAM inputs +17.7 ps) and the first whole si
        discard is cancelled when a later reference begins.
      - ``+test=late_ref``, after a core reset
      - passes
+   * - C7
+     - A lookup that found no reference took a complete reference of seq + 2, not yet looked up,
+       for seq - 2 still in grading, and set a discard. The reference four segments on was then
+       dropped, and that segment lost its check. The source rule "at most two segments ahead"
+       also left open where it counts from.
+     - serious
+     - A slot goes into grading at its lookup, only a reference that has not been looked up
+       counts as later, and lookups are taken in the order in which their segments opened. A
+       reference may begin at most two segments ahead of the oldest segment of its track not
+       yet sent in full, and the testbench checks its own source against it.
+     - ``+test=late_ref``, track 7 sequences
+     - passes
 
 Two points were noted and left to the design, with no failing case to show yet. The static IR
 drop of 3% per rail is 18.9 mV at about 143 mA, which needs less than 0.13 ohm per rail from bump
 to cell, and only a grid run can show that. The power density is about 2.7 W/mm2, so the mesh on
 M8 and M9 must be dense. Both are judged by the IR-drop check at sign-off, which gave 1.39% on
-VDD and 0.79% on VSS with the mended grid, fed at every M9 strap. A run with the bump array as
-sources is still to come.
+VDD and 0.79% on VSS with the mended grid, fed at every M9 strap. That is the block's own share
+of the drop. A run with the bump array as sources waits for the chip's bump pitch.

@@ -241,8 +241,10 @@ Reference port
 A reference beat transfers like a sample beat. While no beat waits, the port takes a beat at
 least every second cycle, which is far more than the references need. A reference is 16 beats
 in order, the first with ``ref_first`` set, and references of different tracks may be
-interleaved beat by beat. Each track's references come in the order of its segments, at most two
-segments ahead.
+interleaved beat by beat. Each track's references come in the order of its segments. A reference
+may begin only when it is at most two segments ahead of the oldest segment of its track that has
+not been sent in full, because the 2-bit seq cannot tell it from the reference of the segment four
+before it.
 
 The grader looks up a segment's reference when the lane starts to write the segment's block 2.
 That happens after the segment's 32nd sample beat has transferred, so a reference whose 16th

@@ -242,14 +242,18 @@ Reference buffer
 
 The reference port delivers 16 beats of 64 written bits per segment. Bit i of beat w is the
 written bit of position 64 w + i. The tag is ``ref_track``, ``ref_seq`` and ``ref_first``, with the
-same meaning as for samples. References arrive in the order of their segments per track, at most
-two segments ahead, and references of different tracks may be interleaved beat by beat.
+same meaning as for samples. References arrive in the order of their segments per track, and
+references of different tracks may be interleaved beat by beat. A reference may begin only when it
+is at most two segments ahead of the oldest segment of its track that has not been sent in full.
+For example, with segments 4, 5 and 6 of a track open, the reference of segment 7 may begin only
+after segment 4's last beat. The rule keeps every reference of a track apart from the one four
+segments earlier, which has the same seq.
 
 Each track has two slots of 16 words, slot = seq mod 2, in bank track / 4 at word
 32 (track mod 4) + 16 slot + beat. So 32 tracks x 2 slots x 16 words fill the eight banks.
 
-A slot is empty, filling (with its seq and beat count) or complete. An accepted reference beat is
-handled as follows.
+A slot is empty, filling (with its seq and beat count), complete, or in grading once its segment
+has looked it up. An accepted reference beat is handled as follows.
 
 #. If the track is discarding this seq, the beat is dropped. The discard ends after the 16th beat.
 #. If a slot of the track is filling this seq, the beat is written there.
@@ -265,7 +269,15 @@ at once. If the slot was filling, the rest of that reference is discarded. If no
 arrived, the track is marked to discard that seq when its first beat arrives. No discard is set if
 a later reference of the track has already begun, and a pending discard is cancelled when a first
 beat of another seq of that track arrives, because references of a track come in order and a
-reference that was lost to a core reset will never come.
+reference that was lost to a core reset will never come. A later reference is one that has not been
+looked up yet, in the other slot with seq + 1 or in this slot with seq + 2. A slot in grading holds
+an older segment's reference (seq - 2 or seq - 3 has the same tag bits), so it never counts.
+
+Lookups are taken in the order in which their segments opened. A lane whose segment is ready for
+its lookup waits while a segment that opened earlier, in any lane, has not been looked up. Lanes
+reach block 2 a few cycles apart, depending on their credits and periods, so without this rule the
+lookup of seq s could come before that of seq s - 2, whose unread reference would then pass for
+seq + 2. The wait is a few cycles, far less than the period before D decodes block 0.
 
 The same release happens for a segment whose opening beat was dropped because opening was
 disabled, so no slot stays occupied by a reference that nothing will read.
