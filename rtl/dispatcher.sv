@@ -36,6 +36,7 @@ module dispatcher #(
 
   input  logic               can_reserve,
   output logic               reserve,
+  output logic [LANES-1:0]   open_lane,
   output logic               drop_valid,
   output logic [4:0]         drop_track,
   output logic [1:0]         drop_seq,
@@ -335,10 +336,14 @@ module dispatcher #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserve    <= 1'b0;
+      open_lane  <= '0;
       drop_valid <= 1'b0;
     end else begin
       reserve    <= open_segment;
       drop_valid <= drop_disabled;
+      for (int lane = 0; lane < LANES; lane++) begin
+        open_lane[lane] <= open_segment && free_lane == 2'(lane);
+      end
     end
   end
 

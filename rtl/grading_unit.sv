@@ -26,6 +26,7 @@ module grading_unit #(
   input  logic [4:0]           drop_track,
   input  logic [1:0]           drop_seq,
   input  logic                 reserve,
+  input  logic [LANES-1:0]     open_lane,
   output logic                 can_reserve
 );
 
@@ -59,6 +60,7 @@ module grading_unit #(
     .drop_valid      (drop_valid),
     .drop_track      (drop_track),
     .drop_seq        (drop_seq),
+    .open_lane       (open_lane),
     .lookup_request  (lookup_request),
     .release_request (release_request),
     .request_track   (request_track),

@@ -160,6 +160,7 @@ module hurley_sova #(
   logic [LANES-1:0] credit_return;
   logic             can_reserve;
   logic             reserve;
+  logic [LANES-1:0] open_lane;
   logic             drop_valid;
   logic [4:0]       drop_track;
   logic [1:0]       drop_seq;
@@ -193,6 +194,7 @@ module hurley_sova #(
     .feed_credit  (credit_return),
     .can_reserve  (can_reserve),
     .reserve      (reserve),
+    .open_lane    (open_lane),
     .drop_valid   (drop_valid),
     .drop_track   (drop_track),
     .drop_seq     (drop_seq),
@@ -391,6 +393,7 @@ module hurley_sova #(
     .drop_track  (drop_track),
     .drop_seq    (drop_seq),
     .reserve     (reserve),
+    .open_lane   (open_lane),
     .can_reserve (can_reserve)
   );
 

@@ -18,6 +18,7 @@ module ref_buffer #(
   input  logic               drop_valid,
   input  logic [4:0]         drop_track,
   input  logic [1:0]         drop_seq,
+  input  logic [LANES-1:0]   open_lane,
   input  logic [LANES-1:0]   lookup_request,
   input  logic [LANES-1:0]   release_request,
   input  logic [5*LANES-1:0] request_track,
@@ -35,6 +36,7 @@ module ref_buffer #(
   localparam logic [1:0] EMPTY    = 2'd0;
   localparam logic [1:0] FILLING  = 2'd1;
   localparam logic [1:0] COMPLETE = 2'd2;
+  localparam logic [1:0] GRADING  = 2'd3;
 
   localparam logic [1:0] KIND_DROP    = 2'd0;
   localparam logic [1:0] KIND_RELEASE = 2'd1;
@@ -78,6 +80,39 @@ module ref_buffer #(
 
   assign accept = ref_valid & ref_ready;
 
+  // lookup order
+  // Lookups are taken in the order in which their segments opened. Two segments of a track that
+  // are two apart share a slot and a tag, so a lookup that overtook the older one could not tell
+  // its reference from the younger one's.
+  logic [LANES-1:0] awaiting;
+  logic [LANES-1:0] opened_before [LANES];
+  logic [LANES-1:0] lookup_ready;
+  logic [LANES-1:0] lookup_grant;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lookup_ready[lane] = lookup_request[lane] & ~|opened_before[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        opened_before[lane] <= '0;
+      end
+    end else begin
+      awaiting <= (awaiting & ~lookup_grant) | open_lane;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (open_lane[lane]) begin
+          opened_before[lane] <= awaiting & ~lookup_grant & ~(LANES'(1) << lane);
+        end else begin
+          opened_before[lane] <= opened_before[lane] & ~lookup_grant;
+        end
+      end
+    end
+  end
+
   // control arbitration, drops first, then releases, then lookups
   logic                 pick_valid;
   logic [1:0]           pick_kind;
@@ -96,7 +131,7 @@ module ref_buffer #(
       pick_valid = 1'b1;
     end else begin
       for (int lane = LANES - 1; lane >= 0; lane--) begin
-        if (lookup_request[lane]) begin
+        if (lookup_ready[lane]) begin
           pick_valid = 1'b1;
           pick_kind = KIND_LOOKUP;
           pick_lane = LANE_BITS'(lane);
@@ -114,6 +149,8 @@ module ref_buffer #(
       request_grant[pick_lane] = pick_valid;
     end
   end
+
+  assign lookup_grant = (pick_kind == KIND_LOOKUP) ? request_grant : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,10 +242,14 @@ module ref_buffer #(
   logic control_free;
   logic control_discard;
 
-  // A later reference has begun when the other slot holds seq + 1 or this slot is filling
-  // seq + 2. A complete slot with seq + 2 is taken as the earlier seq - 2 still being graded.
-  assign later_begun = ((other_state != EMPTY) & (other_high == (seq[1] ^ seq[0])))
-                     | ((state == FILLING) & (high != seq[1]));
+  // A later reference has begun when a slot that has not been looked up holds seq + 1 or
+  // seq + 2. A slot in grading holds an earlier seq (seq - 3 or seq - 2) with the same tag bits.
+  logic slot_unread;
+  logic other_unread;
+
+  assign slot_unread = (state == FILLING) | (state == COMPLETE);
+  assign other_unread = (other_state == FILLING) | (other_state == COMPLETE);
+  assign later_begun = (other_unread & (other_high == (seq[1] ^ seq[0]))) | (slot_unread & (high != seq[1]));
 
   assign control_hit = control_valid & (control_kind == KIND_LOOKUP) & complete_seq;
   assign control_free = control_valid & holds_seq & ~control_hit;
@@ -238,6 +279,9 @@ module ref_buffer #(
     other_state_next = other_state;
     discard_next = discard_valid[track];
     if (control_valid) begin
+      if (control_hit) begin
+        state_next = GRADING;
+      end
       if (control_free) begin
         state_next = EMPTY;
       end
