@@ -207,6 +207,6 @@ after the tree, 2,340 hold buffers, SRAM inputs +17.7 ps) and the first whole si
 Two points were noted and left to the design, with no failing case to show yet. The static IR
 drop of 3% per rail is 18.9 mV at about 143 mA, which needs less than 0.13 ohm per rail from bump
 to cell, and only a grid run can show that. The power density is about 2.7 W/mm2, so the mesh on
-M8 and M9 must be dense. Both are judged by the IR-drop check at sign-off, which gave 1.39% on
-VDD and 0.79% on VSS with the mended grid, fed at every M9 strap. That is the block's own share
+M8 and M9 must be dense. Both are judged by the IR-drop check at sign-off, which gave 0.99% on
+VDD and 0.68% on VSS in run W3, fed at every M9 strap. That is the block's own share
 of the drop. A run with the bump array as sources waits for the chip's bump pitch.

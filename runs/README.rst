@@ -155,6 +155,57 @@ and the reasons.
      - 0
      - 12,815
 
+   * - S3
+     - bbb4259, LANES = 3
+     - synthesis
+     - 85,864 (sign-off count)
+     - (estimate)
+     -
+     -
+     -
+     -
+     -
+   * - P10
+     - bbb4259
+     - placement
+     - 89,842
+     - +23.3 / +334.1
+     - 0
+     - 18.4 / 40.2
+     - -
+     - -
+     - 12,304
+   * - R7
+     - bbb4259
+     - global route
+     -
+     - +23.2 / +50.2
+     - 0
+     - +9.5 / +14.8 (FF)
+     - none
+     - -
+     -
+   * - R7
+     - bbb4259
+     - routed, extracted
+     -
+     - +21.0 / +59.8
+     - 0
+     - +8.6 / +15.1 (FF)
+     - -
+     - 0
+     - 12,752
+   * - W3
+     - bbb4259 (RTL), 6391931 (build)
+     - whole sign-off, SIGNOFF PASS
+     - 85,864 (synthesized)
+     - +30.8 (worst of both clocks)
+     - 0
+     - +8.3 (FF)
+     -
+     - 0
+     - 12,752
+
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925
 with three). Placement areas are standard cells alone. The overflow of P7 is that of a global
@@ -167,8 +218,10 @@ the derated capacity by one track; detailed routing ended with no violation.
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the placed timing),
 ``clock_tree_and_routing.rst`` (trees, SRAM taps, routing and the layer fit),
 ``signoff_first_whole.rst`` (the first whole sign-off run, W1), ``grid.rst`` (the grid's DRC and
-IR fix, R6), ``signoff_second_whole.rst`` (the whole run on the mended grid, W2).
+IR fix, R6), ``signoff_second_whole.rst`` (the whole run on the mended grid, W2),
+``signoff_third_whole.rst`` (the reference-lookup fix, S3 to W3, and the surviving mutants).
 
-RTL freeze is at 121bef1, and the outline is frozen with it: a core of 440.6 x 73.2 um (8,159
+RTL freeze is at 121bef1. The one later RTL change, bbb4259, answers review row C7, which a
+failing directed test showed. The outline is frozen with the freeze: a core of 440.6 x 73.2 um (8,159
 sites by 271 rows) and a die of 444.9 x 77.5 um, from 62% utilization of the synthesized cells
 with scan plus the macros at 6:1.

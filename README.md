@@ -5,55 +5,63 @@ read-back of 32 freshly written tracks with pattern-dependent noise-predictive s
 lanes, compares the decisions with the written bits, and returns one 64-bit verdict per 1,024-bit
 segment (bit errors, low-margin bits, longest burst). The block is one flat level on ASAP7 with
 three detector lanes, a dispatcher, a reference buffer, a grader and an AXI4-Lite register file:
-86,874 synthesized cells and 21 SRAMs, closed at 1.12 GHz at SS, 0.63 V, 100 C in its whole
-sign-off run. It is not signed off yet: the control-mutant bar and the capacitance correlation are
-open.
+85,864 synthesized cells and 21 SRAMs, signed off at 1.12 GHz at SS, 0.63 V, 100 C by the
+sign-off command (SIGNOFF PASS in run W3). One target that the command does not measure is still
+open: the capacitance correlation of the global route.
 
 ![Placed layout: lane 0, lane 1, hub with the reference banks and the coefficient table, lane 2](runs/placed.png)
 
 ## Targets and results
 
-Figures name the run that gave them (see `runs/`). W2 is the whole sign-off run on the routed
-design with the mended grid (RTL of 121bef1, layout built at b1abb3a); W1 was the first one, on the
-old grid. Timing figures rest on the SRAMs' typical-only timing view and are estimates.
+Figures name the run that gave them (see `runs/`). W3 is the whole sign-off run of the build of
+commit 6391931 (RTL of bbb4259), which ended in SIGNOFF PASS; R7 is the layout flow's own run of
+that build. Timing, power and IR figures rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core and AXI clocks at SS, both modes | 892.8 ps and 1785.6 ps met | setup +17.2 ps, all corners and modes pass | W2 |
-| Hold at FF after the clock tree | met | +8.0 ps | W2 |
-| Lane throughput (workload run) | at least 92.9% | 93.84% | W2 |
-| Verdict latency (latency run) | at most 320 cycles | 302 cycles | W2 |
-| Cells, planned 80,000 (LANES from 2 to 4) | nearest with LANES | 86,874 synthesized with LANES = 3 | W2 |
-| SLVT share of cells | at most 32% | 0% | R5 |
-| Utilization, 6:1 outline | 62% at RTL freeze | 62% by synthesis, 64.8% routed; core 440.6 x 73.2 um | R5 |
-| Static IR drop per rail | at most 3% | VDD 1.39%, VSS 0.79%, fed at every M9 strap (W1: 12.67%) | W2 |
-| DRC | no class beyond a stock block's | 0 (W1: 1,808 grid via markers) | W2 |
-| Power on the workload run | reported | 127.2 mW at SS | W2 |
-| Global-route capacitance within 10% of extracted | 90% of nets over 20 um | 58.1% (open) | R6 |
-| Global-route WNS within 25 ps of signed-off WNS | 25 ps | 4.1 ps (global route +13.1 ps, signed off +17.2 ps) | R6, W2 |
+| Core and AXI clocks at SS, both modes | 892.8 ps and 1785.6 ps met | setup +30.8 ps, all corners and modes pass | W3 |
+| Hold at FF after the clock tree | met | +8.3 ps | W3 |
+| Lane throughput (workload run) | at least 92.9% | 93.84% | W3 |
+| Verdict latency (latency run) | at most 320 cycles | 302 cycles | W3 |
+| Cells, planned 80,000 (LANES from 2 to 4) | nearest with LANES | 85,864 synthesized with LANES = 3 | W3 |
+| SLVT share of cells | at most 32% | 0% | R7 |
+| Utilization, 6:1 outline | 62% at RTL freeze | 62% by synthesis, 63.3% placed, 64.7% routed; core 440.6 x 73.2 um | P10, W3 |
+| Static IR drop per rail | at most 3% | VDD 0.99%, VSS 0.68%, fed at the 44 M9 pins of each rail | W3 |
+| DRC | no class beyond a stock block's | 0 judged markers | W3 |
+| Power on the workload run | reported | 127.0 mW at SS | W3 |
+| Coverage, lines and branches | at least 90% | 99.4% and 98.6% | W3 |
+| Mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 70% (14 of 20) | W3 |
+| Global-route capacitance within 10% of extracted | 90% of nets over 20 um | 60.2% (open) | R7 |
+| Global-route WNS within 25 ps of signed-off WNS | 25 ps | 7.6 ps (global route +23.2 ps, signed off +30.8 ps) | R7, W3 |
 | ACS and traceback step | one cycle each | one cycle each (RTL) | |
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit 121bef1: the RTL has not changed since, and later changes need a
-reason from a report, a review or a failing test. The outline is frozen with it: 62% utilization
-of the synthesized cells with scan plus the macros at 6:1 gives a core of 440.6 x 73.2 um and a
-die of 444.9 x 77.5 um (34,476 um2).
+RTL freeze is declared at commit 121bef1, and later changes need a reason from a report, a
+review or a failing test. The one change since, bbb4259, answers review row C7: a directed test of
+the late-reference rule showed a legal case in which the reference buffer dropped a good
+reference, and lookups are now taken in the order in which their segments opened. The outline is
+frozen with the freeze: 62% utilization of the synthesized cells with scan plus the macros at 6:1
+gives a core of 440.6 x 73.2 um and a die of 444.9 x 77.5 um (34,476 um2).
 
 Closed: the specification, the interface and the review table (`doc/`); the bit-exact reference
 model and its bench data; the RTL with three lanes; the self-checking testbench with twelve runs;
 the constraints of both modes; synthesis, floorplan, power grid, scan, placement, clock trees,
-routing and the GDS; the hand-off views. In W2, 27 checks pass, among them bench and gate-level
-simulation, coverage (lines 99.4%, branches 98.5%), equivalence, structure, the rtl proof,
-crossings, slack in both modes at SS, TT and FF, clocks, electrical, LVS, routing, DRC, power
-(127 mW) and IR drop. The project's own checks pass on the routed netlist: scan shift through all
-64 chains, no unknown control output after reset, SLVT share, the floorplan check, the hand-off
-views and the equivalence proof against the RTL.
+routing and the GDS; the hand-off views. W3 ends in SIGNOFF PASS with all 28 checks that apply,
+among them bench and gate-level simulation, coverage, mutants, equivalence, structure, the rtl
+proof, crossings, slack in both modes at SS, TT and FF, clocks, electrical, LVS, routing, DRC,
+power and IR drop. The project's own checks pass on the routed netlist in CI: scan shift through
+all 64 chains, no unknown control output after reset, SLVT share, the floorplan check, the
+hand-off views and the equivalence proof against the RTL. The six control mutants and the one
+other mutant that survive were traced by hand, and none changes a port from legal inputs
+(`runs/signoff_third_whole.rst`).
 
-Open, each listed in `signoff/pending` with its figure: the control-mutant bar (13 of 20 in W2)
-and the capacitance correlation (58.1% of long nets within 10%, against 90%). The IR figure feeds
-each rail at its 44 M9 pin shapes, which is the block's own share of the drop. The chip's bump
-pitch is not fixed yet, so no run with the bumps as sources has been made.
+Open, listed in `signoff/pending` with its figure: the capacitance correlation of the global
+route (60.2% of long nets within 10%, against 90%). The detailed router takes other layers and
+detours than the global route, and the extracted capacitance per um follows the neighbours, which
+one value per layer cannot foresee. The IR figure feeds each rail at its 44 M9 pin shapes, which
+is the block's own share of the drop. The chip's bump pitch is not fixed yet, so no run with the
+bumps as sources has been made.
 
 ## Building and testing
 
