@@ -201,7 +201,8 @@ after the tree, 2,340 hold buffers, SRAM inputs +17.7 ps) and the first whole si
        counts as later, and lookups are taken in the order in which their segments opened. A
        reference may begin at most two segments ahead of the oldest segment of its track not
        yet sent in full, and the testbench checks its own source against it.
-     - ``+test=late_ref``, track 7 sequences
+     - ``+test=late_ref``, track 7 sequences, one of them with the lookup of seq s + 1 ready
+       before that of seq s
      - passes
 
 Two points were noted and left to the design, with no failing case to show yet. The static IR

@@ -275,9 +275,11 @@ an older segment's reference (seq - 2 or seq - 3 has the same tag bits), so it n
 
 Lookups are taken in the order in which their segments opened. A lane whose segment is ready for
 its lookup waits while a segment that opened earlier, in any lane, has not been looked up. Lanes
-reach block 2 a few cycles apart, depending on their credits and periods, so without this rule the
-lookup of seq s could come before that of seq s - 2, whose unread reference would then pass for
-seq + 2. The wait is a few cycles, far less than the period before D decodes block 0.
+reach block 2 a cycle or two apart, depending on their credits and periods, so seq s + 1 can be
+ready just before seq s. Its slot would then already be in grading when s is looked up, and a
+missing reference of s would set a discard that drops the reference four segments on. The same
+order keeps an unread reference of seq s - 2 from passing for seq s + 2. The wait is at most a few
+cycles (two in the testbench runs), far less than the period before D decodes block 0.
 
 The same release happens for a segment whose opening beat was dropped because opening was
 disabled, so no slot stays occupied by a reference that nothing will read.
