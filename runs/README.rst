@@ -205,6 +205,16 @@ and the reasons.
      -
      - 0
      - 12,752
+   * - W4
+     - bbb4259 (RTL), 1f096e1 (build)
+     - whole sign-off, SIGNOFF PASS
+     - 85,864 (synthesized)
+     - +30.8 (worst of both clocks)
+     - 0
+     - +8.3 (FF)
+     -
+     - 0
+     - 12,752
 
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925
@@ -219,7 +229,7 @@ Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the placed tim
 ``clock_tree_and_routing.rst`` (trees, SRAM taps, routing and the layer fit),
 ``signoff_first_whole.rst`` (the first whole sign-off run, W1), ``grid.rst`` (the grid's DRC and
 IR fix, R6), ``signoff_second_whole.rst`` (the whole run on the mended grid, W2),
-``signoff_third_whole.rst`` (the reference-lookup fix, S3 to W3, and the surviving mutants).
+``signoff_third_whole.rst`` (the reference-lookup fix, S3 to W4, and the surviving mutants).
 
 RTL freeze is at 121bef1. The one later RTL change, bbb4259, answers review row C7, which a
 failing directed test showed. The outline is frozen with the freeze: a core of 440.6 x 73.2 um (8,159

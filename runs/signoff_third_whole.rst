@@ -87,6 +87,11 @@ Each survivor was traced by hand. None changes a port from legal inputs, so no t
      - The best state is recomputed from unchanged registers, so only the idle clock gate stays
        open.
 
+W4 repeats the whole run on commit 1f096e1, which adds to the testbench a late-reference sequence
+in which the next segment reaches its lookup first (it fails when lookups are not taken in opening
+order). The layout is the same. W4 also ends in SIGNOFF PASS with 28 checks, and every recorded
+figure equals W3's, with the control mutants again at 14 of 20.
+
 Not checked here: the IR drop with the chip's bumps as sources, since their pitch is not fixed.
 The DRC deck ran on 72 of the die's 360 windows, and 99,091 markers in 14 rules that stock blocks
 also break were not judged.

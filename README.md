@@ -6,7 +6,7 @@ lanes, compares the decisions with the written bits, and returns one 64-bit verd
 segment (bit errors, low-margin bits, longest burst). The block is one flat level on ASAP7 with
 three detector lanes, a dispatcher, a reference buffer, a grader and an AXI4-Lite register file:
 85,864 synthesized cells and 21 SRAMs, signed off at 1.12 GHz at SS, 0.63 V, 100 C by the
-sign-off command (SIGNOFF PASS in run W3). One target that the command does not measure is still
+sign-off command (SIGNOFF PASS in runs W3 and W4). One target that the command does not measure is still
 open: the capacitance correlation of the global route.
 
 ![Placed layout: lane 0, lane 1, hub with the reference banks and the coefficient table, lane 2](runs/placed.png)
@@ -14,8 +14,9 @@ open: the capacitance correlation of the global route.
 ## Targets and results
 
 Figures name the run that gave them (see `runs/`). W3 is the whole sign-off run of the build of
-commit 6391931 (RTL of bbb4259), which ended in SIGNOFF PASS; R7 is the layout flow's own run of
-that build. Timing, power and IR figures rest on the SRAMs' typical-only views and are estimates.
+commit 6391931 (RTL of bbb4259), which ended in SIGNOFF PASS; W4 repeated it on commit 1f096e1,
+after one more testbench sequence, with the same figures. R7 is the layout flow's own run of that
+build. Timing, power and IR figures rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -47,7 +48,7 @@ gives a core of 440.6 x 73.2 um and a die of 444.9 x 77.5 um (34,476 um2).
 Closed: the specification, the interface and the review table (`doc/`); the bit-exact reference
 model and its bench data; the RTL with three lanes; the self-checking testbench with twelve runs;
 the constraints of both modes; synthesis, floorplan, power grid, scan, placement, clock trees,
-routing and the GDS; the hand-off views. W3 ends in SIGNOFF PASS with all 28 checks that apply,
+routing and the GDS; the hand-off views. W3 and W4 end in SIGNOFF PASS with all 28 checks that apply,
 among them bench and gate-level simulation, coverage, mutants, equivalence, structure, the rtl
 proof, crossings, slack in both modes at SS, TT and FF, clocks, electrical, LVS, routing, DRC,
 power and IR drop. The project's own checks pass on the routed netlist in CI: scan shift through
