@@ -87,6 +87,22 @@ Each survivor was traced by hand. None changes a port from legal inputs, so no t
      - The best state is recomputed from unchanged registers, so only the idle clock gate stays
        open.
 
+Known gaps of the testbench
+---------------------------
+
+* A stray sample beat takes its seq from the next seq of its track that no segment has yet. With
+  four or more segments of one track planned ahead, that seq can belong to an open segment, and
+  the stray beat would then corrupt it. No run plans that many segments of a track ahead.
+* In the workload, late_ref, core_reset and same_track runs a seed only renumbers the seqs and
+  leaves every cycle count the same.
+* Not covered (W4's coverage list): a new reference abandoning a slot that is still filling,
+  which legal traffic does not seem to reach, since only a core reset cuts a reference short and
+  the reset clears the slots; the SLVERR and zero-data arms of the AXI responses while the core is
+  in reset; the coefficient table's default state and a load start while it is busy; and two
+  verdicts of different ages ready in one cycle in the verdict queue.
+* No run shows the lookup of seq s ready before that of seq s - 2. Probes found none in 3 or 4
+  lanes (at least 4 cycles behind with three lanes, 1 with four), and the lookup order covers it.
+
 W4 repeats the whole run on commit 1f096e1, which adds to the testbench a late-reference sequence
 in which the next segment reaches its lookup first (it fails when lookups are not taken in opening
 order). The layout is the same. W4 also ends in SIGNOFF PASS with 28 checks, and every recorded
