@@ -213,8 +213,9 @@ shows. ``tests/views_fails.sh`` shows it failing on a LEF without one pin and on
 standing as the fast one.
 
 The SRAMs have only a typical timing view, so every timing figure through them is an estimate. The
-clock insertion delay in the models is 194 to 297 ps at SS and 117 to 178 ps at FF (layout
-built at commit 8082ffb, read from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs).
+clock insertion delay of ``clk`` in the models is 180 to 298 ps at SS and 113 to 185 ps at FF, at
+the smallest input transition (layout of run R7, read from the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs).
 
 Bringing the block up
 ---------------------
