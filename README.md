@@ -6,8 +6,8 @@ lanes, compares the decisions with the written bits, and returns one 64-bit verd
 segment (bit errors, low-margin bits, longest burst). The block is one flat level on ASAP7 with
 three detector lanes, a dispatcher, a reference buffer, a grader and an AXI4-Lite register file:
 85,864 synthesized cells and 21 SRAMs, signed off at 1.12 GHz at SS, 0.63 V, 100 C by the
-sign-off command (SIGNOFF PASS in runs W3 and W4). One target that the command does not measure is still
-open: the capacitance correlation of the global route.
+sign-off command (SIGNOFF PASS in runs W3 and W4). One target that the command does not measure
+is still open: the capacitance correlation of the global route.
 
 ![Placed layout: lane 0, lane 1, hub with the reference banks and the coefficient table, lane 2](runs/placed.png)
 
