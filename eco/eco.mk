@@ -1,0 +1,37 @@
+# Release 1.1: the first-error field, made as an ECO on release 1.0's routed layout.
+# The patches under eco/ change a copy of the sources in build/eco/src; the sources in rtl/,
+# tb/, model/ and tests/ stay those of release 1.0. Included by the top Makefile after the
+# layout rules, whose stamps it uses.
+
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py tests/cases/*)) design.json
+ECO_CONFIG := signoff/hurley_sova_eco.toml
+
+.PHONY: eco-src eco-bench eco-model-test eco-function-ci
+
+# the patched copy, made again when a patch or a copied file changes
+eco-src: $(ECO_SRC)/design.json
+STAMP_INPUTS_eco_src = $(ECO_PATCHES) $(ECO_COPIED) eco/eco.mk
+$(ECO_SRC)/design.json: $(call stamp,eco_src)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+
+# the patched model's self-checks, run in the copy
+eco-model-test: $(ECO_SRC)/design.json
+	cd $(ECO_SRC) && $(PYTHON) model/test_model.py
+
+# the patched bench's runs, built from the copy
+ECO_BENCH_RUNS ?= $(BENCH_RUNS)
+eco-bench: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO_BUILD)/bench BENCH_RUNS="$(ECO_BENCH_RUNS)" \
+	  BENCH_SOURCES="$$(echo $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/tb/models/*.sv $(ECO_SRC)/tb/*.sv)"
+
+# the sign-off command's source checks on the ECO's configuration
+eco-function-ci: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_function
