@@ -31,6 +31,7 @@ CHECK_NETLIST = $(FLOW_DIR)/final.v
 include tools/tools.mk
 include tools/checks.mk
 include eco/eco.mk
+include tools/eco.mk
 
 # The global-route stage rescales its estimate by the capacitance model.
 STAMP_INPUTS_grt += flow/capacitance_model.py $(BLOCK_DIR)/capacitance_model.txt

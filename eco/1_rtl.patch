@@ -1,4 +1,3 @@
-diff -u a/rtl/grader.sv b/rtl/grader.sv
 --- a/rtl/grader.sv
 +++ b/rtl/grader.sv
 @@ -3,6 +3,7 @@
@@ -17,20 +16,22 @@ diff -u a/rtl/grader.sv b/rtl/grader.sv
    input  logic [LANES-1:0]     verdict_taken
  );
  
-@@ -430,6 +432,52 @@
+@@ -430,6 +432,63 @@
      end
    end
  
 +  // First error (from release 1.1): the lowest bit index whose decision differs from the
 +  // reference. The streams grade in decoding order, so the index is a minimum, not the first
 +  // error graded. D grades blocks 0 to 6 and T block 7, so an error of D lies below one of T
-+  // in the same cycle, and T's index needs only its low seven bits.
++  // in the same cycle, and T's index needs only its low seven bits. The lane's candidate is
++  // registered ahead of the comparison with the minimum so far. Its last update lands a cycle
++  // after the counts' last one, when the verdict is formed, as the longest run's does.
 +  logic [9:0]       first_pos_d [LANES];
 +  logic [6:0]       first_pos_t [LANES];
-+  logic [9:0]       first_error [LANES];
-+  logic [LANES-1:0] first_found;
 +  logic [LANES-1:0] first_hit;
 +  logic [9:0]       first_candidate [LANES];
++  logic [9:0]       first_error [LANES];
++  logic [LANES-1:0] first_found;
 +
 +  always_ff @(posedge clk) begin
 +    for (int lane = 0; lane < LANES; lane++) begin
@@ -39,12 +40,21 @@ diff -u a/rtl/grader.sv b/rtl/grader.sv
 +    end
 +  end
 +
-+  always_comb begin
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      first_hit <= '0;
++    end else begin
++      for (int lane = 0; lane < LANES; lane++) begin
++        first_hit[lane] <= (compare_valid[2*lane] & compare_error[2*lane])
++                         | (compare_valid[2*lane+1] & compare_error[2*lane+1]);
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
 +    for (int lane = 0; lane < LANES; lane++) begin
-+      first_hit[lane] = (compare_valid[2*lane] & compare_error[2*lane])
-+                      | (compare_valid[2*lane+1] & compare_error[2*lane+1]);
-+      first_candidate[lane] = (compare_valid[2*lane] & compare_error[2*lane])
-+                            ? first_pos_d[lane] : {3'b111, first_pos_t[lane]};
++      first_candidate[lane] <= (compare_valid[2*lane] & compare_error[2*lane])
++                             ? first_pos_d[lane] : {3'b111, first_pos_t[lane]};
 +    end
 +  end
 +
@@ -70,7 +80,6 @@ diff -u a/rtl/grader.sv b/rtl/grader.sv
    // verdicts
    always_comb begin
      for (int lane = 0; lane < LANES; lane++) begin
-diff -u a/rtl/grading_unit.sv b/rtl/grading_unit.sv
 --- a/rtl/grading_unit.sv
 +++ b/rtl/grading_unit.sv
 @@ -44,6 +44,7 @@
@@ -97,7 +106,6 @@ diff -u a/rtl/grading_unit.sv b/rtl/grading_unit.sv
      .verdict_taken (verdict_taken),
      .reserve       (reserve),
      .can_reserve   (can_reserve),
-diff -u a/rtl/verdict_queue.sv b/rtl/verdict_queue.sv
 --- a/rtl/verdict_queue.sv
 +++ b/rtl/verdict_queue.sv
 @@ -1,6 +1,7 @@
@@ -123,7 +131,7 @@ diff -u a/rtl/verdict_queue.sv b/rtl/verdict_queue.sv
 -  assign vrd_data = {21'd0, out_data};
 +  // First-error field (from release 1.1), kept apart from the entries above. Its entries are
 +  // written at the tail on every push, a bypassed verdict's too, so that their write enables
-+  // do not wait for vrd_ready: a bypass leaves the tail where it is, and the next stored
++  // do not wait for vrd_ready. A bypass leaves the tail where it is, and the next stored
 +  // verdict writes that entry again before the head can reach it.
 +  logic [9:0] push_first;
 +  logic [9:0] first_entry [DEPTH];

@@ -35,3 +35,12 @@ eco-bench: $(ECO_SRC)/design.json
 # the sign-off command's source checks on the ECO's configuration
 eco-function-ci: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_function
+
+# synthesis of the patched RTL, with release 1.0's set-up: the netlist that the ECO copies its
+# new logic from, and the ECO's reference for equivalence
+ECO_FLOW_DIR := $(ECO_BUILD)/flow
+ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SETUP_DIR=$(SETUP_DIR) RTL_FILES="$$(echo $(ECO_SRC)/rtl/*.sv)"
+.PHONY: eco-synth
+eco-synth: $(ECO_SRC)/design.json $(SETUP)
+	$(ECO_MAKE) synth

@@ -14,6 +14,13 @@ synth = "build/eco/synth/hurley_sova.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
+# Release 1.0's routed layout after its timing ECO stage is the start. The ECO adds cells in
+# free sites and joins new flops to existing clock leaves, so only those flops change the tree.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "functional ECO on release 1.0's routed layout"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
