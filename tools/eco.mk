@@ -35,7 +35,10 @@ $(ECO_FLOW_DIR)/final.v: $(ECO_FLOW_DIR)/8_eco.odb flow/finish.tcl
 $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.def flow/merge_gds.py
 	$(call run_logged,python3 flow/merge_gds.py --setup $(SETUP_DIR)/setup.mk --def $(ECO_FLOW_DIR)/final.def \
 	  --out $@,$(ECO_FLOW_DIR)/logs/9_gds.log)
-eco-final: $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.gds
+$(ECO_FLOW_DIR)/added.png: $(ECO_FLOW_DIR)/final.def flow/eco_picture.py
+	$(PYTHON) flow/eco_picture.py --def $(ECO_FLOW_DIR)/final.def --added $(ECO_FLOW_DIR)/reports/8_eco_added.txt \
+	  $$(for lef in $(ECO_LEFS); do echo --lef $$lef; done) --out $@
+eco-final: $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/added.png
 
 # timing of both layouts as sign-off reads it, one mode and corner a session
 CORNER_TIMING_SESSIONS := func_ss func_ff shift_ss shift_ff
@@ -47,5 +50,74 @@ endef
 $(foreach dir,$(FLOW_DIR) $(ECO_FLOW_DIR),$(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call corner_timing,$(mode),$(corner),$(dir))))))
 eco-timing: $(foreach dir,$(FLOW_DIR) $(ECO_FLOW_DIR),$(foreach session,$(CORNER_TIMING_SESSIONS),$(dir)/reports/8_eco_$(session)_summary.txt))
 	@for file in $^; do echo "== $$file"; cat $$file; done
+
+# The project's own checks on the ECO's netlist, by the release's rules in a make of their
+# own. The netlist is a copy, so that no layout rule of that make applies to it.
+.PHONY: eco-checks eco-check-scan-shift eco-check-reset-x eco-check-slvt eco-check-equivalence \
+  eco-check-floorplan eco-check-views eco-views
+ECO_NETLIST := $(ECO_BUILD)/netlist/$(TOP).v
+$(ECO_NETLIST): $(ECO_FLOW_DIR)/final.v
+	mkdir -p $(dir $@) && cp $< $@
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SETUP_DIR=$(SETUP_DIR) FLOW_DIR=$(ECO_FLOW_DIR) \
+  RTL_FILES="$$(echo $(ECO_SRC)/rtl/*.sv)" CHECK_NETLIST=$(ECO_NETLIST)
+eco-check-scan-shift: $(ECO_NETLIST)
+	$(ECO_CHECK_MAKE) check-scan-shift
+eco-check-reset-x: $(ECO_SRC)/design.json
+	$(ECO_CHECK_MAKE) check-reset-x
+eco-check-slvt: $(ECO_NETLIST)
+	$(PYTHON) checks/slvt_share.py $(ECO_NETLIST)
+# Equivalence in two proofs: the ECO's netlist against the patched RTL's synthesis, register
+# by register (the patch copied that netlist's registers and cones), then that synthesis against
+# the patched RTL with its own stages, as for release 1.0.
+ECO_SYNTH_COPY := $(ECO_BUILD)/netlist/synth.v
+ECO_EQ_DIR := $(ECO_BUILD)/checks/eq_netlists
+$(ECO_SYNTH_COPY): eco-synth
+	mkdir -p $(dir $@) && cmp -s $(ECO_SYNTH) $@ || cp $(ECO_SYNTH) $@
+eco-check-equivalence: $(ECO_NETLIST) $(ECO_SYNTH_COPY)
+	@[ -n "$(EQ_LIBS)" ] || { echo "equivalence: FAIL (no libraries in $(SETUP))"; exit 1; }
+	rm -rf $(ECO_EQ_DIR)
+	mkdir -p $(ECO_EQ_DIR)/in
+	$(PYTHON) checks/drop_output.py $(ECO_SYNTH_COPY) scan_out $(ECO_EQ_DIR)/in/golden.v \
+	  || { echo "equivalence: FAIL (no synthesis copy without scan_out)"; exit 1; }
+	$(PYTHON) checks/drop_output.py $(ECO_NETLIST) scan_out $(ECO_EQ_DIR)/in/net.v \
+	  || { echo "equivalence: FAIL (no netlist copy without scan_out)"; exit 1; }
+	libs=$$(printf "'%s', " $(EQ_LIBS)); sed "s|@LIBERTY@|$${libs%, }|" tools/eqcheck_netlists.yaml > $(ECO_EQ_DIR)/job.yaml
+	@start=$$(date +%s); status=0; \
+	cd "$$(realpath $(ECO_EQ_DIR))" && { timeout $(CHECK_TIMEOUT) eqcheck --config job.yaml > run.log 2>&1 || status=$$?; }; \
+	grep -h "Verdict:" run.log | head -1 | sed 's/^.*Verdict: /equivalence verdict (netlist against synthesis): /'; \
+	if [ $$status -ne 0 ]; then echo "equivalence: FAIL (netlist against synthesis, exit $$status after $$(( $$(date +%s) - start )) s)"; exit 1; fi; \
+	echo "equivalence: PASS (netlist against synthesis, exit 0 after $$(( $$(date +%s) - start )) s)"
+	$(ECO_CHECK_MAKE) check-equivalence CHECK_NETLIST=$(ECO_SYNTH_COPY) EQ_DIR=$(ECO_BUILD)/checks/eq_rtl
+eco-check-floorplan: $(ECO_FLOW_DIR)/final.def
+	SETUP_DIR=$(SETUP_DIR) DEF=$(ECO_FLOW_DIR)/final.def $(OPENROAD) checks/floorplan_check.tcl
+
+# hand-off views of release 1.1, written as release 1.0's are
+ECO_VIEW_DIR := $(ECO_BUILD)/views
+ECO_VIEW_COPIES := $(ECO_VIEW_DIR)/$(TOP).v $(ECO_VIEW_DIR)/$(TOP).gds $(ECO_VIEW_DIR)/$(TOP).spef \
+  $(addprefix $(ECO_VIEW_DIR)/,$(notdir $(VIEW_CONSTRAINTS)))
+eco-views: $(ECO_VIEW_DIR)/$(TOP)_ss.lib $(ECO_VIEW_DIR)/$(TOP)_ff.lib $(ECO_VIEW_DIR)/$(TOP).lef $(ECO_VIEW_COPIES)
+$(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_FLOW_DIR)/8_eco.odb flow/views.tcl $(VIEW_SDC) $(FLOW_COMMON)
+	mkdir -p $(ECO_VIEW_DIR)
+	$(call run_logged,$(FLOW_ENV) FLOW_DIR=$(ECO_FLOW_DIR) CORNER=$* VIEW_DIR=$(ECO_VIEW_DIR) VIEW_SDC=$(VIEW_SDC) \
+	  $(LAYPNR) flow/views.tcl,$(ECO_VIEW_DIR)/views_$*.log)
+$(ECO_VIEW_DIR)/$(TOP).lef: $(ECO_VIEW_DIR)/$(TOP)_ss.lib
+$(ECO_VIEW_DIR)/$(TOP).v: $(ECO_FLOW_DIR)/final.v
+	mkdir -p $(ECO_VIEW_DIR) && cp $< $@
+$(ECO_VIEW_DIR)/$(TOP).gds: $(ECO_FLOW_DIR)/final.gds
+	mkdir -p $(ECO_VIEW_DIR) && cp $< $@
+$(ECO_VIEW_DIR)/$(TOP).spef: $(ECO_FLOW_DIR)/8_eco.odb
+	mkdir -p $(ECO_VIEW_DIR) && cp $(ECO_FLOW_DIR)/8_eco.spef $@
+$(addprefix $(ECO_VIEW_DIR)/,$(notdir $(VIEW_CONSTRAINTS))): $(VIEW_CONSTRAINTS)
+	mkdir -p $(ECO_VIEW_DIR) && cp $(filter %/$(notdir $@),$(VIEW_CONSTRAINTS)) $@
+
+# The ECO's abstract must show release 1.0's pins: nothing at the boundary moves.
+eco-check-views: eco-views views
+	$(PYTHON) checks/views_check.py --netlist $(ECO_VIEW_DIR)/$(TOP).v --def $(ECO_FLOW_DIR)/final.def \
+	  --lef $(ECO_VIEW_DIR)/$(TOP).lef --slow $(ECO_VIEW_DIR)/$(TOP)_ss.lib --fast $(ECO_VIEW_DIR)/$(TOP)_ff.lib
+	$(PYTHON) checks/lef_pins_equal.py $(VIEW_DIR)/$(TOP).lef $(ECO_VIEW_DIR)/$(TOP).lef
+
+views: eco-views
+
+eco-checks: eco-check-floorplan eco-check-scan-shift eco-check-reset-x eco-check-slvt eco-check-views eco-check-equivalence
 
 endif
