@@ -92,7 +92,8 @@ check-views: views
 
 # continuous integration: each step runs, and the summary line counts them
 CI_STEPS := model-test bench function-ci synth place timing check-floorplan early picture \
-            final check-routed correlate check-scan-shift check-reset-x check-slvt check-views check-equivalence
+            final check-routed correlate check-scan-shift check-reset-x check-slvt check-views check-equivalence \
+            eco-model-test eco-bench eco-function-ci eco-final eco-check-scan-shift eco-check-equivalence
 
 .PHONY: function-ci check-routed $(addprefix ci-,$(CI_STEPS))
 
@@ -104,12 +105,16 @@ function-ci:
 check-routed: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack --out build/signoff/routed
 
-# the whole sign-off run and the own checks, from a clean checkout to GDS
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-signoff: final
+# the whole sign-off run and the own checks of release 1.0 and of the first-error ECO
+# (release 1.1) on it, from a clean checkout to GDS, one sign-off run at a time
+# ECO_SIGNOFF_ARGS=--record writes release 1.1's figures to runs/signoff.csv, which holds the
+# figures of the latest release; SIGNOFF_ARGS passes options to release 1.0's run.
+signoff: final eco-final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory check-floorplan check-scan-shift check-reset-x check-slvt check-views check-equivalence correlate \
 	  CORRELATE_SIGNOFF=build/signoff/hurley_sova || status=1; \
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-timing || status=1; \
 	exit $$status
 
 $(addprefix ci-,$(CI_STEPS)): ci-%:

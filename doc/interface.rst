@@ -265,6 +265,12 @@ Verdict port
 unchanged until the cycle in which ``vrd_ready`` is high. The verdict leaves at the end of that
 cycle, and the next queued verdict can follow. The buffer manager may hold ``vrd_ready`` high.
 
+The verdict's fields are given in the plan's verdict table. From release 1.1, bits 52:43 carry
+first_error, the lowest bit index whose decision differs from the reference (errors at bits 17
+and 900 give 17, an error at bit 1023 alone gives 1023, and a segment without reference gives
+0). In release 1.0 these bits are zero, as bits 63:53 are in both releases, so a buffer manager
+that ignores them works with either. Ports, timing and latency are the same in both releases.
+
 Verdicts leave in the order in which their segments finish decoding, which is not the order in
 which they opened, so the buffer manager matches them by track and seq. A low ``vrd_ready`` does
 not stall detection. However, every open segment holds a queue entry until its verdict has left,

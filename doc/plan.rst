@@ -329,9 +329,22 @@ verdict queue.
    * - 42
      - no_reference
      - the reference was not complete when decoding started
-   * - 63:43
+   * - 52:43
+     - first_error
+     - lowest bit index (0 to 1023) whose decision differs from the reference; 0 when errors
+       is 0 or no_reference is set (from release 1.1; zero in release 1.0)
+   * - 63:53
      - (reserved)
      - zero
+
+The first_error field lets the data-set buffer manager restart a rewrite at the first bad bit
+rather than at the segment's start. Because the streams grade in decoding order, "first" means
+the lowest index, not the error graded first. For example, errors at bits 17 and 900 give 17.
+Errors at bits 100 and 17 give 17 as well, although block 0 is graded from its top down and bit
+100 comes first. A single error at bit 1023 gives 1023, and a segment without reference gives 0
+whatever its decisions are. Each lane
+registers its candidate (the D stream's index if D is in error, else T's, since T's block 7 lies
+above every D index) and keeps the minimum, cleared where the counts are cleared.
 
 The queue has ``2 LANES`` entries. A segment reserves an entry when it opens and the entry is
 released when its verdict leaves on the port, so a lane never waits to push a verdict. When two

@@ -471,8 +471,38 @@ def main():
     se_net = {}
     insertions = []
     chain_length = {chain: len(members) for chain, members in chain_members.items()}
-    candidates = [flop for flop in scan_flops
-                  if chain_domain.get(chain_of.get(flop)) == args.clock and components[flop][1] is not None]
+    # The new registers have no enable of their own in the clock, so they join only leaves
+    # that reach the clock port through buffers and inverters, never through a clock gate.
+    output_driver = {}
+    for net, pins in def_nets.items():
+        for owner, pin in pins:
+            if owner == "PIN":
+                output_driver[net] = (owner, pin)
+            elif is_output(components[owner][0], pin):
+                output_driver[net] = (owner, pin)
+
+    def plain_clock(net):
+        for _ in range(64):
+            owner, pin = output_driver.get(net, (None, None))
+            if owner == "PIN":
+                return pin == args.clock
+            if owner is None or not re.match(r"^(BUF|INV|CKINV|HB)", components[owner][0]):
+                return False
+            net = old_pins[owner]["A"]
+        return False
+
+    plain_leaves = {}
+    candidates = []
+    for flop in scan_flops:
+        if chain_domain.get(chain_of.get(flop)) != args.clock or components[flop][1] is None:
+            continue
+        leaf = old_pins[flop]["CLK"]
+        if leaf not in plain_leaves:
+            plain_leaves[leaf] = plain_clock(leaf)
+        if plain_leaves[leaf]:
+            candidates.append(flop)
+    if not candidates:
+        fail(f"no flop on a plain leaf of {args.clock}")
     for name in sorted(new_registers, key=lambda flop: position[flop]):
         x, y = position[name]
         ranked = sorted(candidates, key=lambda flop: math.hypot(location(flop)[0] - x, location(flop)[1] - y))

@@ -69,9 +69,7 @@ foreach net [$block getNets] {
 proc place_new_cells {} {
   set locked {}
   foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[info exists ::placed($name)] && [lindex $::placed($name) 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[info exists ::placed([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -188,6 +186,56 @@ proc free_short_paths {} {
   return $freed
 }
 
+# A cell of the release that repair sized up keeps its place, since repair may move what it
+# sizes: one that no longer fits there beside its neighbours of the release goes back to its
+# old size.
+proc keep_release_places {} {
+  set rows [dict create]
+  set macros {}
+  set sized {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![info exists ::placed($name)]} continue
+    lassign $::placed($name) master location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+    }
+    set box [$inst getBBox]
+    if {[$inst isBlock]} {
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      continue
+    }
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
+    if {[lindex $::placed($name) 0] ne [[$inst getMaster] getName]} {
+      lappend sized $inst
+    }
+  }
+  set reverted 0
+  foreach inst $sized {
+    set box [$inst getBBox]
+    set clash 0
+    foreach other [dict get $rows [$box yMin]] {
+      lassign $other x0 x1 name
+      if {$name ne [$inst getName] && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+        set clash 1
+      }
+    }
+    foreach macro $macros {
+      lassign $macro x0 y0 x1 y1
+      if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+        set clash 1
+      }
+    }
+    if {$clash} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $::placed([$inst getName]) 0]]
+      incr reverted
+    }
+  }
+  return $reverted
+}
+set reverted 0
+
 lassign [misses] setup_misses hold_misses
 set summary_lines [list "after the patch: $setup_misses setup and $hold_misses hold ends short of the margins"]
 set repair_args [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : {}}]
@@ -203,6 +251,7 @@ for {set round 1} {$round <= $eco(repair_rounds) && $setup_misses + $hold_misses
   unset_dont_use [lsearch -all -inline $setup(hold_cells) HB*]
   repair_timing -hold -hold_margin $eco(hold_margin) -skip_pin_swap {*}$repair_args {*}$hold_args
   set_dont_use [lsearch -all -inline $setup(hold_cells) HB*]
+  incr reverted [keep_release_places]
   place_new_cells
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -214,7 +263,7 @@ for {set round 1} {$round <= $eco(repair_rounds) && $setup_misses + $hold_misses
   array set pins_patched [array get pins_repaired]
   extract 8_repair
   lassign [misses] setup_misses hold_misses
-  lappend summary_lines "after repair round $round ($freed cells of the release freed for sizing): $setup_misses setup and $hold_misses hold ends short of the margins"
+  lappend summary_lines "after repair round $round ($freed cells of the release freed for sizing, $reverted of them set back for want of room): $setup_misses setup and $hold_misses hold ends short of the margins"
 }
 set violations [detailed_route_num_drvs]
 foreach inst [$block getInsts] {
@@ -234,7 +283,8 @@ foreach inst [$block getInsts] {
   lassign $placed($name) master location orient
   if {[[$inst getMaster] getName] ne $master} {
     incr resized
-  } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+  }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
     incr moved
   }
 }
@@ -257,6 +307,15 @@ puts $summary [format "farthest new cell from its target: %.1f um" $far]
 puts $summary "router violations $violations"
 puts $summary "antenna violations $antennas"
 close $summary
+set list [open [file join $report_dir 8_eco_added.txt] w]
+foreach inst [$block getInsts] {
+  if {![info exists placed([$inst getName])] && ![regexp {^(FILLER|TAPCELL)} [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    puts $list [format "%s\t%s\t%.3f\t%.3f" [$inst getName] [[$inst getMaster] getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+close $list
 set list [open [file join $report_dir 8_eco_rerouted.txt] w]
 puts $list [join [lsort -unique $rerouted] \n]
 close $list

@@ -15,11 +15,37 @@ def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
 # Release 1.0's routed layout after its timing ECO stage is the start. The ECO adds cells in
-# free sites and joins new flops to existing clock leaves, so only those flops change the tree.
+# free sites and joins its new flops to the clock leaves of their neighbours, so the tree
+# changes only by those sinks.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO on release 1.0's routed layout"
+except = ["u_grading.u_grader.first_*", "u_grading.u_verdict_queue.first_entry*", "u_grading.u_verdict_queue.out_first*"]
+reason = "the first-error field's new flops (the grader's positions, candidates, minima and found flags, the queue's entries and output register) are added sinks of existing clock leaves"
+
+# Bounds of the ECO, set from the patch script's estimate of the patched logic: 177 flops,
+# 382 gates and 3 port buffers (562 cells), and some 870 nets whose pins change; repair and the
+# router's moves of neighbouring wires are allowed for. Slack may fall at most 5 ps below
+# release 1.0's signed-off +14.2 ps setup (SS) and +9.2 ps hold (FF), in every mode.
+[[goal]]
+figure = "cells_added"
+max = 650
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1100
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0092
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0042
 
 [[macro]]
 name = "fakeram7_128x64"
