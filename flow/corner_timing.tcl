@@ -44,6 +44,48 @@ if {[llength $added]} {
 }
 close $summary
 
+# insertion delay of each added flop against the other flops on its clock leaf
+if {[llength $added] || [llength [get_cells -quiet u_grading.u_grader.first_*]]} {
+  # clock latency at a flop, as the capture clock of the latest path into its data pin
+  proc clock_arrival {cell} {
+    set data [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D"]
+    if {![llength $data]} {
+      return ""
+    }
+    set end [lindex [find_timing_paths -to $data -path_delay max] 0]
+    if {$end eq ""} {
+      return ""
+    }
+    return [sta::time_sta_ui [$end target_clk_delay]]
+  }
+  set sinks [open ${prefix}_added_sinks.txt w]
+  puts $sinks "flop\tleaf\tarrival_ps\tneighbours_ps\tdifference_ps"
+  set worst 0.0
+  foreach flop [get_cells -filter "ref_name =~ SDFH*" {u_grading.u_grader.first_* u_grading.u_verdict_queue.first_entry* u_grading.u_verdict_queue.out_first*}] {
+    set pin [get_pins -of_objects $flop -filter "lib_pin_name == CLK"]
+    set leaf [get_nets -of_objects $pin]
+    set own [clock_arrival $flop]
+    set others {}
+    foreach sink [get_pins -of_objects $leaf -filter "direction == input"] {
+      set cell [get_cells -of_objects $sink]
+      if {[string match "u_grading.u_grader.first_*" [get_full_name $cell]] || [string match "u_grading.u_verdict_queue.*first*" [get_full_name $cell]]} continue
+      set time [clock_arrival $cell]
+      if {$time ne ""} {
+        lappend others $time
+      }
+    }
+    if {$own eq "" || ![llength $others]} continue
+    set mean [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+    set difference [expr {$own - $mean}]
+    set worst [expr {max($worst, abs($difference))}]
+    puts $sinks [format "%s\t%s\t%.1f\t%.1f\t%+.1f" [get_full_name $flop] [get_full_name $leaf] $own $mean $difference]
+  }
+  close $sinks
+  set summary [open ${prefix}_summary.txt a]
+  puts $summary [format "added flops' clock arrival against their leaf neighbours: worst %.1f ps" $worst]
+  close $summary
+}
+
 set paths ${prefix}_paths.txt
 file delete $paths
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $paths
