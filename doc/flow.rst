@@ -174,6 +174,34 @@ The stage judges hold at FF alone. Sign-off checks SS and TT too, and in E2 its 
 was at SS. Repairing FF mended those as well there, but a miss at SS alone would pass the stage
 unseen.
 
+Functional ECOs
+---------------
+
+A functional change to a released layout is made by three scripts. ``eco_patch.py`` compares the
+synthesis of the patched RTL with the routed DEF. It finds the new registers, checks that no
+existing register or macro reads them, and copies the fan-in cones of the new registers and of
+the outputs that they reach back to existing registers, input ports and macros. A gate whose
+twin (same function, same inputs) already stands in the layout is used instead of a copy, unless
+it reads a port's buffer, and an input port that the copy reads gets a buffer of its own beside
+the port's, so that the paths behind a port keep their loads. New flops become scan flops, join
+the clock leaf of their nearest flop on an ungated leaf and the scan chain in front of their
+nearest flop in a chain with room. The script writes the edits as a Tcl file of odb calls, the
+new chain table and a list of what it copied.
+
+``functional_eco.tcl`` reads the released database, removes the fillers, applies the edits and
+legalizes the new cells with every released cell locked. It routes the nets whose pins changed
+(incremental global route, then detailed route) and extracts. Repair then works on the new logic,
+with every released cell set dont-touch except those on setup paths that the patch left short of
+the margin, which may be sized. A sized cell keeps its place, and one that does not fit there goes
+back to its old size. Each round of repair is routed and extracted before the next. The margins
+and rounds are in the block's ``eco_first_error.tcl``.
+
+``corner_timing.tcl`` reads a routed DEF and its extraction in OpenROAD, one mode and corner a
+session, with the constraints read after the extraction, and reports the worst paths, the
+``vrd_ready`` paths, the paths through added cells and the added flops' clock arrival against
+their leaf neighbours. It picks the same reference register for the port budgets as sign-off,
+which the layout tool's two-corner sessions do not. ``make eco-timing`` runs it on both releases.
+
 The block's own files
 ---------------------
 

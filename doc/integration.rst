@@ -319,3 +319,16 @@ segments run to their end and deliver their verdicts. Opening beats that arrive 
 dropped, and their segments get no verdict. Note that lane_busy only clears if the front end
 keeps sending the remaining beats of the open segments and the buffer manager keeps taking
 verdicts.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the verdict's first_error field in bits 52:43 (see the interface
+specification). It is release 1.0's layout with the new logic added as an ECO, so nothing at the
+boundary moved: the abstract LEF has the same pins, shapes and size as release 1.0's, and the
+ports, their order, their budgets and the outline are unchanged. The views of release 1.1 come
+from ``make views`` in ``build/eco/views/``. Their timing differs from release 1.0's by a few
+picoseconds. The mean clock arrival at the port registers is 280.5 ps at SS and 166.6 ps at FF for
+``clk`` (run W7), against 279 and 166 ps in release 1.0, and ``aclk``'s is unchanged. The block
+draws 126.8 mW on the workload run at SS (an estimate).
+

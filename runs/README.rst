@@ -427,6 +427,76 @@ and the reasons.
      -
      -
      -
+   * - T1
+     - 78814cb (first RTL patch), ECO on W6's layout, no repair
+     - ECO, routed, extracted
+     - +547 added
+     - -221.2 / met
+     -
+     - +9.2 (FF)
+     -
+     - 0
+     -
+   * - T2
+     - candidate registered, field in a ring read at the port
+     - ECO, routed, extracted
+     - +589 added
+     - -422.4 / met
+     -
+     - +8.5 (FF)
+     -
+     - 0
+     -
+   * - T3
+     - queue entries at every push, own port buffers, repair of new cells
+     - ECO, routed, extracted
+     - +571 added
+     - -2.3 / met
+     -
+     - +10.2 (FF)
+     -
+     - 0
+     -
+   * - T4
+     - no twin behind a port buffer, released cells on short paths sized
+     - ECO, routed, extracted
+     - +571 added, 8 resized, 1 moved
+     - +19.8 / met
+     - 0
+     - +10.2 (FF)
+     -
+     - 0
+     -
+   * - T6
+     - 3d32774, new flops on ungated leaves, released cells keep their places
+     - ECO, whole sign-off
+     - +568 added, 6 resized, 0 moved
+     - +20.6 / +140.4
+     - 0
+     - +10.2 (FF)
+     -
+     - 0 judged
+     -
+   * - W7B
+     - clean checkout of 3d32774, release 1.0's configuration
+     - whole sign-off
+     - 85,242 (synthesized)
+     - +14.2 / +140.4
+     - 0
+     - +9.2 (FF)
+     -
+     - 0 judged
+     - 12,666
+   * - W7
+     - clean checkout of 3d32774, the ECO's configuration
+     - whole sign-off
+     - +568 added, 6 resized, 0 moved
+     - +20.6 / +140.4
+     - 0
+     - +10.2 (FF)
+     -
+     - 0 judged
+     - 12,760
 
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925
@@ -446,7 +516,13 @@ IR fix, R6), ``signoff_second_whole.rst`` (the whole run on the mended grid, W2)
 ``release_1_0.rst`` (W5, the release run),
 ``correlation.rst`` (the global route against sign-off's extraction and timing, R8, B1, C1, and
 the rule trials D1 to D3)
-and ``synthesis_naming.rst`` (the register names of synthesis against the setup margin, N0 to N2).
+``synthesis_naming.rst`` (the register names of synthesis against the setup margin, N0 to N2)
+and ``eco_first_error.rst`` (release 1.1's first-error ECO, T1 to T6, W7, W7B and the release
+run W7R, which passed with ``lock`` and ``record``).
+
+T1 to T6 are functional ECOs on W6's routed layout (the W5 layout) in the main build folder, and
+their cell figures count what the ECO added. ``eco_first_error.png`` is the picture that
+``flow/eco_picture.py`` draws from W7's DEF and list of added cells.
 
 S4, P11 and R9 are the build of 6d9c364, in CI and in the main build alike. Its synthesis names every
 register as the elaboration of the RTL by Yosys with slang does. The synthesis estimate fell from

@@ -14,3 +14,18 @@ hurley_sova,setup_slack_ns,0.014172
 hurley_sova,synth_cells,85242
 hurley_sova,timed_endpoints,75777
 hurley_sova,wire_length_um,528095
+hurley_sova-eco,bench_lane_throughput_pct,93.84
+hurley_sova-eco,bench_verdict_latency_cycles,302
+hurley_sova-eco,cell_area_um2,12760.4
+hurley_sova-eco,core_area_um2,32237.7
+hurley_sova-eco,die_area_um2,34475.8
+hurley_sova-eco,excepted_endpoints,12
+hurley_sova-eco,exceptions,5
+hurley_sova-eco,hold_slack_ns,0.010201
+hurley_sova-eco,max_delays_ns,0.8928
+hurley_sova-eco,period_ns,0.8928
+hurley_sova-eco,power_mw,126.792
+hurley_sova-eco,setup_slack_ns,0.020607
+hurley_sova-eco,synth_cells,86178
+hurley_sova-eco,timed_endpoints,76682
+hurley_sova-eco,wire_length_um,541633

@@ -3,15 +3,58 @@
 Hurley-SOVA is the write-verify detector of an enterprise tape controller. It detects the
 read-back of 32 freshly written tracks with pattern-dependent noise-predictive soft-output Viterbi
 lanes, compares the decisions with the written bits, and returns one 64-bit verdict per 1,024-bit
-segment (bit errors, low-margin bits, longest burst). The block is one flat level on ASAP7 with
+segment (bit errors, low-margin bits, longest burst, and from release 1.1 the first bad bit). The
+block is one flat level on ASAP7 with
 three detector lanes, a dispatcher, a reference buffer, a grader and an AXI4-Lite register file:
 85,242 synthesized cells and 21 SRAMs in a 444.9 x 77.5 um strip, closed at 1.12 GHz at SS,
 0.63 V, 100 C. Three lanes verify the 32 tracks at three quarters of the top tape speed. Because
-the block is one level, its own timing is the flat timing.
+the block is one level, its own timing is the flat timing. Release 1.1 adds the verdict's
+first_error field as a functional ECO on release 1.0's routed layout (568 cells added, none
+moved).
 
 ![Placed layout: lane 0, lane 1, the hub with the reference banks and the coefficient table, lane 2](runs/placed.png)
 
 ## Targets and results
+
+### Release 1.1
+
+Release 1.1 adds first_error (verdict bits 52:43, the lowest bit index whose decision differs from
+the reference) and changes nothing else at the ports. It is release 1.0's routed layout with the
+new logic placed, routed and signed off as an ECO (record `runs/eco_first_error.rst`): the RTL,
+model and bench changes are patches in `eco/` that make applies to a copy of the sources, and
+`signoff/hurley_sova_eco.toml` signs it off with the same locked limits, a `[frozen]` table that
+starts from release 1.0's layout and the ECO's own bounds as goals, written before the run from
+the patch script's estimate. Release 1.1 is tag `v1.1`. Its figures come from run W7, a
+`make signoff` from a clean checkout of 3d32774 beside the specification's lock, which signed off
+both configurations (W7 for the ECO, W7B for release 1.0 on the same build) and ran the own checks
+on both netlists, and from the release run W7R on the same build (SIGNOFF PASS, 30 checks, `lock`
+and `record` among them). The commits after 3d32774 change records and documents only.
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| Setup, every mode and corner | at least +9.2 ps (release 1.0's +14.2 ps less 5 ps) | +20.6 ps (functional, SS, `vrd_ready` to `out_data[10]`); the new logic +21.0 ps | W7, 3d32774 |
+| Hold, every mode and corner | at least +4.2 ps (release 1.0's +9.2 ps less 5 ps) | +10.2 ps (FF) | W7, 3d32774 |
+| Cells added | at most 650 | 568 (177 scan flops, 382 gates, 3 port buffers, 6 of repair) | W7, 3d32774 |
+| Cells moved | none | 0 (6 cells of release 1.0 on the `vrd_ready` path resized in place) | W7, 3d32774 |
+| Nets routed again | at most 1,100 | 996 | W7, 3d32774 |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed new flops | pass; the 177 new flops are the clock tree's only change | W7, 3d32774 |
+| Longest scan chain | at most 239 (228 plus 5%) | 239, all 64 chains shift | W7 (own check), 3d32774 |
+| Lane throughput, verdict latency | at least 92.9%, at most 320 cycles | 93.84%, 302 cycles | W7, 3d32774 |
+| Abstract pins | release 1.0's | equal (456 pins and the size) | W7 (own check), 3d32774 |
+| Static IR drop, power | at most 3%, reported | VDD 1.04%, VSS 1.18%, 126.8 mW at SS | W7, 3d32774 |
+| Mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 70% (14 of 20) | W7, 3d32774 |
+
+The other targets of release 1.0 below hold for release 1.1. Die area, throughput, latency,
+coverage (99.6% and 98.8%) and the SLVT share (0%) are unchanged. The patched RTL synthesizes to
+86,178 cells, which is the ECO's reference for equivalence; the layout carries release 1.0's
+cells and the 568 added. Cell area grew by 0.75% to 12,760 um2 and wire by 2.6% to 541,633 um.
+`runs/signoff.csv` holds a row set for each configuration (`hurley_sova` from W5 and W7B,
+`hurley_sova-eco` from W7), so the record check holds both releases' figures. The capacitance
+correlation is not run on release 1.1: the ECO does not redo the global route, so the
+correlation check runs on release 1.0's layout, and its pending row stands for that
+configuration.
+
+### Release 1.0
 
 Release 1.0 is commit 00aeea8 (tag `v1.0`). Its figures come from run W5, a `make signoff` from a clean
 checkout of that commit (record `runs/release_1_0.rst`), which ended in SIGNOFF PASS with the
@@ -54,6 +97,14 @@ the die-area goal. The project's own checks pass on the final netlist: scan shif
 chains, no unknown control output after reset, SLVT share, the floorplan check, the hand-off
 views, the equivalence proof against the RTL and the correlation check.
 
+Closed for release 1.1: the first_error field in the specification and interface, the RTL, model
+and bench patches (`eco/`), the functional ECO on the routed layout (`flow/eco_patch.py`,
+`flow/functional_eco.tcl`) and its own sign-off configuration. Run W7 passes every check of the
+sign-off command on the ECO's configuration, `frozen` and the ECO's goals among them, and the
+own checks pass on the ECO's netlist: floorplan, scan shift through all 64 chains, reset, SLVT,
+the hand-off views with release 1.0's abstract pins, and equivalence in two proofs (netlist
+against the patched RTL's synthesis, and that synthesis against the patched RTL).
+
 Open, listed in `signoff/pending` with its figure:
 
 | Row | Figure | Cause |
@@ -93,12 +144,18 @@ synthesis, the layout to the routed design, the ECO stage and GDS; placed timing
 and scan check and the early sign-off run; the sign-off command's `macros`, `grid`, `routing` and
 `slack` checks on the final design and, on their output, the correlation of the global route's
 capacitance and WNS with sign-off's; the scan shift, reset, SLVT, hand-off view and equivalence
-checks; and ends with a line `N passed, N failed`. `make signoff` builds the GDS and runs the
-whole sign-off and the own checks (`make signoff SIGNOFF_ARGS=--record` also writes
-`runs/signoff.csv`). `make views` writes the hand-off views (GDS, abstract LEF, Liberty at SS and
-FF, netlist, SPEF and SDC) into `build/views/`. Single steps: `make bench`, `make sim`,
-`make synth`, `make place`, `make route`, `make eco`, `make final`, `make check-floorplan`,
-`make early`, `make correlate`. Results go under `build/`.
+checks; then, for release 1.1, the patched model's self-checks and bench runs, the sign-off
+command's `lock`, `design` and `bench` checks on the ECO's configuration, the ECO on CI's routed
+layout, and the scan shift and equivalence checks on the ECO's netlist; and ends with a line
+`N passed, N failed`. `make signoff` builds both releases to GDS and runs the whole sign-off on
+both configurations, one after the other, with the own checks on both netlists
+(`make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` also writes both configurations'
+rows of `runs/signoff.csv`). `make views` writes the hand-off views (GDS, abstract LEF, Liberty at
+SS and FF, netlist, SPEF and SDC) of release 1.0 into `build/views/` and of release 1.1 into
+`build/eco/views/`. Single steps: `make bench`, `make sim`, `make synth`, `make place`,
+`make route`, `make eco`, `make final`, `make check-floorplan`, `make early`, `make correlate`,
+and for release 1.1 `make eco-src`, `make eco-bench`, `make eco-synth`, `make eco-final`,
+`make eco-timing` and `make eco-checks`. Results go under `build/`.
 
 The layout flow is a small library in `flow/` with the block's own settings, floorplan, clock,
 ECO, layer values and capacitance model in `flow/hurley_sova/`, described in "Hurley-SOVA layout
@@ -122,6 +179,7 @@ runs each step.
 | `model/` | reference model, its self-checks and the bench data generator |
 | `tests/cases/` | bench data written by the generator |
 | `tests/` | scripts that show each own check failing on a damaged input |
+| `eco/` | release 1.1's patches to the RTL, model, bench and design description, and their make rules |
 | `constraints/` | SDC by mode |
 | `flow/` | layout flow library, technology set-up generator, correlation scripts |
 | `flow/hurley_sova/` | the block's own layout settings, floorplan, clock, ECO and fitted values |
