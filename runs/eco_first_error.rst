@@ -171,7 +171,7 @@ Proofs and checks
 
 Sign-off's ``equiv`` compares the ECO's netlist with the patched RTL's synthesis and ``rtl`` with
 the patched RTL. The project's own equivalence step proves the same in two steps: the netlist
-against the synthesis register by register (``tools/eqcheck_netlists.yaml``), then the synthesis
+against the synthesis register by register (a job file in ``tools/``), then the synthesis
 against the patched RTL with its own stages, as for release 1.0. The first step failed on T5,
 which is how the gated leaves were found, and ``tests/eco_equivalence_fails.sh`` shows it failing
 on a netlist in which ``out_first[0]`` takes bit 1's data. The abstract of release 1.1 has the
