@@ -39,7 +39,12 @@ set parameters {}
 foreach parameter $env(SYNTH_PARAMETERS) {
   lappend parameters -parameter $parameter
 }
-read_rtl -top $env(TOP) -arrays bits {*}$parameters {*}$sources
+# A hardened partition stays an instance of its module, built by its own run.
+set blackboxes {}
+foreach module [expr {[info exists env(SYNTH_BLACKBOXES)] ? $env(SYNTH_BLACKBOXES) : ""}] {
+  lappend blackboxes -blackbox $module
+}
+read_rtl -top $env(TOP) -arrays bits {*}$parameters {*}$blackboxes {*}$sources
 
 # constraints
 read_sdc -read_dir /opt/signoff $sdc_file

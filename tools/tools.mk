@@ -52,10 +52,11 @@ $(NETLIST): $(call stamp,synth)
 	printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/files.f
 	cp $(FUNC_SDC) $(NETLIST_TRACE) $(SYNTH_DIR)/
 	python3 flow/register_names.py --top $(TOP) $(addprefix -G ,$(SYNTH_PARAMETERS)) $(addprefix --cell ,$(CELL_MODELS)) \
+	  $(addprefix --blackbox ,$(SYNTH_BLACKBOXES)) \
 	  --out $(SYNTH_DIR)/register_names.txt $(RTL_FILES)
 	$(call run_logged,SETUP_DIR=$(SETUP_DIR) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_DIR)/$(notdir $(FUNC_SDC)) \
 	  SYNTH_FILES=$(SYNTH_DIR)/files.f REGISTER_NAMES=$(SYNTH_DIR)/register_names.txt TOP=$(TOP) \
-	  SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  gatesyn tools/synth.tcl,$(SYNTH_DIR)/synth.log)
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
