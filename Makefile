@@ -6,7 +6,10 @@ PYTHON ?= python3
 THREADS ?= 8
 
 # the block's own variables: top, constraints, sign-off configuration
-include flow/hurley_sova/block.mk
+# BLOCK selects another level of the four-lane derivative (sova_lane, hurley_sova_x4), which
+# x4/x4.mk builds by calling make again with BLOCK and BUILD set.
+BLOCK ?= hurley_sova
+include flow/$(BLOCK)/block.mk
 
 .PHONY: all cases model-test bench function early ci signoff
 
@@ -32,6 +35,7 @@ include tools/tools.mk
 include tools/checks.mk
 include eco/eco.mk
 include tools/eco.mk
+include x4/x4.mk
 
 # The global-route stage rescales its estimate by the capacitance model.
 STAMP_INPUTS_grt += flow/capacitance_model.py $(BLOCK_DIR)/capacitance_model.txt

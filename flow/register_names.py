@@ -9,9 +9,10 @@ import tempfile
 from pathlib import Path
 
 
-def elaborate(top, parameters, cells, sources, work):
+def elaborate(top, parameters, cells, blackboxes, sources, work):
     design = work / "rtl.json"
-    options = " ".join([f"-G {item}" for item in parameters] + [f"--blackboxed-module {Path(cell).stem}" for cell in cells])
+    boxed = [Path(cell).stem for cell in cells] + blackboxes
+    options = " ".join([f"-G {item}" for item in parameters] + [f"--blackboxed-module {name}" for name in boxed])
     script = work / "read.ys"
     script.write_text(
         f"read_slang --top {top} {options} --ignore-assertions {' '.join(str(Path(s).resolve()) for s in sources + cells)}\n"
@@ -36,12 +37,14 @@ def main():
     parser.add_argument("-G", dest="parameters", action="append", default=[])
     parser.add_argument("--cell", dest="cells", action="append", default=[],
                         help="model of a library cell or macro, kept as a black box")
+    parser.add_argument("--blackbox", dest="blackboxes", action="append", default=[],
+                        help="module of a hardened partition, kept as a black box")
     parser.add_argument("--out", required=True)
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
     with tempfile.TemporaryDirectory() as folder:
-        design = elaborate(args.top, args.parameters, args.cells, args.sources, Path(folder))
+        design = elaborate(args.top, args.parameters, args.cells, args.blackboxes, args.sources, Path(folder))
     module = design["modules"][args.top]
 
     # every public name of each bit

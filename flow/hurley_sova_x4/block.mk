@@ -1,0 +1,23 @@
+# Make variables of hurley_sova_x4, the top level of the four-lane derivative
+
+TOP := hurley_sova
+BLOCK_DIR := flow/hurley_sova_x4
+
+# RTL: the derivative's sources, which x4/x4.mk writes to build/x4/src; the lanes are
+# hardened and stay instances of sova_lane
+RTL_FILES ?= $(sort $(wildcard build/x4/src/rtl/*.sv))
+LANES := 4
+SYNTH_PARAMETERS = LANES=$(LANES)
+SYNTH_BLACKBOXES := sova_lane
+
+# constraints: those of release 1.0, which name only the block's ports and library cells
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+VIEW_SDC ?= constraints/views.sdc
+NETLIST_TRACE := constraints/netlist_trace.tcl
+VIEW_CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(NETLIST_TRACE)
+
+SIGNOFF_CONFIG := signoff/hurley_sova_x4.toml
+
+# models of the library cells and macros that the RTL instantiates
+CELL_MODELS := $(sort $(wildcard tb/models/*.sv))

@@ -1,0 +1,53 @@
+# The four-lane derivative: release 1.1's function with LANES = 4, built in two levels. The lane
+# sova_lane is hardened once and placed four times by the top level hurley_sova_x4.
+# Its sources are a copy of release 1.1's (build/eco/src) with the patches under x4/ applied, so
+# rtl/, tb/, tests/cases/ and eco/ stay those of releases 1.0 and 1.1. Each level is built by
+# make called again with BLOCK and BUILD set. Included by the top Makefile after eco/eco.mk.
+
+X4_BUILD := build/x4
+X4_SRC := $(X4_BUILD)/src
+X4_PATCHES := $(sort $(wildcard x4/*.patch))
+LANE_CONFIG := signoff/sova_lane.toml
+X4_CONFIG := signoff/hurley_sova_x4.toml
+LANE_MAKE = $(MAKE) --no-print-directory BLOCK=sova_lane BUILD=$(X4_BUILD)/lane SETUP_DIR=$(SETUP_DIR) THREADS=$(THREADS)
+X4_MAKE = $(MAKE) --no-print-directory BLOCK=hurley_sova_x4 BUILD=$(X4_BUILD)/top SETUP_DIR=$(SETUP_DIR) THREADS=$(THREADS)
+
+.PHONY: x4-src x4-bench x4-function lane-function x4-function-ci lane-synth x4-synth
+
+# the derivative's sources, made again when a patch or release 1.1's copy changes
+x4-src: $(X4_SRC)/rtl/hurley_sova.sv
+STAMP_INPUTS_x4_src = $(X4_PATCHES) $(ECO_PATCHES) $(ECO_COPIED) x4/x4.mk
+$(X4_SRC)/rtl/hurley_sova.sv: $(call stamp,x4_src) $(ECO_SRC)/design.json
+	rm -rf $(X4_SRC)
+	mkdir -p $(X4_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(X4_SRC)/
+	for patch in $(X4_PATCHES); do \
+	  patch -p1 -s -d $(X4_SRC) --no-backup-if-mismatch < $$patch || { echo "x4: $$patch does not apply"; exit 1; }; \
+	done
+
+# release 1.1's bench on the derivative's RTL
+X4_BENCH_RUNS ?= $(BENCH_RUNS)
+x4-bench: $(X4_SRC)/rtl/hurley_sova.sv
+	$(MAKE) --no-print-directory bench BENCH_BUILD=$(X4_BUILD)/bench BENCH_RUNS="$(X4_BENCH_RUNS)" \
+	  BENCH_SOURCES="$$(echo $(X4_SRC)/rtl/*.sv $(X4_SRC)/tb/models/*.sv $(X4_SRC)/tb/*.sv)"
+
+# the sign-off command's source checks at both levels
+x4-function: $(X4_SRC)/rtl/hurley_sova.sv
+	signoff run $(X4_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/x4_function
+lane-function: $(X4_SRC)/rtl/hurley_sova.sv
+	signoff run $(LANE_CONFIG) --only lock,design,bench --out build/signoff/lane_function
+
+# synthesis of each level
+lane-synth: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP)
+	$(LANE_MAKE) synth
+x4-synth: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP)
+	$(X4_MAKE) synth
+
+# the outline from the first synthesis of both levels
+.PHONY: x4-outline
+x4-outline: $(X4_BUILD)/top/outline.txt
+$(X4_BUILD)/top/outline.txt: $(X4_BUILD)/lane/synth/sova_lane.v $(X4_BUILD)/top/synth/hurley_sova.v flow/hurley_sova_x4/outline.tcl
+	SETUP_DIR=$(SETUP_DIR) BLOCK_DIR=flow/hurley_sova_x4 TOP=hurley_sova LANE_NETLIST=$(X4_BUILD)/lane/synth/sova_lane.v \
+	  NETLIST=$(X4_BUILD)/top/synth/hurley_sova.v $(OPENROAD) flow/hurley_sova_x4/outline.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep '^outline:' $@.log > $@
+	cat $@
