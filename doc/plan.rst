@@ -24,7 +24,8 @@ bits for at least 4.16 / 4.48 = 92.9% of its cycles, and the remaining 7% (about
 segment) covers segment turnaround. Two lanes serve half tape speed. The number of lanes is the
 parameter ``LANES`` (2 to 4). The first synthesis with four lanes gave about 118,000 cells against
 the planned 80,000, and three lanes (about 89,000) came nearest the plan, so ``LANES`` is 3. Three
-lanes verify the 32 tracks at three quarters of the top tape speed.
+lanes verify the 32 tracks at three quarters of the top tape speed. The four-lane derivative
+(see Four-lane derivative below) covers the top speed in two levels.
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -474,3 +475,231 @@ keeps a 50 ps hold at every corner, so up to three hold buffers are budgeted on 
 and hold is checked at FF after the clock tree. Everything else is feed-forward and is pipelined in
 the RTL. Timing figures that depend on the SRAMs rest on their typical-only view and are
 estimates.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative ``hurley_sova_x4`` has release 1.1's function with ``LANES`` = 4. It
+verifies the 32 tracks at the top tape speed of 130 Mb/s and has the planned 16 + 8 + 1 = 25
+SRAMs. Four lanes synthesize to about 112,000 cells, which is more than the sign-off command
+handles in one level on ASAP7 (about 110,000). We therefore harden the lane ``sova_lane`` once and
+place it four times as ``g_lane[0..3].u_lane``. The top level holds the hub (dispatcher,
+reference buffer, grader, verdict queue and coefficient table), the AXI slave and register file,
+the lanes' feed and result stages and the 9 hub SRAMs. Clocks, corner, modes, port budgets and pin
+edges are those of releases 1.0 and 1.1, which keep three lanes and do not change.
+
+The derivative's RTL is release 1.1's with ``LANES`` = 4 and twelve scan ports each way on the
+lane, made by a patch on a copy of release 1.1's sources (``make x4-src``). Release 1.1's
+testbench runs on it unchanged and reads the lane count from INFO. All its runs pass
+(``make x4-bench``), with a lane throughput of 94.70% and a verdict latency of 302 cycles.
+
+Sizes
+~~~~~
+
+.. list-table:: Sizes of the derivative
+   :header-rows: 1
+
+   * - Level
+     - Cells, estimate
+     - Cells, first synthesis
+     - Registers, estimate
+     - Registers, first synthesis
+     - SRAMs
+   * - lane, each
+     - 24,000
+     - 24,151
+     - 3,400
+     - 3,634
+     - 4 x fakeram7_128x64
+   * - top level, own
+     - 22,000
+     - 15,324
+     - 4,200
+     - 4,457
+     - 8 x fakeram7_128x64, 1 x fakeram_256x64
+   * - all levels
+     - 118,000
+     - 111,928
+     - 17,800
+     - 18,993
+     - 25
+
+The first synthesis of each level (``make lane-synth`` and ``make x4-synth``) keeps the lanes as
+instances in the top level. The lane came in close to its estimate. The top level's estimate was
+the flat four-lane synthesis (run S1) less four lanes, and its own synthesis came out 6,700 cells
+lower. Each level is well inside what sign-off handles in one level.
+
+Outline
+~~~~~~~
+
+The outline follows the release's rule: every standard cell of both levels with scan, plus the
+25 SRAMs, fills 62% of a 6:1 core. From the first synthesis (``make x4-outline``):
+
+#. With every flip-flop counted as its scan twin, the four lanes take 13,231.9 um2 (3,308.0 um2
+   each) and the top level 2,479.3 um2.
+#. The 24 fakeram7_128x64 (16.72 x 21.6 um) and the fakeram_256x64 (16.72 x 42.0 um) take
+   9,369.9 um2.
+#. At 62% the core is 40,453.5 um2.
+#. At 6:1 that is 304 rows by 9,127 sites, 492.858 x 82.080 um.
+#. With 2.16 um between core and die edge, the die is 497.178 x 86.400 um (42,956.18 um2).
+
+The die area becomes the die-area goal of the top level's configuration (at most 42,957 um2), and
+it joins the specification's locked limits after the first full sign-off pass.
+
+Strip and channel
+~~~~~~~~~~~~~~~~~
+
+From west to east the strip holds the west column, lane 0, lane 1, the hub, lane 2 and lane 3.
+The hub's width is set by its macros. Each reference group is 2 x 16.72 + 12 = 45.44 um wide (two
+banks and the pin channel between them), the 16.72 um table stands between the two groups, and
+2 um halos at six edges bring the hub to 2 x 45.44 + 16.72 + 12 = 119.6 um. Four lanes of 1,700
+sites (91.8 um) take 367.2 um. The remaining 6.06 um at the west end is the west column, which
+holds the buffers of the AXI, scan and test pins spread along the whole west edge, as in
+release 1.0. They would not fit on the channel's 10 um of that edge.
+
+The hub keeps the release's arrangement: the reference banks in two groups on the south edge, the
+upright table between them, the dispatcher by the sample pins and the grader and verdict queue by
+the verdict pins. The AXI slave and register file also sit in the hub, beside the table, because
+the 512-bit staging buffer feeds the table and a bus that wide does not fit in the channel. The
+AXI paths have room for the longer wires, with 890 ps outside on a 1,786 ps period.
+
+A channel of 37 top-level rows (9.99 um) runs along the north edge over all four lanes, so a lane
+is 304 - 37 = 267 rows tall. The channel holds the extra feed and result stages of lanes 0 and 3
+and carries every top-level net that passes a lane, because the lane's abstract blocks M1 to M7
+over its whole outline. Over lane 1, the busiest stretch, it carries about 330 nets:
+
+* lane 0's 108 port nets (71 inputs, 37 outputs)
+* the 106 AXI nets between the west pins and the hub
+* 104 scan nets, 72 for lanes 1 to 3 and 32 for the top level's chains
+* a few clock, reset and test nets
+
+At about 45 usable horizontal tracks per micron (an estimate), these need about 7.3 um, and the
+rest is left for the pin access of the channel's own cells. The height stands once a global route
+of the top level, with the lanes as blockages, shows no overflow in the channel. That route runs
+before the lane is hardened, because every row added to the channel comes off the lanes.
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+The lane's outline is 1,700 sites by 267 rows (91.800 x 72.090 um, 6,617.8 um2). It holds
+3,308.0 um2 of cells with scan and four banks of 361.2 um2 (1,444.8 um2), which is 71.8%. That is
+denser than release 1.0, whose core was 63.6% full after placement (run P8), because the hub's
+width is fixed by its macros and the channel's area comes out of the lanes.
+
+The four banks form release 1.0's 2 x 2 group on the south edge, with their pins facing the 12 um
+channel between them, where the traceback pointers, their trackers and the SRAM inputs' hold
+buffers are placed. The ACS array sits above the banks, and the FIFO and branch metrics sit at the
+pin end. The signal pins are at the hub end of the north edge, under the channel. Lanes 0 and 1
+are placed as drawn and lanes 2 and 3 are mirrored about the y axis (MY), so every lane's pins
+face the hub.
+
+The lane is narrower and lower than a lane's region in release 1.0, where three lanes and the hub
+shared a core of 440.586 x 73.170 um. The paths between the banks and the pointers therefore
+change, and the traceback step must be timed again on the lane's first placement.
+
+Timing across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path between the levels runs from a register in one level to a register in the other. The
+top level's feed stage drives the lane's inputs, which reach a lane register through at most a
+few gates. Every lane output comes from a register and goes to the top level's result stage.
+Lanes 0 and 3 keep the two feed and two result stages that the RTL gives them, and the latency
+stays at 302 cycles.
+
+Every lane input and output has a budget of 400 ps in the functional mode, counted from the mean
+clock arrival at the lane's registers. It is the time that the top level takes outside the lane,
+and it leaves 892.8 - 400 - 27 = 465.8 ps inside the lane for each port path. In shift the budget
+is 5 ns, as at the block's ports. The budgets are set in the lane's own constraints and
+configuration rather than in the locked limits, because the top level's placement decides them
+and will confirm or change them. A script of the project holds the two levels to each other. The
+top level must deliver every lane input within 400 ps of the lane's clock edge, and its path from
+every lane output to the result stage must fit in 400 ps, setup included.
+
+The top level's clock tree drives each lane's ``clk`` pin ahead of the top level's own registers
+by the lane's insertion delay, so the registers at both ends of a cross-level path are clocked
+within the skew of a flat tree. The insertion delay is measured on the lane's built tree and
+carried in its timing models, and it is not known yet.
+
+Flat timing is a script of the project. It links the final netlists of both levels with their
+parasitics and times both modes at SS and FF. Its worst cross-level paths, setup and hold must
+agree with the two levels' sign-off runs, and it gives the skew at the port registers across the
+levels. A mismatch between the lane's model and the top level's tree shows up only there.
+
+Power
+~~~~~
+
+Each lane has M1 followpin rails, M5 and M6 straps (M5 over every bank) and vertical M7 straps at
+release 1.0's pitch of 5.4 um. The M7 straps are the lane's supply pins, and its abstract blocks
+M7 everywhere else, so the top level's horizontal M8 straps land on them through V7 cuts. M6
+cannot serve as the pin layer, because M6 and M8 both run horizontally and meet only through M7.
+The top level has the same lower grid in the hub, the channel and the west column, and the M8 and
+M9 mesh over the whole strip, with the M9 straps as the block's supply pins.
+
+The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is the block's, and it is shared
+between the levels because their drops add. The top level may drop 1.5% from its M9 pins to every
+cell and every lane supply pin, and each lane 1.5% from its pins to its cells. Each share is a
+limit of that level's sign-off. A script of the project adds, for each lane, the top level's drop
+at that lane's supply pins and the lane's own drop, and holds the sum to 3%. The derivative is
+estimated at about 170 mW at SS, which is about 270 mA at 0.63 V. Neither level's grid has been
+run yet.
+
+Scan
+~~~~
+
+The block keeps 64 chains, each within one clock domain, with every scan port on the west edge.
+
+.. list-table:: Scan chains of the derivative
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Flip-flops
+     - Per chain
+     - Stitched in
+   * - 0 to 15
+     - top level
+     - 4,457
+     - about 279
+     - the top level's layout
+   * - 16 + 12k to 27 + 12k
+     - lane k
+     - 3,634 in each lane
+     - about 303
+     - the lane's layout, to its own scan pins
+
+The RTL connects ``scan_in`` and ``scan_out`` bits 16 + 12k to 27 + 12k to lane k's scan ports, so
+lane 0 has chains 16 to 27 and lane 3 chains 52 to 63. The lanes' scan nets run in the channel.
+The longest chain is about 303 flip-flops, against 228 in release 1.0 (run W5). The scan shift
+simulation runs through all 64 chains on the netlists of both levels linked together.
+
+Sign-off of the two levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has two sign-off configurations, ``sova_lane`` and ``hurley_sova_x4``, each with
+its own limits. The lane is signed off as a level of its own, with its port budgets in its
+configuration. It has no testbench of its own, and the top level's testbench tests it where it
+stands (``dut.g_lane[0].u_lane``). The top level is signed off with the four lanes as macros, given
+by views written from the lane's signed-off layout.
+
+.. list-table:: Views of the lane
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - LEF
+     - outline, signal pins at the hub end of the north edge, the M7 supply straps as pins, M1 to
+       M7 blocked elsewhere
+   * - GDS
+     - the lane's layout with the standard cells merged
+   * - Liberty
+     - timing models at SS, TT and FF, each written in a session with that corner alone
+
+The top level is timed at SS, TT and FF, so the lane needs a model at each corner. The models are
+written without a driving cell on the clock port, because the top level's tree drives that pin
+and a driving cell would be counted into every arc.
+
+The project's scripts cover what the sign-off command does not judge across the levels: flat
+timing, the two levels' port budgets against each other, the skew at the port registers, scan
+shift, reset to known values, the SLVT share over the cells of both levels, each level's IR drop
+within its share and the sum for each lane, both floorplans, and both correlation targets at each
+level.
