@@ -443,3 +443,43 @@ Where requests meet
      - a write and a commit copy
      - They cannot meet, because the slave carries out one access at a time and the copy ends
        before the COMMIT write is answered.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative (``hurley_sova_x4``) has release 1.1's ports, pins, port budgets,
+registers and verdict format, with the ports on the same edges. Only what depends on ``LANES``
+differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Four-lane derivative
+   * - INFO lanes (3:0)
+     - 3
+     - 4 (version stays 1)
+   * - STATUS lane_busy
+     - bits 10:8, bit 11 zero
+     - bits 11:8
+   * - verdict lane (8:7)
+     - 0 to 2
+     - 0 to 3
+   * - open segments, verdict queue entries
+     - at most 3, 6
+     - at most 4, 8
+   * - tracks verified
+     - 32 at up to 97.5 Mb/s
+     - 32 at up to 130 Mb/s
+   * - scan chains
+     - 64, the longest 239 flip-flops (run W7)
+     - 0 to 15 in the top level, 16 + 12k to 27 + 12k in lane k, the longest about 303
+       flip-flops
+
+At 130 Mb/s the 32 tracks need 4.16 Gb/s of the 4.48 Gb/s that four lanes give, so each lane
+must be busy with useful bits for at least 92.9% of its cycles. The workload run measures a lane
+throughput of 94.70% (``make x4-bench``), which is about 4.24 Gb/s. That holds only for the
+source order of Sample port (one beat of each of four open segments in turn), and other orders
+give the rates of the table there. The verdict latency is unchanged (302 cycles in the latency
+run, at most 320).
