@@ -6,14 +6,17 @@ only the requirements and the plan. The readers worked concrete cases through th
 step (normal traffic, resets and mode changes, timing and floorplan budgets) and reported only the
 faults they could show with a failing case. Findings R1 to R13 come from the first round and C1
 to C6 from a second reading of the revised plan. C7 came up later, while a directed test of the
-late-reference rule was written. Every fix below is now in the specification.
+late-reference rule was written. D1 to D5 come from a reading of the four-lane derivative's plan
+(its hardened lane, channel, power grid, scan and views), given only the requirements, that plan
+and the released design. Every fix below is now in the specification.
 
-A finding is serious when the block would hang, lose or misreport a verdict, or miss its rate. It
-is minor when a budget or an estimate was wrong but the block would still work. Bench runs are
-named by their plusarg (``+test=edges``). Since commit 14117b4 the seed of a run (``+seed=N``, 1
-when none is given) draws the timing of every valid/ready port as well as the first seq of each
-track: gaps between sample beats and between reference beats, low stretches of ``vrd_ready`` and
-slowed AXI handshakes. The workload run sends its samples without gaps and the latency run holds
+A finding is serious when the block would hang, lose or misreport a verdict, or miss its rate, or
+when a level could not be routed or signed off as planned. It is minor when a budget or an
+estimate was wrong but the block would still work. Bench runs are named by their plusarg
+(``+test=edges``). Since commit 14117b4 the seed of a run (``+seed=N``, 1 when none is given)
+draws the timing of every valid/ready port as well as the first seq of each track: gaps between
+sample beats and between reference beats, low stretches of ``vrd_ready`` and slowed AXI
+handshakes. The workload run sends its samples without gaps and the latency run holds
 ``vrd_ready`` high, so that both figures keep their definitions. A row stays open until its test or
 run exists and passes.
 "Passes" means that the named runs and checks pass at commit ad433fd: all twelve bench runs in
@@ -209,6 +212,57 @@ after the tree, 2,340 hold buffers, SRAM inputs +17.7 ps) and the first whole si
      - ``+test=late_ref``, track 7 sequences, one of them with the lookup of seq s + 1 ready
        before that of seq s
      - passes
+   * - D1
+     - With the register file in an AXI column at the west end, the coefficient table in the hub
+       read the 512-bit staging buffer over lanes 0 and 1, about 593 nets. With lane 0's 108 port
+       nets and about 100 scan nets, the channel over lane 1 needed about 800 nets against about
+       360 usable tracks in 8 um.
+     - serious
+     - The AXI slave and register file sit in the hub beside the table, so only the 106 AXI port
+       nets run in the channel. The channel is 37 rows (9.99 um) and carries about 330 nets over
+       lane 1.
+     - the top level's global route with no overflow in the channel and its congestion map in
+       ``runs/``, and the floorplan check (channel height, no top-level signal over a lane)
+     - open
+   * - D2
+     - The lane's supply pins were planned on M6. M6 and M8 both run horizontally, so the top
+       level's M8 could reach them only through M7, which the lane's abstract blocks. Release
+       1.0's first grid joined M6 to M8 only where an M6 strap lay under an M8 strap, and it gave
+       12.67% IR drop and 1,808 DRC markers (run W1).
+     - serious
+     - The lane keeps release 1.0's vertical M7 straps as its supply pins, and its abstract
+       blocks M7 everywhere but over them.
+     - the top level's ``grid``, ``macros``, ``routing`` (no shorts) and ``ir`` checks, and DRC
+       on the merged GDS
+     - open
+   * - D3
+     - With 1.5% for the top level and 1.5% for each lane, the two levels use the whole 3% below
+       the block's M9 pins, and at about 270 mA the chip's grid, bumps and package are left no
+       share. A split of 1.0% and 0.5% was not taken, because the top level's figure covers the
+       hub cells' whole stack from M9 to M1, which came to 1.15% in release 1.0's flat run.
+     - minor
+     - The 3% stays the block's, as the specification gives it. A script of the project adds the
+       top level's drop at each lane's supply pins to that lane's own drop and holds the sum to
+       3%, and the integration notes give the sum and what remains for the chip.
+     - that script in ``make signoff``, with its figures in the README
+     - open
+   * - D4
+     - The top level is timed at SS, TT and FF, but the lane's Liberty was planned at SS and FF
+       only. At TT the 135 pins of each lane had no model, so the cross-level paths went untimed
+       or the check could not run.
+     - serious
+     - The lane's Liberty is written at SS, TT and FF, each in a session with that corner alone.
+     - the top level's ``slack`` and ``clocks`` checks at all three corners, with the three
+       models named under the lane's macro
+     - open
+   * - D5
+     - With lane 0 at the west end, the 238 AXI, scan and test pins could stand only on the
+       channel's 10 um of the west edge, a pitch of 42 nm against M4's 48 nm.
+     - serious
+     - A west column of top-level rows, about 6 um wide, with the pins spread along the whole
+       west edge as in release 1.0.
+     - the floorplan check of pin sides, and the top level's ``routing`` check
+     - open
 
 Two points were noted and left to the design, with no failing case to show yet. The static IR
 drop of 3% per rail is 18.9 mV at about 143 mA, which needs less than 0.13 ohm per rail from bump
