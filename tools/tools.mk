@@ -23,19 +23,18 @@ run_logged = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # Each stage depends on a stamp that is rewritten only when the content of its inputs changes,
 # so a fresh checkout or a touched file with the same content redoes nothing.
-# The layout stamps stay in their flow folder, so that a trial folder keeps its own.
+# The layout stamps stay in their flow folder, so that a trial folder keeps its own. Each make
+# call writes its own temporary file, since parallel builds can share a stamp.
 STAMP_DIR := $(BUILD)/stamps
 LAYOUT_STAMP_DIR := $(FLOW_DIR)/stamps
 stamp = $(STAMP_DIR)/$(1).sha
 layout_stamp = $(LAYOUT_STAMP_DIR)/$(1).sha
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(STAMP_DIR)
-	@sha256sum $(STAMP_INPUTS_$*) > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@new=$@.$$$$.new; sha256sum $(STAMP_INPUTS_$*) > $$new && { cmp -s $$new $@ && rm -f $$new || mv $$new $@; }
 $(LAYOUT_STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(LAYOUT_STAMP_DIR)
-	@sha256sum $(STAMP_INPUTS_$*) > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@new=$@.$$$$.new; sha256sum $(STAMP_INPUTS_$*) > $$new && { cmp -s $$new $@ && rm -f $$new || mv $$new $@; }
 
 # technology set-up, rewritten only where it changes
 setup: $(SETUP)
