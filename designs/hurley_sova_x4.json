@@ -58,7 +58,8 @@
   "model": "build/x4/src/model/hurley_model.py",
   "macros": [
     "fakeram7_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "sova_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -14,6 +14,11 @@ gds = "build/x4/lane/flow/final.gds"
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# the coefficient table's memory, in the top level's RTL that the bench runs around the lane
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sova_lane/func.sdc"]
