@@ -95,11 +95,24 @@ check-views: views
 	  --lef $(VIEW_DIR)/hurley_sova.lef --slow $(VIEW_DIR)/hurley_sova_ss.lib --fast $(VIEW_DIR)/hurley_sova_ff.lib
 
 # continuous integration: each step runs, and the summary line counts them
+# Three groups run side by side, each its steps in order: releases 1.0 and 1.1, the derivative's
+# layout (the lane, then the top level, which reads the lane's views), and the derivative's
+# sources. Inputs that the groups share are made first.
 CI_STEPS := model-test bench function-ci synth place timing check-floorplan early picture \
             final check-routed correlate check-scan-shift check-reset-x check-slvt check-views check-equivalence \
             eco-model-test eco-bench eco-function-ci eco-final eco-check-scan-shift eco-check-equivalence
+X4_CI_LAYOUT_STEPS := $(X4_LAYOUT_STEPS)
+X4_CI_SOURCE_STEPS := $(X4_SOURCE_STEPS)
+CI_GROUPS := release x4_layout x4_sources
+ci_group_steps_release = $(CI_STEPS)
+ci_group_steps_x4_layout = $(X4_CI_LAYOUT_STEPS)
+ci_group_steps_x4_sources = $(X4_CI_SOURCE_STEPS)
+ci_group_threads_release = 6
+ci_group_threads_x4_layout = 6
+ci_group_threads_x4_sources = 3
+CI_LOG_DIR := $(BUILD)/ci
 
-.PHONY: function-ci check-routed $(addprefix ci-,$(CI_STEPS))
+.PHONY: function-ci check-routed ci-group $(addprefix ci-,$(CI_STEPS) $(X4_CI_LAYOUT_STEPS) $(X4_CI_SOURCE_STEPS))
 
 function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -121,14 +134,27 @@ signoff: final eco-final
 	$(MAKE) --no-print-directory eco-checks eco-timing || status=1; \
 	exit $$status
 
-$(addprefix ci-,$(CI_STEPS)): ci-%:
+$(addprefix ci-,$(CI_STEPS) $(X4_CI_LAYOUT_STEPS) $(X4_CI_SOURCE_STEPS)): ci-%:
 	@echo "=== $*"
 	@$(MAKE) --no-print-directory $* && echo "STEP PASS $*" || { echo "STEP FAIL $*"; exit 1; }
 
+# one group's steps in order, each run even when an earlier one failed
+ci-group:
+	@for step in $(CI_GROUP_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory ci-$$step; \
+	  echo "step $$step took $$(( $$(date +%s) - start )) s"; \
+	done
+
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@$(MAKE) --no-print-directory setup eco-src x4-src
+	@mkdir -p $(CI_LOG_DIR); start=$$(date +%s); \
+	$(foreach group,$(CI_GROUPS),$(MAKE) --no-print-directory ci-group THREADS=$(ci_group_threads_$(group)) \
+	  CI_GROUP_STEPS="$(ci_group_steps_$(group))" > $(CI_LOG_DIR)/$(group).log 2>&1 & ) \
+	wait; \
+	for group in $(CI_GROUPS); do echo "##### group $$group"; cat $(CI_LOG_DIR)/$$group.log; done; \
+	passed=$$(cat $(addprefix $(CI_LOG_DIR)/,$(addsuffix .log,$(CI_GROUPS))) | grep -c '^STEP PASS'); \
+	failed=$$(cat $(addprefix $(CI_LOG_DIR)/,$(addsuffix .log,$(CI_GROUPS))) | grep -c '^STEP FAIL'); \
+	steps=$(words $(CI_STEPS) $(X4_CI_LAYOUT_STEPS) $(X4_CI_SOURCE_STEPS)); \
+	echo "$$passed passed, $$failed failed of $$steps steps in $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $$steps ]

@@ -12,7 +12,7 @@ X4_CONFIG := signoff/hurley_sova_x4.toml
 LANE_MAKE = $(MAKE) --no-print-directory BLOCK=sova_lane BUILD=$(X4_BUILD)/lane SETUP_DIR=$(SETUP_DIR) THREADS=$(THREADS)
 X4_MAKE = $(MAKE) --no-print-directory BLOCK=hurley_sova_x4 BUILD=$(X4_BUILD)/top SETUP_DIR=$(SETUP_DIR) THREADS=$(THREADS)
 
-.PHONY: x4-src x4-bench x4-function lane-function x4-function-ci lane-synth x4-synth
+.PHONY: x4-src x4-bench lane-synth x4-synth
 
 # the derivative's sources, made again when a patch or release 1.1's copy changes
 x4-src: $(X4_SRC)/rtl/hurley_sova.sv
@@ -31,17 +31,33 @@ x4-bench: $(X4_SRC)/rtl/hurley_sova.sv
 	$(MAKE) --no-print-directory bench BENCH_BUILD=$(X4_BUILD)/bench BENCH_RUNS="$(X4_BENCH_RUNS)" \
 	  BENCH_SOURCES="$$(echo $(X4_SRC)/rtl/*.sv $(X4_SRC)/tb/models/*.sv $(X4_SRC)/tb/*.sv)"
 
-# the sign-off command's source checks at both levels
-x4-function: $(X4_SRC)/rtl/hurley_sova.sv
-	signoff run $(X4_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/x4_function
-lane-function: $(X4_SRC)/rtl/hurley_sova.sv
-	signoff run $(LANE_CONFIG) --only lock,design,bench --out build/signoff/lane_function
-
 # synthesis of each level
 lane-synth: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP)
 	$(LANE_MAKE) synth
 x4-synth: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP)
 	$(X4_MAKE) synth
+
+# CI: the source checks at both levels (mutants and coverage at the top), the early sign-off
+# on each level's placement, and the routed checks of each level (legal macros, connected
+# supplies, every net routed without a router violation, no negative slack), each failing
+# unless signoff/pending lists the miss
+.PHONY: x4-function-ci lane-function-ci lane-early x4-early lane-check-routed x4-check-routed
+x4-function-ci: $(X4_SRC)/rtl/hurley_sova.sv
+	signoff run $(X4_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/x4_function
+lane-function-ci: $(X4_SRC)/rtl/hurley_sova.sv
+	signoff run $(LANE_CONFIG) --only lock,design,bench --out build/signoff/lane_function
+lane-early:
+	signoff run $(LANE_CONFIG) --early $(X4_BUILD)/lane/flow/4_place.def --out build/signoff/lane_early
+x4-early:
+	signoff run $(X4_CONFIG) --early $(X4_BUILD)/top/flow/4_place.def --out build/signoff/x4_early
+lane-check-routed:
+	signoff run $(LANE_CONFIG) --only macros,grid,routing,slack --out build/signoff/lane_routed
+x4-check-routed:
+	signoff run $(X4_CONFIG) --only macros,grid,routing,slack --out build/signoff/x4_routed
+
+X4_SOURCE_STEPS := x4-bench x4-function-ci lane-function-ci
+X4_LAYOUT_STEPS := lane-synth lane-place lane-early lane-final lane-check-routed lane-views \
+                   x4-synth x4-place x4-early x4-final x4-check-routed
 
 # the outline from the first synthesis of both levels
 .PHONY: x4-outline
