@@ -47,10 +47,22 @@ if {[info exists floorplan(frozen_rows)]} {
 }
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-set space $floorplan(core_space)
+
+# margins between die and core: one on every side, or floorplan(margins) west, south, east, north
+if {[info exists floorplan(margins)]} {
+  lassign $floorplan(margins) core_x core_y margin_east margin_north
+  set die_width [expr {$core_x + $core_width + $margin_east}]
+  set die_height [expr {$core_y + $core_height + $margin_north}]
+} else {
+  set space $floorplan(core_space)
+  set core_x $space
+  set core_y $space
+  set die_width [expr {$core_width + 2 * $space}]
+  set die_height [expr {$core_height + 2 * $space}]
+}
 initialize_floorplan -site $setup(site) \
-  -die_area [list 0 0 [expr {$core_width + 2 * $space}] [expr {$core_height + 2 * $space}]] \
-  -core_area [list $space $space [expr {$space + $core_width}] [expr {$space + $core_height}]]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 source $setup(tracks)
 puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.1f x %.1f um" \
   $cell_area $macro_area $core_width $core_height]
@@ -58,11 +70,11 @@ puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.1f x 
 # snap to the rows of the core
 proc snap_x {x} {
   set step $::site_width
-  expr {$::space + round(($x - $::space) / $step) * $step}
+  expr {$::core_x + round(($x - $::core_x) / $step) * $step}
 }
 proc snap_y {y} {
   set step $::row_height
-  expr {$::space + round(($y - $::space) / $step) * $step}
+  expr {$::core_y + round(($y - $::core_y) / $step) * $step}
 }
 
 # the block's macros and pin sides
