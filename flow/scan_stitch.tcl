@@ -87,33 +87,48 @@ foreach domain $scan(domains) {
 }
 incr chains($largest) [expr {$scan(chains) - $given}]
 
-# Each chain takes a horizontal band of its domain, runs east along the lower half and back
-# west along the upper half, so that it starts and ends by the scan pins on the west edge.
+# Each chain takes a band of its domain along the edge of the scan pins (scan(edge), west
+# unless set), runs away from that edge along one half and back along the other, so that it
+# starts and ends by the scan pins. On the west edge the bands are horizontal and a chain runs
+# east along the lower half; on the north edge they are upright and it runs south along the
+# western half.
+set scan_edge [expr {[info exists scan(edge)] ? $scan(edge) : "west"}]
+if {$scan_edge eq "north"} {
+  set across 1
+  set along 2
+  set away -decreasing
+  set back -increasing
+} else {
+  set across 2
+  set along 1
+  set away -increasing
+  set back -decreasing
+}
 set chain_list {}
 foreach domain $scan(domains) {
-  set members [lsort -integer -index 2 $flops($domain)]
+  set members [lsort -integer -index $across $flops($domain)]
   set count [llength $members]
   for {set band 0} {$band < $chains($domain)} {incr band} {
     set from [expr {$count * $band / $chains($domain)}]
     set to [expr {$count * ($band + 1) / $chains($domain) - 1}]
     set slice [lrange $members $from $to]
     set half [expr {[llength $slice] / 2}]
-    set outward [lsort -integer -index 1 [lrange $slice 0 [expr {$half - 1}]]]
-    set inward [lsort -integer -decreasing -index 1 [lrange $slice $half end]]
+    set outward [lsort -integer $away -index $along [lrange $slice 0 [expr {$half - 1}]]]
+    set inward [lsort -integer $back -index $along [lrange $slice $half end]]
     set order [lmap member [concat $outward $inward] { lindex $member 0 }]
-    set middle [lindex [lindex $slice $half] 2]
+    set middle [lindex [lindex $slice $half] $across]
     lappend chain_list [list $middle $domain $order]
   }
 }
 
-# scan ports by height on the west edge, chains by the height of their band
-proc port_height {port} {
+# scan ports by their place along the edge, chains by the place of their band
+proc port_place {port} {
   lassign [[$::block findBTerm $port] getFirstPinLocation] found x y
-  return $y
+  expr {$::scan_edge eq "north" ? $x : $y}
 }
 set ports {}
 for {set index 0} {$index < $scan(chains)} {incr index} {
-  lappend ports [list $index [expr {[port_height $scan(input)\[$index\]] + [port_height $scan(output)\[$index\]]}]]
+  lappend ports [list $index [expr {[port_place $scan(input)\[$index\]] + [port_place $scan(output)\[$index\]]}]]
 }
 set ports [lsort -integer -index 1 $ports]
 set chain_list [lsort -integer -index 0 $chain_list]
@@ -124,10 +139,10 @@ foreach entry $chain_list port $ports {
   lassign $entry middle domain order
   set chain [lindex $port 0]
 
-  # no chain ends on a synchronizer flop
+  # no chain ends on a synchronizer flop (an empty scan(synchronizers) names none)
   set last [expr {[llength $order] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
-    if {![regexp $scan(synchronizers) [[lindex $order $index] getName]]} break
+    if {$scan(synchronizers) eq "" || ![regexp $scan(synchronizers) [[lindex $order $index] getName]]} break
   }
   if {$index < 0} {
     error "scan_stitch: chain $chain holds only synchronizer flops"
