@@ -72,12 +72,20 @@ proc master_area {master} {
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
 
+# test controls that sign-off's functional mode holds at 0
+proc held_ports {} {
+  if {[info exists ::timing(held_ports)]} {
+    return [get_ports $::timing(held_ports)]
+  }
+  get_ports {scan_en test_mode}
+}
+
 # setup at the slow corner and hold at the fast one, by clock, with the worst paths
-# The reports hold scan_en and test_mode at 0 as sign-off's functional mode does, so that the
+# The reports hold the test controls at 0 as sign-off's functional mode does, so that the
 # stage's WNS compares with the signed-off one. The case analysis is taken off again afterwards,
 # because repair must still see the shift and reset-bypass paths.
 proc report_stage_timing {stage} {
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [held_ports]
   set summary [open [file join $::report_dir ${stage}_summary.txt] w]
   foreach clock $::timing(clocks) {
     set setup_ends [find_timing_paths -path_group $clock -path_delay max -corner ss -group_path_count 100000 -slack_max 0]
@@ -107,6 +115,6 @@ proc report_stage_timing {stage} {
       -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $hold_report
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $::report_dir ${stage}_electrical.txt]
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_case_analysis [held_ports]
   exec cat [file join $::report_dir ${stage}_summary.txt] >@ stdout
 }

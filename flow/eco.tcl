@@ -22,16 +22,16 @@ set block [ord::get_db_block]
 # Misses with the ECO margins: setup and hold at both corners, input hold, and the limits.
 # The input paths keep a margin of their own because sign-off picks the reference register of
 # the port budgets at each corner alone, which the two-corner session does not.
-# Setup is judged with scan_en and test_mode at 0, as sign-off's functional mode times it; the
+# Setup is judged with the test controls at 0, as sign-off's functional mode times it; the
 # shift mode's 10 ns never binds. Hold is judged with both free, which covers both modes.
 proc misses {} {
   set found [dict create setup {} hold {} input {}]
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [held_ports]
   foreach corner {ss ff} {
     dict lappend found setup {*}[find_timing_paths -path_delay max -corner $corner -group_path_count 100000 \
       -slack_max $::eco(setup_margin)]
   }
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_case_analysis [held_ports]
   foreach corner {ss ff} {
     dict lappend found hold {*}[find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
       -slack_max $::eco(hold_margin)]
@@ -45,12 +45,12 @@ proc misses {} {
 }
 
 proc corner_slacks {} {
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [held_ports]
   set line "worst slack"
   foreach corner {ss ff} {
     append line [format " setup %s %.1f ps," $corner [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0] slack]]]
   }
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_case_analysis [held_ports]
   foreach corner {ss ff} {
     append line [format " hold %s %.1f ps," $corner [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0] slack]]]
   }

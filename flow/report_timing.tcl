@@ -42,6 +42,20 @@ foreach clock $timing(clocks) {
     -fields {slew cap fanout} -digits 1 > [file join $report_dir placed_$clock.txt]
 }
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > [file join $report_dir placed_endpoints.txt]
+
+# the block's named paths, the worst of each (timing(paths) gives a command that lists the options)
+if {[info exists timing(paths)]} {
+  set summary [open [file join $report_dir placed_summary.txt] a]
+  foreach {name selection} $timing(paths) {
+    set options [eval $selection]
+    set worst [lindex [find_timing_paths {*}$options -path_delay max] 0]
+    puts $summary [format "%-10s setup WNS %7.1f ps  from %s to %s" $name [sta::time_sta_ui [$worst slack]] \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    report_checks {*}$options -path_delay max -group_path_count 3 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > [file join $report_dir placed_$name.txt]
+  }
+  close $summary
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir placed_electrical.txt]
 
 # congestion
