@@ -138,11 +138,15 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/picture.tcl
 
 # Hand-off views: abstract LEF and a timing model a corner, each corner in a session of its own,
 # beside copies of the routed netlist, GDS, parasitics and constraints.
+# VIEW_CORNERS are the corners with a timing model, and VIEW_SCRIPTS the block's own scripts that
+# views.tcl runs.
 VIEW_DIR ?= $(BUILD)/views
+VIEW_CORNERS ?= ss ff
+VIEW_SCRIPTS ?=
 VIEW_CONSTRAINT_COPIES := $(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_CONSTRAINTS)))
 VIEW_COPIES := $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).spef $(VIEW_CONSTRAINT_COPIES)
-views: $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_ff.lib $(VIEW_DIR)/$(TOP).lef $(VIEW_COPIES)
-STAMP_INPUTS_views = $(FLOW_DIR)/final.def flow/views.tcl $(VIEW_SDC) $(FLOW_COMMON)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) $(VIEW_DIR)/$(TOP).lef $(VIEW_COPIES)
+STAMP_INPUTS_views = $(FLOW_DIR)/final.def flow/views.tcl $(VIEW_SDC) $(FLOW_COMMON) $(VIEW_SCRIPTS)
 $(call layout_stamp,views): $(FLOW_DIR)/8_eco.odb
 $(VIEW_DIR)/$(TOP)_%.lib: $(call layout_stamp,views)
 	mkdir -p $(VIEW_DIR)
@@ -156,6 +160,18 @@ $(VIEW_DIR)/$(TOP).spef: $(FLOW_DIR)/8_eco.odb
 	mkdir -p $(VIEW_DIR) && cp $(FLOW_DIR)/8_eco.spef $@
 $(VIEW_CONSTRAINT_COPIES): $(VIEW_CONSTRAINTS)
 	mkdir -p $(VIEW_DIR) && cp $(filter %/$(notdir $@),$(VIEW_CONSTRAINTS)) $@
+
+# Early views of a placed or clock-tree stage (VIEW_EARLY_STAGE), timed on placement estimates, for
+# a level above that places this block before it is routed
+VIEW_EARLY_STAGE ?= 5_cts
+VIEW_EARLY_DIR ?= $(BUILD)/views_early
+.PHONY: views-early
+views-early: $(FLOW_DIR)/$(VIEW_EARLY_STAGE).odb
+	mkdir -p $(VIEW_EARLY_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  $(call run_logged,$(FLOW_ENV) CORNER=$$corner VIEW_STAGE=$(VIEW_EARLY_STAGE) VIEW_DIR=$(VIEW_EARLY_DIR) \
+	    VIEW_SDC=$(VIEW_SDC) $(LAYPNR) flow/views.tcl,$(VIEW_EARLY_DIR)/views_$$corner.log); \
+	done
 
 $(FLOW_DIR)/reports/placed_timing.txt: $(FLOW_DIR)/4_place.odb flow/report_timing.tcl $(FLOW_COMMON)
 	$(call run_logged,$(FLOW_ENV) $(LAYPNR) flow/report_timing.tcl,$(FLOW_DIR)/logs/5_timing.log)
