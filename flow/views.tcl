@@ -1,20 +1,32 @@
 # Hand-off views of the routed block, one corner a session
 # A session with several corners loaded gives the fast view the slow corner's delays, so each
-# corner's timing model is written by a session of its own (CORNER = ss or ff). The abstract LEF
-# does not depend on the corner and is written with the slow one.
+# corner's timing model is written by a session of its own (CORNER = ss, tt or ff). The abstract
+# LEF does not depend on the corner and is written with the slow one.
 
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(CORNER)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
+# Early views (VIEW_STAGE, a placed or clock-tree stage) are timed on placement estimates.
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "8_eco"}]
 read_libraries $corner
-read_db [file join $flow_dir 8_eco.odb]
-read_spef [file join $flow_dir 8_eco.spef]
+read_db [file join $flow_dir $stage.odb]
+if {$stage eq "8_eco"} {
+  read_spef [file join $flow_dir 8_eco.spef]
+} else {
+  read_wire_rc
+  estimate_parasitics -placement
+}
 read_sdc $::env(VIEW_SDC)
 
 write_timing_model -library_name ${top}_$corner -cell_name $top \
   [file join $view_dir ${top}_$corner.lib]
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers [file join $view_dir $top.lef]
+  if {[info exists views(supply_layer)]} {
+    exec python3 [file join $flow_home abstract_obstructions.py] --lef [file join $view_dir $top.lef] \
+      --layers {*}$views(obstructed_layers) --supply-layer $views(supply_layer) \
+      --spacing $views(supply_spacing) >@ stdout 2>@ stderr
+  }
 }

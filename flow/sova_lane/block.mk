@@ -18,3 +18,8 @@ SIGNOFF_CONFIG := signoff/sova_lane.toml
 
 # models of the library cells and macros that the RTL instantiates
 CELL_MODELS := $(sort $(wildcard tb/models/*.sv))
+
+# views: a timing model at each corner at which the top level is timed, and an abstract whose
+# M7 supply pins stay open
+VIEW_CORNERS := ss tt ff
+VIEW_SCRIPTS := flow/abstract_obstructions.py
