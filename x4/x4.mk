@@ -51,3 +51,20 @@ $(X4_BUILD)/top/outline.txt: $(X4_BUILD)/lane/synth/sova_lane.v $(X4_BUILD)/top/
 	  NETLIST=$(X4_BUILD)/top/synth/hurley_sova.v $(OPENROAD) flow/hurley_sova_x4/outline.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep '^outline:' $@.log > $@
 	cat $@
+
+# lane
+# The lane's layout stages, called from the top of the checkout as the other rules are.
+.PHONY: lane-floorplan lane-place lane-timing lane-final lane-views lane-views-early
+lane-floorplan: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP)
+	$(LANE_MAKE) floorplan
+lane-place: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP)
+	$(LANE_MAKE) place
+lane-timing: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP)
+	$(LANE_MAKE) timing
+lane-final: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP)
+	$(LANE_MAKE) final
+lane-views: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP)
+	$(LANE_MAKE) views
+# views of the clock-tree stage, for the top level before the lane is routed
+lane-views-early: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP)
+	$(LANE_MAKE) views-early
