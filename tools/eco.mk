@@ -116,7 +116,10 @@ eco-check-views: eco-views views
 	  --lef $(ECO_VIEW_DIR)/$(TOP).lef --slow $(ECO_VIEW_DIR)/$(TOP)_ss.lib --fast $(ECO_VIEW_DIR)/$(TOP)_ff.lib
 	$(PYTHON) checks/lef_pins_equal.py $(VIEW_DIR)/$(TOP).lef $(ECO_VIEW_DIR)/$(TOP).lef
 
+# Release 1.1's views go with release 1.0's only; another level's views leave the ECO alone.
+ifeq ($(BLOCK),hurley_sova)
 views: eco-views
+endif
 
 eco-checks: eco-check-floorplan eco-check-scan-shift eco-check-reset-x eco-check-slvt eco-check-views eco-check-equivalence
 
