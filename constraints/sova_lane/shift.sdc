@@ -26,7 +26,7 @@ set clk_edge [at_mean_arrival clk]
 # every port, within the tester's half of the shift period
 # scan_en stays free and is timed from the tester at the shift clock, since its buffer tree
 # switches every scan mux between shift and capture.
-set inputs [get_ports {feed_* rst_n scan_en scan_in*}]
+set inputs [get_ports {feed_valid feed_kind* feed_index* feed_first feed_data* rst_n scan_en scan_in*}]
 set_input_delay {*}$clk_edge -max 5000 $inputs
 set_input_delay {*}$clk_edge -min 0 $inputs
 set_output_delay {*}$clk_edge -max 5000 [all_outputs]
