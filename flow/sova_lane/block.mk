@@ -16,6 +16,9 @@ VIEW_CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(NETLIST_TRACE)
 
 SIGNOFF_CONFIG := signoff/sova_lane.toml
 
+# the GDS's top cell
+GDS_ARGS := --top $(TOP)
+
 # models of the library cells and macros that the RTL instantiates
 CELL_MODELS := $(sort $(wildcard tb/models/*.sv))
 
