@@ -14,6 +14,11 @@ gds = "build/x4/lane/flow/final.gds"
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# the coefficient table of the top level, which the bench around the lane builds
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sova_lane/func.sdc"]
