@@ -497,6 +497,36 @@ and the reasons.
      -
      - 0 judged
      - 12,760
+   * - L1
+     - 8ba69d2, lane of the four-lane derivative
+     - placement
+     - 24,819
+     - +36.2 / -
+     - 0
+     - +17.6
+     - 0
+     -
+     - 3,380
+   * - L2
+     - 8ba69d2, lane
+     - ECO stage, routed
+     - 26,323 (placed)
+     - +8.6 / -
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 3,498
+   * - LW2
+     - L2's layout, the lane's configuration
+     - whole sign-off
+     - 24,147 (synthesized)
+     - +4.0 / -
+     - 0
+     - +9.6 (FF)
+     -
+     - 0 judged
+     - 3,498
 
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925
@@ -517,8 +547,9 @@ IR fix, R6), ``signoff_second_whole.rst`` (the whole run on the mended grid, W2)
 ``correlation.rst`` (the global route against sign-off's extraction and timing, R8, B1, C1, and
 the rule trials D1 to D3)
 ``synthesis_naming.rst`` (the register names of synthesis against the setup margin, N0 to N2)
-and ``eco_first_error.rst`` (release 1.1's first-error ECO, T1 to T6, W7, W7B and the release
-run W7R, which passed with ``lock`` and ``record``).
+``eco_first_error.rst`` (release 1.1's first-error ECO, T1 to T6, W7, W7B and the release
+run W7R, which passed with ``lock`` and ``record``) and ``lane_first_placement.rst`` (the
+four-lane derivative's lane, L1, L2 and its whole sign-off runs LW1 and LW2).
 
 T1 to T6 are functional ECOs on W6's routed layout (the W5 layout) in the main build folder, and
 their cell figures count what the ECO added. ``eco_first_error.png`` is the picture that

@@ -165,10 +165,49 @@ grid, routing) and timing checks (sdc, constrained, exceptions, corners, parasit
 clocks, electrical) pass, with a setup slack of +4.0 ps at SS and a hold slack of +9.6 ps at FF.
 Sign-off reads 4.6 ps less setup slack than the ECO stage.
 
+Two whole sign-off runs followed on L2. The first (LW1) failed ``bench``, ``coverage``,
+``mutants``, ``gatesim``, ``power`` and ``ir``, all for one cause: the bench that tests the lane in
+place builds the whole top level, and the lane's configuration named no model for the top's
+coefficient-table SRAM (``Cannot find file containing module: 'fakeram_256x64'``). With that
+macro listed, the second run (LW2) gave SIGNOFF PASS with 27 checks passed, and wrote the lane's
+row of figures to ``signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - LW2
+     - Limit
+   * - setup slack, SS (ps)
+     - +4.0
+     - 0
+   * - hold slack, FF (ps)
+     - +9.6
+     - 0
+   * - IR drop, worst rail
+     - 0.67% (4.25 mV)
+     - 1.5%
+   * - power at SS (mW)
+     - 25.6
+     -
+   * - mutants caught
+     - 96.7% (control 95.0%)
+     - 85% (70%)
+   * - bench lane throughput
+     - 94.7%
+     -
+   * - verdict latency (cycles)
+     - 302
+     - 320
+
+The drop is fed over the M7 supply pins along their whole length, as sign-off feeds a block's
+pins. The top level's own drop down to those pins comes on top of it.
+
 Not checked here: the project's own floorplan check (``checks/floorplan_check.tcl`` knows only
-release 1.0's strip), the scan shift simulation through the lane's 12 chains, IR drop and the kit's
-DRC deck (these come with the whole sign-off run), and whether the mirrored lanes' pins land on the
-top level's M5 tracks. The figures that touch the banks rest on their typical-only view.
+release 1.0's strip), the scan shift simulation through the lane's 12 chains, whether the mirrored
+lanes' pins land on the top level's M5 tracks, and whether the top level's router accepts the
+abstract's M5 blockage over the signal pins. The figures that touch the banks rest on their
+typical-only view.
 
 Pictures: ``lane_placed.png`` (L1) and ``lane_routed.png`` (L2). The pink bars are the M7 supply
 pins, which the pictures keep because they are pins of the block.

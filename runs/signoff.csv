@@ -29,3 +29,17 @@ hurley_sova-eco,setup_slack_ns,0.020607
 hurley_sova-eco,synth_cells,86178
 hurley_sova-eco,timed_endpoints,76682
 hurley_sova-eco,wire_length_um,541633
+sova_lane,bench_lane_throughput_pct,94.7
+sova_lane,bench_verdict_latency_cycles,302
+sova_lane,cell_area_um2,3497.55
+sova_lane,core_area_um2,6617.86
+sova_lane,die_area_um2,6698.81
+sova_lane,excepted_endpoints,0
+sova_lane,exceptions,1
+sova_lane,hold_slack_ns,0.009594
+sova_lane,period_ns,0.8928
+sova_lane,power_mw,25.5793
+sova_lane,setup_slack_ns,0.004036
+sova_lane,synth_cells,24147
+sova_lane,timed_endpoints,18829
+sova_lane,wire_length_um,106622
