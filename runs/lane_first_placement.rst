@@ -33,7 +33,10 @@ banks stand 18 nm above the core's edge, on the first multiple of the M4 pitch, 
 do their M4 pins lie on the tracks. All 135 signal pins are packed at the east end of the north
 edge (78.5 to 91.4 um), west to east: scan outputs and inputs, scan enable, reset, the decision and
 segment outputs, the clock, the credit and the feed inputs. Lanes 2 and 3 are mirrored, so their
-pins also face the hub.
+pins also face the hub. Every pin lies on an M5 track (0.012 um plus a multiple of 0.048 um), and
+the die's width is 0.024 um past a multiple of the track pitch, so a mirrored lane's pins fall on
+the tracks as well, provided that the top level puts the lane's origin on a multiple of 0.432 um
+(the common pitch of sites and M5 tracks).
 
 The first placement (run L1, the flow of 8ba69d2) put the logic where
 the data flow wants it, without fences:
@@ -204,9 +207,9 @@ The drop is fed over the M7 supply pins along their whole length, as sign-off fe
 pins. The top level's own drop down to those pins comes on top of it.
 
 Not checked here: the project's own floorplan check (``checks/floorplan_check.tcl`` knows only
-release 1.0's strip), the scan shift simulation through the lane's 12 chains, whether the mirrored
-lanes' pins land on the top level's M5 tracks, and whether the top level's router accepts the
-abstract's M5 blockage over the signal pins. The figures that touch the banks rest on their
+release 1.0's strip), the scan shift simulation through the lane's 12 chains, the pins of the
+mirrored lanes in the top level's layout, and whether the top level's router reaches the signal
+pins through the abstract's M5 blockage, which covers them as the abstract writer draws it. The figures that touch the banks rest on their
 typical-only view.
 
 Pictures: ``lane_placed.png`` (L1) and ``lane_routed.png`` (L2). The pink bars are the M7 supply
