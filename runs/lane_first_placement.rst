@@ -206,10 +206,16 @@ row of figures to ``signoff.csv``:
 The drop is fed over the M7 supply pins along their whole length, as sign-off feeds a block's
 pins. The top level's own drop down to those pins comes on top of it.
 
+We also tried the abstract in a scratch top level in OpenROAD (not kept in the project): two
+lanes on a 200.88 x 90.72 um die, one as placed (origin at 2.592 um) and one mirrored (at
+103.68 um), with an M8 and M9 mesh joined to the lanes' M7 supply pins by V7 arrays at a 78 nm
+cut pitch. pdngen dropped 816 V7 arrays onto the straps of both lanes, check_power_grid found VDD
+and VSS each in one piece, and 131 nets from the die's pins to both lanes' clock, feed and
+decision pins routed with no router violation. The kit's DRC deck was not run on that scratch
+layout.
+
 Not checked here: the project's own floorplan check (``checks/floorplan_check.tcl`` knows only
-release 1.0's strip), the scan shift simulation through the lane's 12 chains, the pins of the
-mirrored lanes in the top level's layout, and whether the top level's router reaches the signal
-pins through the abstract's M5 blockage, which covers them as the abstract writer draws it. The figures that touch the banks rest on their
+release 1.0's strip) and the scan shift simulation through the lane's 12 chains. The figures that touch the banks rest on their
 typical-only view.
 
 Pictures: ``lane_placed.png`` (L1) and ``lane_routed.png`` (L2). The pink bars are the M7 supply
