@@ -16,5 +16,13 @@ VIEW_CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(NETLIST_TRACE)
 
 SIGNOFF_CONFIG := signoff/sova_lane.toml
 
+# the GDS's top cell
+GDS_ARGS := --top $(TOP)
+
 # models of the library cells and macros that the RTL instantiates
 CELL_MODELS := $(sort $(wildcard tb/models/*.sv))
+
+# views: a timing model at each corner at which the top level is timed, and an abstract whose
+# M7 supply pins stay open
+VIEW_CORNERS := ss tt ff
+VIEW_SCRIPTS := flow/abstract_obstructions.py
