@@ -36,6 +36,12 @@ add_pdn_stripe -grid sram -layer M5 -width $grid(m5_width) -pitch $grid(sram_m5_
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
+# the block's own macro grids, where it has them
+set block_grid [file join $block_dir grid.tcl]
+if {[file exists $block_grid]} {
+  source $block_grid
+}
+
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS

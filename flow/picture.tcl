@@ -1,6 +1,10 @@
 # Picture of a layout from its DEF
 
 source [file join $::env(SETUP_DIR) setup.tcl]
+# A block's settings can add the abstracts of its hardened partitions to the macros.
+if {[info exists ::env(BLOCK_DIR)]} {
+  source [file join $::env(BLOCK_DIR) settings.tcl]
+}
 foreach lef [concat $setup(tech_lef) $setup(cell_lefs) $setup(macro_lefs)] {
   read_lef $lef
 }

@@ -19,8 +19,13 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $twin $name]
+  # the twin keeps the placement group that the floorplan gave the flop
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   foreach {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_flop findITerm $pin] connect $net
