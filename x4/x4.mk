@@ -51,3 +51,53 @@ $(X4_BUILD)/top/outline.txt: $(X4_BUILD)/lane/synth/sova_lane.v $(X4_BUILD)/top/
 	  NETLIST=$(X4_BUILD)/top/synth/hurley_sova.v $(OPENROAD) flow/hurley_sova_x4/outline.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep '^outline:' $@.log > $@
 	cat $@
+
+# top level
+# The top's stages read the lane's views from LANE_VIEW_DIR. Until the lane has its own, the
+# stand-in abstract (make x4-standin, then LANE_VIEW_DIR=build/x4/lane/standin) serves the
+# floorplan and the channel study; timing across the levels needs the lane's Liberty.
+LANE_VIEW_DIR ?= $(X4_BUILD)/lane/views
+LANE_STANDIN := $(X4_BUILD)/lane/standin
+LANE_LEF = $(LANE_VIEW_DIR)/sova_lane.lef
+LANE_LIBS = $(wildcard $(LANE_VIEW_DIR)/sova_lane_*.lib)
+LANE_GDS = $(LANE_VIEW_DIR)/sova_lane.gds
+X4_TOP_MAKE = $(X4_MAKE) LANE_VIEW_DIR=$(LANE_VIEW_DIR)
+X4_FLOW := $(X4_BUILD)/top/flow
+
+.PHONY: x4-standin x4-floorplan x4-place x4-timing x4-channel x4-final
+
+x4-standin: $(LANE_STANDIN)/sova_lane.lef
+$(LANE_STANDIN)/sova_lane.lef: flow/hurley_sova_x4/lane_standin.py $(X4_SRC)/rtl/hurley_sova.sv
+	python3 flow/hurley_sova_x4/lane_standin.py --rtl $(X4_SRC)/rtl/sova_lane.sv --out $@
+
+# The lane's abstract shapes the floorplan, and its Liberty the timing of every later stage.
+ifeq ($(BLOCK),hurley_sova_x4)
+STAMP_INPUTS_floorplan += $(LANE_LEF)
+STAMP_INPUTS_place += $(LANE_LIBS)
+STAMP_INPUTS_cts += $(LANE_LIBS)
+STAMP_INPUTS_grt += $(LANE_LIBS)
+STAMP_INPUTS_route += $(LANE_LIBS)
+STAMP_INPUTS_eco += $(LANE_LIBS)
+endif
+
+x4-floorplan: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP) $(LANE_LEF)
+	$(X4_TOP_MAKE) floorplan
+x4-place: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP) $(LANE_LEF)
+	$(X4_TOP_MAKE) place picture
+x4-timing: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP) $(LANE_LEF) $(LANE_LIBS)
+	$(X4_TOP_MAKE) timing
+
+# Channel study: global route of the placed top level with the lanes as blocks, the load of the
+# channel over each lane against its tracks, and the congestion map
+x4-channel: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP) $(LANE_LEF)
+	$(X4_TOP_MAKE) channel
+
+ifeq ($(BLOCK),hurley_sova_x4)
+.PHONY: channel
+channel: $(FLOW_DIR)/reports/channel_usage.txt $(FLOW_DIR)/channel.png
+$(FLOW_DIR)/reports/channel_usage.txt: $(FLOW_DIR)/4_place.odb flow/hurley_sova_x4/channel.tcl $(FLOW_COMMON)
+	$(call run_logged,$(FLOW_ENV) $(LAYPNR) flow/hurley_sova_x4/channel.tcl,$(FLOW_DIR)/logs/channel.log)
+$(FLOW_DIR)/channel.png: $(FLOW_DIR)/4_place.odb flow/hurley_sova_x4/channel_picture.tcl
+	$(call run_logged,$(FLOW_ENV) DEF=$(FLOW_DIR)/4_place.def IMAGE=$@ IMAGE_WIDTH=1400 $(OPENROAD) \
+	  flow/hurley_sova_x4/channel_picture.tcl,$(FLOW_DIR)/logs/channel_picture.log)
+endif

@@ -21,3 +21,7 @@ SIGNOFF_CONFIG := signoff/hurley_sova_x4.toml
 
 # models of the library cells and macros that the RTL instantiates
 CELL_MODELS := $(sort $(wildcard tb/models/*.sv))
+
+# The lane's views: its abstract, Liberty and GDS from the lane's own build
+LANE_VIEW_DIR ?= build/x4/lane/views
+export LANE_VIEW_DIR

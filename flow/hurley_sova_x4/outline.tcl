@@ -4,7 +4,9 @@
 
 source [file join $::env(SETUP_DIR) setup.tcl]
 source [file join $::env(BLOCK_DIR) settings.tcl]
-foreach lef [concat $setup(tech_lef) $setup(cell_lefs) $setup(macro_lefs)] {
+# The lane is counted from its netlist here, so its abstract is left out.
+set macro_lefs [lsearch -all -inline -not $setup(macro_lefs) *$lane(master).lef]
+foreach lef [concat $setup(tech_lef) $setup(cell_lefs) $macro_lefs] {
   read_lef $lef
 }
 foreach lib $setup(libs_ss) {

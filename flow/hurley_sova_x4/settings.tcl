@@ -1,5 +1,21 @@
 # Layout settings of hurley_sova_x4, by stage
 
+# clocks of the stage reports
+set timing(clocks) {clk aclk}
+
+# lane views
+# LANE_VIEW_DIR names the lane's views, build/x4/lane/views unless make passes another folder
+# (the stand-in abstract before the lane has its own). Its Liberty is read where it exists.
+set lane(master) sova_lane
+set lane(views) [expr {[info exists ::env(LANE_VIEW_DIR)] ? $::env(LANE_VIEW_DIR) : "build/x4/lane/views"}]
+lappend setup(macro_lefs) [file join $lane(views) sova_lane.lef]
+foreach corner {ss tt ff} {
+  set lane_lib [file join $lane(views) sova_lane_$corner.lib]
+  if {[file exists $lane_lib]} {
+    lappend setup(libs_$corner) $lane_lib
+  }
+}
+
 # floorplan
 set floorplan(utilization) 0.62
 set floorplan(aspect) 6.0
@@ -10,3 +26,76 @@ set floorplan(aspect) 6.0
 set floorplan(frozen_rows) 304
 set floorplan(frozen_sites) 9127
 set floorplan(core_space) 2.16
+
+# strip from west to east: west column, lanes 0 and 1, hub, lanes 2 and 3
+set floorplan(west_column) 6.0
+set floorplan(channel_rows) 37
+set floorplan(lane_gap) 0.2
+# Lane origins are multiples of 0.432 um, the common multiple of the site (0.054) and the M5
+# track pitch (0.048), so that the lane's north pins land on the top's tracks in R0 and MY.
+set floorplan(lane_step) 0.432
+set floorplan(lane_pattern) {^g_lane\\?\[([0-9]+)\\?\]\.}
+set floorplan(mirrored_lanes) {2 3}
+set floorplan(halo) 2.0
+set floorplan(channel) 12.0
+set floorplan(stack_gap) 2.0
+set floorplan(macro_step) 2.16
+set floorplan(bank_master) fakeram7_128x64
+set floorplan(table_master) fakeram_256x64
+
+# pins
+set pins(north) {smp_* clk rst_n}
+set pins(south) {ref_* vrd_*}
+set pins(west) {s_axi_* aclk aresetn scan_* test_mode}
+set pins(min_distance) 2
+
+# taps
+set taps(distance) 25
+
+# power grid
+set grid(rail_width) 0.018
+set grid(m5_width) 0.12
+set grid(m5_pitch) 5.4
+set grid(m5_offset) 0.3
+set grid(m6_width) 0.288
+set grid(m6_pitch) 5.4
+set grid(m6_offset) 0.513
+set grid(sram_m5_pitch) 2.7
+set grid(sram_halo) 1.0
+set grid(m7_width) 0.544
+set grid(m7_pitch) 5.4
+set grid(m7_offset) 1.35
+set grid(m8_width) 1.6
+set grid(m8_pitch) 6.0
+set grid(m9_width) 1.6
+set grid(m9_pitch) 10.0
+set grid(m6_m7_cut_pitch) 0.078
+set grid(m7_m8_cut_pitch) 0.078
+set grid(m8_m9_cut_pitch) 0.114
+
+# placement
+set place(density) 0.75
+set place(seed) 1
+
+# scan
+# The top's own flops take chains 0 to 15. The ports above them reach the lanes' own chains
+# through the RTL and are left alone.
+set scan(chains) 16
+set scan(domains) {clk aclk}
+set scan(synchronizers) {^u_(core|axi)_reset\.}
+set scan(enable) scan_en
+set scan(input) scan_in
+set scan(output) scan_out
+set scan(free_ports) {scan_en test_mode}
+
+# clock tree
+set cts(sram_lead) 50.0
+set cts(hold_margin) 10.0
+set cts(ndr) half
+
+# routing
+set route(adjustment) 0.2
+set route(hold_margin) 5.0
+set route(port_hold_margin) 30.0
+# cut resistances in ohms that sign-off sets before its extraction
+set route(cut_ohms) {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}

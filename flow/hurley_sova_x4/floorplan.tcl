@@ -1,0 +1,214 @@
+# Lanes, hub macros, channel guidance and pin sides of hurley_sova_x4
+
+# macros by kind
+set lanes {}
+set banks {}
+set table ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $lane(master)} {
+    if {![regexp $floorplan(lane_pattern) [$inst getName] -> index]} {
+      error "floorplan: lane [$inst getName] has no index"
+    }
+    lappend lanes [list $index $inst]
+  } elseif {$master eq $floorplan(bank_master)} {
+    lappend banks $inst
+  } elseif {$master eq $floorplan(table_master)} {
+    set table $inst
+  }
+}
+set lanes [lsort -integer -index 0 $lanes]
+if {[llength $lanes] != 4 || [llength $banks] != 8 || $table eq ""} {
+  error "floorplan: [llength $lanes] lanes, [llength $banks] reference banks and table '$table'"
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]
+}
+
+# lane columns
+# The channel takes the top rows over the whole strip, and the lanes stand on the core's south
+# edge below it.
+lassign [master_size [lindex $lanes 0 1]] lane_width lane_height
+set channel_bottom [expr {$space + ($floorplan(frozen_rows) - $floorplan(channel_rows)) * $row_height}]
+if {$space + $lane_height > $channel_bottom + 0.001} {
+  error [format "floorplan: lanes of %.3f um reach into the channel at %.3f um" $lane_height $channel_bottom]
+}
+set step $floorplan(lane_step)
+set core_right [expr {$space + $core_width}]
+set lane_x(0) [expr {ceil(($space + $floorplan(west_column)) / $step) * $step}]
+set lane_x(1) [expr {ceil(($lane_x(0) + $lane_width + $floorplan(lane_gap)) / $step) * $step}]
+set lane_x(3) [expr {floor(($core_right - $lane_width) / $step) * $step}]
+set lane_x(2) [expr {floor(($lane_x(3) - $lane_width - $floorplan(lane_gap)) / $step) * $step}]
+foreach entry $lanes {
+  lassign $entry index inst
+  set orientation [expr {$index in $floorplan(mirrored_lanes) ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list $lane_x($index) $space] -orientation $orientation -exact
+  puts [format "floorplan: lane %d (%s) from %.3f to %.3f um" $index $orientation $lane_x($index) \
+    [expr {$lane_x($index) + $lane_width}]]
+}
+
+# hub
+set hub_left [expr {$lane_x(1) + $lane_width}]
+set hub_right $lane_x(2)
+set hub_width [expr {$hub_right - $hub_left}]
+puts [format "floorplan: hub from %.3f to %.3f um (%.3f um), channel from %.3f um" $hub_left $hub_right \
+  $hub_width $channel_bottom]
+
+# reference banks in two 2x2 groups, pins facing the group's own channel, table between them
+lassign [master_size [lindex $banks 0]] bank_width bank_height
+lassign [master_size $table] table_width table_height
+set group_width [expr {2 * $bank_width + $floorplan(channel)}]
+
+proc place_group {group x} {
+  set step $::floorplan(macro_step)
+  set low $::space
+  set high [expr {$::space + ceil(($::bank_height + $::floorplan(stack_gap)) / $step) * $step}]
+  set east [expr {$x + $::bank_width + $::floorplan(channel)}]
+  set spots [list [list $x $low MY] [list $east $low R0] [list $x $high MY] [list $east $high R0]]
+  foreach inst $group spot $spots {
+    lassign $spot bank_x bank_y orientation
+    place_macro -macro_name [$inst getName] -location [list [snap_x $bank_x] [snap_y $bank_y]] \
+      -orientation $orientation -exact
+  }
+}
+
+set banks [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $banks]
+set gap [expr {($hub_width - 2 * $group_width - $table_width) / 4}]
+set group_a [expr {$hub_left + $gap}]
+set table_x [expr {$group_a + $group_width + $gap}]
+set group_b [expr {$table_x + $table_width + $gap}]
+place_group [lrange $banks 0 3] $group_a
+place_group [lrange $banks 4 7] $group_b
+place_macro -macro_name [$table getName] -location [list [snap_x $table_x] [snap_y $space]] -orientation R0 -exact
+
+# Feed and result stages of the outer lanes
+# Lanes 0 and 3 have two register stages a way between their pins and the hub. Synthesis names
+# some of these registers after the nets that they drive, so they are found from the lane's pins
+# through the logic: the registers that drive its inputs, and the registers one and two stages
+# beyond its outputs, through nets of a small fan-out. They are held in the channel between that lane's pins and the hub.
+proc is_register {inst} {
+  regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+}
+
+# registers that an instance's input or output pins reach through logic alone
+proc registers_beyond {inst direction} {
+  set found {}
+  set seen [dict create]
+  set front [list $inst]
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach current $front {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isInputSignal] != ($direction eq "back")} continue
+        set net [$iterm getNet]
+        # the reset and other wide fan-outs lead everywhere
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] != ($direction eq "back")} continue
+          set cell [$other getInst]
+          if {[dict exists $seen [$cell getName]] || [[$cell getMaster] isBlock]} continue
+          dict set seen [$cell getName] 1
+          if {[is_register $cell]} {
+            lappend found $cell
+          } else {
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+proc stage_registers {lane_inst} {
+  set feed [registers_beyond $lane_inst back]
+  set first [registers_beyond $lane_inst forward]
+  set second {}
+  foreach register $first {
+    lappend second {*}[registers_beyond $register forward]
+  }
+  lsort -unique [concat $feed $first $second]
+}
+
+proc register_region {name x1 x2 members {y1 ""} {y2 ""}} {
+  if {$y1 eq ""} {
+    set y1 [expr {$::channel_bottom + $::floorplan(halo)}]
+    set y2 [expr {$::space + $::core_height}]
+  }
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {int($x1 * $::dbu)}] [expr {int($y1 * $::dbu)}] \
+    [expr {int($x2 * $::dbu)}] [expr {int($y2 * $::dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %s from (%.1f, %.1f) to (%.1f, %.1f) um holds %d registers" $name $x1 $y1 $x2 $y2 [llength $members]]
+}
+# The boxes span the lane's pin field and a little beyond. gpl keeps other cells out of a
+# region, so a box along the whole channel would push the hub's overflow past it.
+set pin_field 16.0
+set pin_reach 10.0
+set outer(0) [lindex $lanes 0 1]
+set outer(3) [lindex $lanes 3 1]
+set west_box [list [expr {$lane_x(0) + $lane_width - $pin_field - $pin_reach}] [expr {$lane_x(0) + $lane_width + $pin_reach}]]
+set east_box [list [expr {$lane_x(3) - $pin_reach}] [expr {$lane_x(3) + $pin_field + $pin_reach}]]
+register_region west_stages {*}$west_box [stage_registers $outer(0)]
+register_region east_stages {*}$east_box [stage_registers $outer(3)]
+
+# The channel over the far ends of lanes 0 and 3 is kept for wires. Soft blockages there keep
+# logic off the west pins' way into the channel, and still let repair put buffers on the long nets.
+set spans [list $lane_x(0) [lindex $west_box 0] [lindex $east_box 1] [expr {$lane_x(3) + $lane_width}]]
+foreach {x1 x2} $spans {
+  set blockage [odb::dbBlockage_create $block [expr {int($x1 * $dbu)}] [expr {int($channel_bottom * $dbu)}] \
+    [expr {int($x2 * $dbu)}] [expr {int(($space + $core_height) * $dbu)}]]
+  $blockage setSoft
+}
+
+# AXI slave and register file
+# They sit above the table, which reads the register file's 512-bit staging buffer, so that
+# only the AXI port nets run in the channel. Their registers are those clocked from aclk.
+proc clock_registers {port} {
+  set registers {}
+  set queue [list [[$::block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        lappend registers $inst
+      } elseif {[regexp {^(ICG|BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+set axi_reach 20.0
+set table_top [expr {$space + $table_height}]
+register_region axi_slave [expr {$table_x - $axi_reach}] [expr {$table_x + $table_width + $axi_reach}] \
+  [clock_registers aclk] [expr {$table_top + $floorplan(halo)}] $channel_bottom
+
+# pin sides: north and south over the hub, the west pins along the whole west edge
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+set hub_from [format %.3f [expr {$hub_left + $floorplan(halo)}]]
+set hub_to [format %.3f [expr {$hub_right - $floorplan(halo)}]]
+set_io_pin_constraint -pin_names [port_names $pins(north)] -region top:$hub_from-$hub_to
+set_io_pin_constraint -pin_names [port_names $pins(south)] -region bottom:$hub_from-$hub_to
+set_io_pin_constraint -pin_names [port_names $pins(west)] -region left:*
