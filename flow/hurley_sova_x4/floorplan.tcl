@@ -28,12 +28,14 @@ proc master_size {inst} {
 }
 
 # lane columns
-# The channel takes the top rows over the whole strip, and the lanes stand on the core's south
-# edge below it.
+# The lanes stand on the core's south edge, and the channel takes the rows above them over the
+# whole strip.
 lassign [master_size [lindex $lanes 0 1]] lane_width lane_height
-set channel_bottom [expr {$space + ($floorplan(frozen_rows) - $floorplan(channel_rows)) * $row_height}]
-if {$space + $lane_height > $channel_bottom + 0.001} {
-  error [format "floorplan: lanes of %.3f um reach into the channel at %.3f um" $lane_height $channel_bottom]
+set lane_rows [expr {int(ceil($lane_height / $row_height - 0.001))}]
+set channel_bottom [expr {$space + $lane_rows * $row_height}]
+set channel_rows [expr {$floorplan(frozen_rows) - $lane_rows}]
+if {$channel_rows < $floorplan(channel_rows)} {
+  error "floorplan: lanes of $lane_rows rows leave $channel_rows rows for the channel"
 }
 set step $floorplan(lane_step)
 set core_right [expr {$space + $core_width}]
@@ -53,8 +55,8 @@ foreach entry $lanes {
 set hub_left [expr {$lane_x(1) + $lane_width}]
 set hub_right $lane_x(2)
 set hub_width [expr {$hub_right - $hub_left}]
-puts [format "floorplan: hub from %.3f to %.3f um (%.3f um), channel from %.3f um" $hub_left $hub_right \
-  $hub_width $channel_bottom]
+puts [format "floorplan: hub from %.3f to %.3f um (%.3f um), channel of %d rows from %.3f um" $hub_left \
+  $hub_right $hub_width $channel_rows $channel_bottom]
 
 # reference banks in two 2x2 groups, pins facing the group's own channel, table between them
 lassign [master_size [lindex $banks 0]] bank_width bank_height
@@ -151,11 +153,12 @@ proc register_region {name x1 x2 members {y1 ""} {y2 ""}} {
 # The boxes span the lane's pin field and a little beyond. gpl keeps other cells out of a
 # region, so a box along the whole channel would push the hub's overflow past it.
 set pin_field 16.0
-set pin_reach 10.0
+set outer_reach 10.0
+set hub_reach 30.0
 set outer(0) [lindex $lanes 0 1]
 set outer(3) [lindex $lanes 3 1]
-set west_box [list [expr {$lane_x(0) + $lane_width - $pin_field - $pin_reach}] [expr {$lane_x(0) + $lane_width + $pin_reach}]]
-set east_box [list [expr {$lane_x(3) - $pin_reach}] [expr {$lane_x(3) + $pin_field + $pin_reach}]]
+set west_box [list [expr {$lane_x(0) + $lane_width - $pin_field - $outer_reach}] [expr {$lane_x(0) + $lane_width + $hub_reach}]]
+set east_box [list [expr {$lane_x(3) - $hub_reach}] [expr {$lane_x(3) + $pin_field + $outer_reach}]]
 register_region west_stages {*}$west_box [stage_registers $outer(0)]
 register_region east_stages {*}$east_box [stage_registers $outer(3)]
 

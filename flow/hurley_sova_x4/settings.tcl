@@ -28,8 +28,11 @@ set floorplan(frozen_sites) 9127
 set floorplan(core_space) 2.16
 
 # strip from west to east: west column, lanes 0 and 1, hub, lanes 2 and 3
+# The lane's core is 267 rows, and its own margin of a row at each edge makes its outline 269
+# rows. That leaves 35 of the 304 rows (9.45 um) for the channel, which its global route found
+# enough.
 set floorplan(west_column) 6.0
-set floorplan(channel_rows) 37
+set floorplan(channel_rows) 35
 set floorplan(lane_gap) 0.2
 # Lane origins are multiples of 0.432 um, the common multiple of the site (0.054) and the M5
 # track pitch (0.048), so that the lane's north pins land on the top's tracks in R0 and MY.
