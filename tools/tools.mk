@@ -127,11 +127,13 @@ $(call layout_stamp,netlist): $(FLOW_DIR)/8_eco.odb
 $(FLOW_DIR)/final.v: $(call layout_stamp,netlist)
 	$(call run_logged,$(FLOW_ENV) $(LAYPNR) flow/finish.tcl,$(FLOW_DIR)/logs/9_final.log)
 
+# GDS_MERGE_ARGS names the abstracts and layouts of hardened blocks (--macro-lef, --macro-gds).
+GDS_MERGE_ARGS ?=
 STAMP_INPUTS_gds = $(FLOW_DIR)/final.def flow/merge_gds.py $(SETUP)
 $(call layout_stamp,gds): $(FLOW_DIR)/final.def
 $(FLOW_DIR)/final.gds: $(call layout_stamp,gds)
 	$(call run_logged,python3 flow/merge_gds.py --setup $(SETUP_DIR)/setup.mk --def $(FLOW_DIR)/final.def \
-	  --out $@,$(FLOW_DIR)/logs/9_gds.log)
+	  --out $@ $(GDS_MERGE_ARGS),$(FLOW_DIR)/logs/9_gds.log)
 
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	$(call run_logged,$(FLOW_ENV) DEF=$(FLOW_DIR)/final.def IMAGE=$@ IMAGE_WIDTH=2200 $(OPENROAD) flow/picture.tcl,$(FLOW_DIR)/logs/routed_picture.log)
