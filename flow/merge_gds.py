@@ -35,6 +35,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", default="hurley_sova")
+    parser.add_argument("--macro-lef", action="append", default=[], help="abstract of a hardened block")
+    parser.add_argument("--macro-gds", action="append", default=[], help="layout of a hardened block")
     args = parser.parse_args()
 
     setup = read_setup(args.setup)
@@ -47,7 +49,7 @@ def main():
     options = technology.load_layout_options
     lefdef = options.lefdef_config
     lefdef.read_lef_with_def = False
-    lefdef.lef_files = setup["SETUP_TECH_LEF"] + setup["SETUP_CELL_LEFS"] + setup["SETUP_MACRO_LEFS"]
+    lefdef.lef_files = setup["SETUP_TECH_LEF"] + setup["SETUP_CELL_LEFS"] + setup["SETUP_MACRO_LEFS"] + args.macro_lef
 
     layout = db.Layout()
     layout.read(args.def_file, options)
@@ -69,6 +71,19 @@ def main():
     merged.dbu = layout.dbu
     merged_top = merged.create_cell(args.top)
     merged_top.copy_tree(top)
+
+    # Hardened blocks: each block's own layout fills the cell of its abstract. It is copied
+    # from a layout of its own, so that its cells and vias can't clash with the top's names.
+    for gds in args.macro_gds:
+        print(f"merge_gds: reading {gds}")
+        block = db.Layout()
+        block.read(gds)
+        for source in block.top_cells():
+            target = merged.cell(source.name)
+            if target is None:
+                print(f"merge_gds: ERROR {source.name} of {gds} is not placed in {args.top}")
+                return 1
+            target.copy_tree(source)
 
     errors = 0
     empty = sorted({cell.name for cell in merged.each_cell() if cell.is_empty()})
