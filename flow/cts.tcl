@@ -83,16 +83,6 @@ source [file join $block_dir clock.tcl]
 # The buffer's input moves up the branch of the nearest leaf until the SRAM is clocked the
 # lead ahead of that leaf's registers. The traceback read then starts early, and the SRAM
 # inputs gain hold.
-# A block may give a macro master a lead of its own (cts(lead,MASTER)), such as a hardened
-# partition's internal insertion delay.
-proc macro_lead {inst} {
-  set master [[$inst getMaster] getName]
-  if {[info exists ::cts(lead,$master)]} {
-    return $::cts(lead,$master)
-  }
-  return $::cts(sram_lead)
-}
-
 set tap_master [[ord::get_db] findMaster [lindex $setup(clock_buffers) 0]]
 set tap_report [open [file join $report_dir 5_cts_sram_taps.txt] w]
 puts $tap_report "sram\ttap net\tregisters (ps)\tsram (ps)\tlead (ps)"
@@ -133,7 +123,7 @@ foreach entry $srams {
     $input connect $tap
     estimate_parasitics -placement
     set arrival [late_arrival [pin_name $pin]]
-    set gap [expr {$registers - [macro_lead $inst] - $arrival}]
+    set gap [expr {$registers - $cts(sram_lead) - $arrival}]
     if {$best eq "" || abs($gap) < abs([lindex $best 2])} {
       set best [list $tap $arrival $gap]
     }
