@@ -62,7 +62,6 @@ LANE_LEF = $(LANE_VIEW_DIR)/sova_lane.lef
 LANE_LIBS = $(wildcard $(LANE_VIEW_DIR)/sova_lane_*.lib)
 LANE_GDS = $(LANE_VIEW_DIR)/sova_lane.gds
 X4_TOP_MAKE = $(X4_MAKE) LANE_VIEW_DIR=$(LANE_VIEW_DIR)
-X4_FLOW := $(X4_BUILD)/top/flow
 
 .PHONY: x4-standin x4-floorplan x4-place x4-timing x4-channel x4-final
 
@@ -78,6 +77,8 @@ STAMP_INPUTS_cts += $(LANE_LIBS)
 STAMP_INPUTS_grt += $(LANE_LIBS)
 STAMP_INPUTS_route += $(LANE_LIBS)
 STAMP_INPUTS_eco += $(LANE_LIBS)
+STAMP_INPUTS_gds += $(LANE_LEF) $(LANE_GDS)
+GDS_MERGE_ARGS = --macro-lef $(LANE_LEF) --macro-gds $(LANE_GDS)
 endif
 
 x4-floorplan: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP) $(LANE_LEF)
@@ -85,7 +86,11 @@ x4-floorplan: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP) $(LANE_LEF)
 x4-place: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP) $(LANE_LEF)
 	$(X4_TOP_MAKE) place picture
 x4-timing: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP) $(LANE_LEF) $(LANE_LIBS)
-	$(X4_TOP_MAKE) timing
+	$(X4_TOP_MAKE) timing levels-4_place
+
+# clock tree, routing, the ECO stage, final netlist and the GDS with the lanes' own layout
+x4-final: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP) $(LANE_LEF) $(LANE_LIBS) $(LANE_GDS)
+	$(X4_TOP_MAKE) final levels-8_eco
 
 # Channel study: global route of the placed top level with the lanes as blocks, the load of the
 # channel over each lane against its tracks, and the congestion map
@@ -93,6 +98,12 @@ x4-channel: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP) $(LANE_LEF)
 	$(X4_TOP_MAKE) channel
 
 ifeq ($(BLOCK),hurley_sova_x4)
+# setup and hold of a stage by the levels that each path joins (make levels-5_cts)
+levels-%: $(FLOW_DIR)/reports/%_levels.txt ;
+.PRECIOUS: $(FLOW_DIR)/reports/%_levels.txt
+$(FLOW_DIR)/reports/%_levels.txt: $(FLOW_DIR)/%.odb flow/hurley_sova_x4/level_timing.tcl $(FLOW_COMMON)
+	$(call run_logged,$(FLOW_ENV) STAGE=$* $(LAYPNR) flow/hurley_sova_x4/level_timing.tcl,$(FLOW_DIR)/logs/levels_$*.log)
+
 .PHONY: channel
 channel: $(FLOW_DIR)/reports/channel_usage.txt $(FLOW_DIR)/channel.png
 $(FLOW_DIR)/reports/channel_usage.txt: $(FLOW_DIR)/4_place.odb flow/hurley_sova_x4/channel.tcl $(FLOW_COMMON)

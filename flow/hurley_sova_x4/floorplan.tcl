@@ -86,10 +86,10 @@ place_group [lrange $banks 4 7] $group_b
 place_macro -macro_name [$table getName] -location [list [snap_x $table_x] [snap_y $space]] -orientation R0 -exact
 
 # Feed and result stages of the outer lanes
-# Lanes 0 and 3 have two register stages a way between their pins and the hub. Synthesis names
-# some of these registers after the nets that they drive, so they are found from the lane's pins
-# through the logic: the registers that drive its inputs, and the registers one and two stages
-# beyond its outputs, through nets of a small fan-out. They are held in the channel between that lane's pins and the hub.
+# Lanes 0 and 3 have two register stages a way between their pins and the hub. The stage next
+# to the lane is held at the lane's pin field, and the placer puts the second one between it and
+# the hub. Synthesis names some of these registers after the nets that they drive, so they are
+# found from the lane's pins through the logic (nets of a small fan-out) instead.
 proc is_register {inst} {
   regexp {^(DFF|SDF)} [[$inst getMaster] getName]
 }
@@ -126,13 +126,7 @@ proc registers_beyond {inst direction} {
 }
 
 proc stage_registers {lane_inst} {
-  set feed [registers_beyond $lane_inst back]
-  set first [registers_beyond $lane_inst forward]
-  set second {}
-  foreach register $first {
-    lappend second {*}[registers_beyond $register forward]
-  }
-  lsort -unique [concat $feed $first $second]
+  lsort -unique [concat [registers_beyond $lane_inst back] [registers_beyond $lane_inst forward]]
 }
 
 proc register_region {name x1 x2 members {y1 ""} {y2 ""}} {
@@ -154,7 +148,7 @@ proc register_region {name x1 x2 members {y1 ""} {y2 ""}} {
 # region, so a box along the whole channel would push the hub's overflow past it.
 set pin_field 16.0
 set outer_reach 10.0
-set hub_reach 30.0
+set hub_reach 10.0
 set outer(0) [lindex $lanes 0 1]
 set outer(3) [lindex $lanes 3 1]
 set west_box [list [expr {$lane_x(0) + $lane_width - $pin_field - $outer_reach}] [expr {$lane_x(0) + $lane_width + $hub_reach}]]
@@ -197,8 +191,21 @@ proc clock_registers {port} {
 }
 set axi_reach 20.0
 set table_top [expr {$space + $table_height}]
+set axi_registers {}
+set axi_synchronizer {}
+foreach register [clock_registers aclk] {
+  if {[regexp $floorplan(axi_synchronizer) [$register getName]]} {
+    lappend axi_synchronizer $register
+  } else {
+    lappend axi_registers $register
+  }
+}
 register_region axi_slave [expr {$table_x - $axi_reach}] [expr {$table_x + $table_width + $axi_reach}] \
-  [clock_registers aclk] [expr {$table_top + $floorplan(halo)}] $channel_bottom
+  $axi_registers [expr {$table_top + $floorplan(halo)}] $channel_bottom
+
+# The AXI reset's first stages stay in the west column by aresetn, whose path to them has the
+# asynchronous reset's budget of one core period from the port.
+register_region axi_reset $space $lane_x(0) $axi_synchronizer $space [expr {$space + $core_height}]
 
 # pin sides: north and south over the hub, the west pins along the whole west edge
 proc port_names {patterns} {

@@ -44,6 +44,7 @@ set floorplan(channel) 12.0
 set floorplan(stack_gap) 2.0
 set floorplan(macro_step) 2.16
 set floorplan(bank_master) fakeram7_128x64
+set floorplan(axi_synchronizer) {^u_axi_reset\.sync_stage}
 set floorplan(table_master) fakeram_256x64
 
 # pins
@@ -93,6 +94,10 @@ set scan(free_ports) {scan_en test_mode}
 
 # clock tree
 set cts(sram_lead) 50.0
+# The lane's Liberty gives its clock tree path at SS as 162 ps (min) to 221 ps (max) at a 20 ps
+# slew, so its pin is clocked the mean ahead of the top's registers.
+set cts(lead,sova_lane) 191.0
+set cts(max_root_buffers) 8
 set cts(hold_margin) 10.0
 set cts(ndr) half
 
