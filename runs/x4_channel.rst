@@ -16,9 +16,10 @@ through buffers.
 Result
 ------
 
-With the lane's early abstract (92.232 x 72.630 um, its 267-row core with a row of margin at each
-edge) the lanes take 269 of the 304 rows, and the channel is 35 rows (9.45 um). Its routes reach
-the die edge, so 11.61 um of height carry wires. Lane 1 carries the most:
+With the lane's abstract (92.232 x 72.630 um, its 267-row core with a row of margin at each edge,
+the same in its early and final views) the lanes take 269 of the 304 rows, and the channel is 35
+rows (9.45 um). Its routes reach
+the die edge, so 11.61 um of height carry wires. Lane 1 carries the most (run C7 below):
 
 .. list-table::
    :header-rows: 1
@@ -30,51 +31,53 @@ the die edge, so 11.61 um of height carry wires. Lane 1 carries the most:
      - Usable at 0.8
      - Use
    * - M2
-     - 128
+     - 140
      - 301
      - 36
      - 212.0
-     - 60.4%
+     - 66.0%
    * - M4
-     - 124
+     - 136
      - 242
      - 0
      - 193.6
-     - 64.0%
+     - 70.2%
    * - M6
-     - 71
+     - 70
      - 181
      - 24
      - 125.6
-     - 56.5%
+     - 55.7%
    * - all
-     - 315
+     - 319
      - 724
      - 60
      - 531.2
-     - 59.3%
+     - 60.1%
 
-The 315 nets are the 102 AXI nets (port buffers in the west column to the slave in the hub), 93
-scan nets (the lanes' chains and the top's own), 82 feed and result nets of lanes 0 and 1 (the
-feed word to lane 1 also reaches lane 0's far stage), 31 nets of the hub's own logic and 7 clock,
-reset and test nets. Over lane 0 there are 242 nets (45.6%), over lane 2 147 (27.7%), and nothing
-crosses the far half of lane 3, whose pins face the hub.
+The 319 nets are the 102 AXI nets (port buffers at the west end of the channel to the slave in
+the hub), 97 scan nets (the lanes' chains and the top's own), 90 feed and result nets of lanes 0
+and 1 (the feed word to lane 1 also reaches lane 0's far stage), 22 nets of the hub's own logic
+and 8 clock, reset and test nets. Over lane 0 there are 239 nets (45.0%), over lane 2 161
+(30.3%), and nothing crosses the far half of lane 3, whose pins face the hub.
 
-No gcell edge in the channel is over its capacity. The router's summary lists 22 edges over the
-derated capacity (``GRT-9010``, all with free tracks left), and all of them lie in the hub around
-the top of the coefficient table, where the AXI slave sits. The map (``runs/x4_channel.png``,
-layers M2 to M7) shows the lanes and SRAMs as full, because their blockages take every track.
-The channel over lanes 0 and 1 is the busiest stretch of the strip, and it is lighter east of the
-hub.
+No gcell edge in the channel is over its capacity. The router's summary lists 26 edges over the
+derated capacity (``GRT-9010``, all with free tracks left): 19 in the channel at the east end of
+lane 0's stage fence (x 100 to 110 um), where the registers that the fence holds meet the wires
+towards the hub, and the rest in the hub around the top of the coefficient table. The map
+(``runs/x4_channel.png``, layers M2 to M7) shows the lanes and SRAMs as full, because their
+blockages take every track. The channel over lanes 0 and 1 is the busiest stretch of the strip,
+and it is lighter east of the hub. The routed top level has no router violations.
 
 .. code-block:: text
 
-   [INFO GRT-9010] 22 gcell edges exceed the adjusted capacity by 24 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (232.6, 77.5) (234.8, 79.8) um: 111% of what detailed routing can fill; 0.4% of the die is above 100%.
+   [INFO GRT-9010] 26 gcell edges exceed the adjusted capacity by 26 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (108.3, 83.2) (110.6, 85.5) um: 108% of what detailed routing can fill; 0.3% of the die is above 100%.
 
 The channel keeps its height, so the lane keeps its 267-row core. With about 40% of the usable
 tracks left over lane 1, the channel could lose a few rows, but the lane's pins and the long nets
-of lanes 0 and 3 need the room at detailed routing, so we left it.
+of lanes 0 and 3 need the room, and the repair at global route adds about 5,700 buffers to them,
+so we left it.
 
 How we got there
 ----------------
@@ -120,6 +123,18 @@ the placed layout and its global route:
      - 315
      - 22, all in the hub
      - -71.1
+   * - C7
+     - lane's final views, fences hold only the stage next to each outer lane, 10 um towards the
+       hub, AXI reset's first stages in the west column
+     - 319
+     - 26, 19 of them at the east end of lane 0's fence
+     - -91.8
+
+C6 went on to fail its global route after the clock tree (``GRT-0232``, 138% at the east end of
+lane 0's fence), where the tree's hold buffers joined the two stages piled there. C7 holds only
+the first stage at the pins, which passed every later stage and routed with no violations. The
+19 edges at its fence's east end exceed the derated capacity but not the tracks. The placement
+record has C7's timing.
 
 C1 to C4 used a stand-in abstract of the lane (``flow/hurley_sova_x4/lane_standin.py``: the
 planned 267-row outline, pins in port order at the hub end of the north edge, M7 straps as supply
@@ -141,7 +156,7 @@ east edge of lane 0's fence, and letting the fence reach 30 um towards the hub s
 What was not checked
 --------------------
 
-This is a global route of the placed design only. The clock tree, detailed routing and the lane's
-final abstract can each change the figures. The lane's pins are 0.084 um deep and lie under its
-own M5 obstruction, and whether the router reaches all 540 of them is known only after detailed
-routing.
+The study is a global route of the placed design. The tree and the repairs after it add cells to
+the channel, and only the router's summaries of the later stages were read for them (94 edges over
+the derated capacity after the global route's repair, none over capacity). The lane's 540 pins are
+0.084 um deep under its own M5 obstruction, and the router reached all of them.
