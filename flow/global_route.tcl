@@ -13,8 +13,12 @@ estimate_parasitics -global_routing
 report_stage_timing 6_grt_first
 
 # repair, then the touched nets again
+# A block can leave out the design repair here (route(design_repair) 0). The ECO stage still
+# repairs every limit that the routes break.
 global_route -start_incremental
-repair_design
+if {![info exists route(design_repair)] || $route(design_repair)} {
+  repair_design
+}
 repair_timing -setup -skip_pin_swap
 unset_dont_use [lsearch -all -inline $setup(hold_cells) HB*]
 repair_timing -hold -hold_margin $route(hold_margin) -skip_pin_swap
