@@ -103,6 +103,10 @@ set cts(ndr) half
 
 # routing
 set route(adjustment) 0.2
+# The design repair at global route broke no limit here, but it sharpened the edges of 5,873
+# nets into or over the lanes and SRAMs with 5,728 buffers. On the west pins' nets it stacked up
+# to eight of them, which cost the port paths up to 130 ps, so it is left out.
+set route(design_repair) 0
 set route(hold_margin) 5.0
 set route(port_hold_margin) 30.0
 # cut resistances in ohms that sign-off sets before its extraction
