@@ -42,9 +42,11 @@ Floorplan
 
 The hub keeps release 1.0's arrangement. The reference banks stand in two 2 x 2 groups on the
 south edge (x 195.3 and 262.3), and the coefficient table stands upright between them (x 243.2,
-42 um tall). The dispatcher lies by the sample pins on the north edge, and the grader and the
-verdict queue lie by the verdict pins on the south edge, where the pins draw them without
-guidance. The AXI slave and register file (635 registers, found as those clocked from ``aclk``)
+42 um tall). The dispatcher lies by the sample pins on the north edge, where its pins draw it.
+The banks and the table take the hub's south edge, so the grader and the verdict queue did not
+go to the verdict pins: the placer put their registers in the hub's upper half (median heights
+77 um and 67 um), between the lanes' result stages and the reference banks. Their paths to the
+verdict pins meet. The AXI slave and register file (635 registers, found as those clocked from ``aclk``)
 are held above the table, in a region from (223.2, 46.2) to (279.9, 74.8), so that the staging
 buffer's 512 bits reach the table without crossing the channel. The AXI reset's first two stages
 are held in the west column, by ``aresetn``.
@@ -53,7 +55,7 @@ The registers next to the outer lanes (the far feed stage and the first result s
 and 3, 108 each) are found from the lanes' pins through the logic and held at the pin fields, in
 regions from x 74.4 to 110.4 and from 392.6 to 428.6 in the channel. The second result stages are
 left to timing-driven placement, which put them in the channel between each outer lane and the
-hub. Soft blockages keep logic off the channel over the far halves of lanes 0 and 3. Pins are
+hub. Soft blockages keep logic off the channel over lanes 0 and 3 beyond their pin fields. Pins are
 placed as in release 1.0: ``smp_*``, ``clk`` and ``rst_n`` north over the hub, ``ref_*`` and
 ``vrd_*`` south over the hub, and the 239 AXI, scan and test pins along the whole west edge.
 
@@ -120,6 +122,9 @@ the levels that its path joins:
    aclk  setup WNS   122.3 ps  TNS       0.0 ps  failing     0  hold WNS   43.6 ps
    cells 20893, cell area 3065 um2, LVT 13.4%, RVT 86.6%, SLVT 0.0%
 
+At placement the paths between registers have 69.5 ps to spare, well within the aim of 5% of the
+period (45 ps). Only the port paths below miss, up to 91.8 ps.
+
 .. list-table:: Setup WNS by the levels that a path joins (ps)
    :header-rows: 1
 
@@ -132,74 +137,107 @@ the levels that its path joins:
    * - top to top
      - +69.5
      - +82.4
-     - +17.8
-     - +26.3
-     - +26.3
+     - +104.2
+     - +97.6
+     - +97.6
    * - top to lane
      - +198.2
      - +123.2
-     - +69.5
-     - +65.2
-     - +65.0
+     - +103.5
+     - +102.8
+     - +102.8
    * - lane to top
      - +595.3
      - +550.7
-     - +432.2
-     - +435.7
-     - +436.4
+     - +422.1
+     - +420.5
+     - +420.5
    * - port to top
      - +29.3
      - -5.7
-     - -68.3
-     - -57.3
-     - -56.0
+     - -32.6
+     - -30.6
+     - -10.6
    * - port to lane (``rst_n``)
      - -91.8
      - -189.8
-     - -186.3
-     - -176.8
-     - -178.5
+     - -176.3
+     - -167.1
+     - -167.1
    * - scan port to lane
      - -37.3
      - -108.8
-     - -149.2
-     - -108.7
-     - -95.5
+     - -24.2
+     - -22.8
+     - -22.8
    * - lane to scan port
      - -61.7
      - -118.9
-     - -148.1
-     - -122.8
-     - -102.2
+     - -17.7
+     - -22.9
+     - -17.0
    * - top's chains to and from their ports
      - +101.4
      - +85.0
-     - -101.8
-     - -74.1
-     - -75.1
+     - +115.0
+     - +103.6
+     - +103.6
 
-Every path between two registers meets at every stage, within and across the levels. Hold meets
-at FF at every stage after the tree (top to top +10.8 ps routed). What misses are paths from and
-to ports:
+Every path between two registers meets at every stage, within and across the levels, and hold
+meets at FF at every stage after the tree (top to top +12.0 ps routed). The routed design misses
+on 28 endpoints, all on paths from and to ports:
 
-* ``rst_n`` to the lanes' ``rst_n`` pins (-178.5 ps routed, 4 endpoints) and to a few registers
-  of the reference buffer. With ``test_mode`` at 0 the reset reaches the lanes from the
-  synchronizer's last stage. Synthesis built the synchronizer's test bypass as an OAI222 whose
-  third term (``rst_n`` or the held stage) repeats the second, so the timer still sees a path
-  from the port, although the output can't depend on it. The lane's Liberty then asks the reset
-  about 190 ps ahead of the lane's clock pin, for its own reset tree. This path is not real in
-  functional mode. It needs the bypass kept as a mux in synthesis or a written exception.
-* The lanes' scan ports in functional mode (27 inputs to -95.5 ps, 27 outputs to -102.2 ps, all
-  on lanes 2 and 3). The lane's Liberty times ``scan_in`` and ``scan_out`` whatever ``scan_en``
-  is, and the 330 ps port budget leaves about 250 ps for the 400 um from the west pins to lane 3.
-  Its ``clk`` to ``scan_out`` arc is 456 ps, because the lane's chains end away from its pins.
-* The top's own chains start and end in the hub, 190 um from the scan pins (-75.1 ps on
-  ``scan_in`` to a chain's first flop).
-* ``smp_valid`` into the dispatcher's beat buffer enables (13 endpoints, -34.0 ps routed).
+* ``rst_n`` to the lanes' ``rst_n`` pins (-141 to -167 ps, 4 endpoints) and to a few registers
+  of the dispatcher and the AXI slave (up to -10.6 ps). With ``test_mode`` at 0 the reset reaches
+  them from the synchronizer's last stage. Synthesis built the synchronizer's test bypass as an
+  OAI222 whose third term (``rst_n`` or the held stage) repeats the second, so the timer still
+  sees a path from the port, although the output can't depend on it. The lane's Liberty then asks
+  the reset about 190 ps ahead of the lane's clock pin, for its own reset tree. The path is not
+  real in functional mode. It needs the bypass kept as a mux by synthesis, or a written exception.
+* The scan ports of lanes 2 and 3 in functional mode (8 inputs to -22.8 ps, 10 outputs to
+  -17.0 ps). The lane's Liberty times ``scan_in`` and ``scan_out`` whatever ``scan_en`` is, and
+  the 330 ps port budget leaves about 250 ps for the 400 um between the west pins and lane 3. The
+  lane's ``clk`` to ``scan_out`` arc is 456 ps, because its chains end away from its pins.
 
-The repair at global route buffered the long nets in the channel with chains of small buffers:
-repair_design reported 5,873 nets into or over the blocks whose edges it sharpened, and added
-5,728 buffers, which took the top from 20,140 cells after the tree to 26,764.
+Sign-off's own timing of the routed top level agrees: 24 of 9,898 endpoints miss at SS in
+functional mode, 13 on ``rst_n`` (worst -169.6 ps, to lane 3) and 11 on the lanes' ``scan_in``
+(worst -27.7 ps), while hold (+12.0 ps), the other corners and the clocks checks pass.
+
+Design repair at global route
+-----------------------------
+
+The first full run repaired the design again at global route, as release 1.0 does. The repair
+broke no limit, yet it reported 5,873 nets into or over the lanes and SRAMs whose edges it
+sharpened, and added 5,728 buffers. On the west pins' nets it stacked up to eight of them within
+8 um of the port's first buffer (``scan_in[6]``: 5 buffers after the tree, 16 after the global
+route). The long port paths lost up to 130 ps, and the top-internal paths 65 ps. The top now
+leaves that repair out (``route(design_repair) 0``). The ECO stage still repairs any limit that
+the routes break, and found none.
+
+.. list-table:: Routed top level, with and without the design repair at global route
+   :header-rows: 1
+
+   * - Design repair at global route
+     - Cells
+     - WNS clk (ps)
+     - TNS clk (ps)
+     - Failing
+     - Top to top (ps)
+     - Scan port to lane (ps)
+   * - kept
+     - 26,764
+     - -178.5
+     - -4,257
+     - 82
+     - +26.3
+     - -95.5
+   * - left out
+     - 21,035
+     - -167.1
+     - -801
+     - 24
+     - +97.6
+     - -22.8
 
 Clock tree
 ----------
@@ -238,7 +276,7 @@ Later stages
      - -683
      - (ideal)
      - 26 edges over the derated capacity
-     - 
+     -
    * - clock tree
      - 20,140
      - -194.8 / +62.1
@@ -247,24 +285,24 @@ Later stages
      -
      -
    * - global route
-     - 26,764
-     - -186.3 / -16.3
-     - -5,204
-     - +10.8
-     - 94 edges over the derated capacity, none over capacity
+     - 21,035
+     - -176.3 / -5.1
+     - -852
+     - +11.8
+     - 63 edges over the derated capacity, none over capacity
      -
    * - detailed route
-     - 26,764
-     - -176.8 / -36.4
-     - -4,352
-     - +10.8
-     - 
+     - 21,035
+     - -167.1 / -10.5
+     - -922
+     - +12.0
+     -
      - 0
    * - ECO
-     - 26,764
-     - -178.5 / +5.8
-     - -4,257
-     - +10.8
+     - 21,035
+     - -167.1 / -10.6
+     - -801
+     - +12.0
      -
      - 0
 
@@ -280,11 +318,10 @@ lanes' own layout (405 cells). Sign-off's checks run so far on the routed top le
      - lock, placement, exceptions, constrained and sdc pass
    * - macros, grid, routing
      - pass
-   * - power, ir
+   * - power, ir (on the run with the design repair kept)
      - pass: 0.68% static drop (4.3 mV) from the M9 pins, against the top's 1.5%
    * - slack, clocks
-     - slack fails: -181 ps at SS in functional mode (``rst_n`` to lane 3), 55 setup and 15
-       output endpoints; hold +10.8 ps; clocks pass
+     - slack fails at SS in functional mode (24 endpoints, -169.6 ps); hold +12.0 ps; clocks pass
 
 What was not checked
 --------------------
