@@ -47,9 +47,9 @@ The banks and the table take the hub's south edge, so the grader and the verdict
 go to the verdict pins: the placer put their registers in the hub's upper half (median heights
 77 um and 67 um), between the lanes' result stages and the reference banks. Their paths to the
 verdict pins meet. A trial that held the verdict queue's 459 registers in the east reference
-group's channel, by the verdict pins, lost 100 ps on the paths between the queue and the grader
-and on ``vrd_ready`` at global route (103 failing endpoints), so the queue stays where the placer
-puts it. The AXI slave and register file (635 registers, found as those clocked from ``aclk``)
+group's channel, by the verdict pins, took the paths between registers to -98 ps at placement
+and the port paths to -102 ps at global route (103 failing endpoints), so the queue stays where
+the placer puts it. The AXI slave and register file (635 registers, found as those clocked from ``aclk``)
 are held above the table, in a region from (223.2, 46.2) to (279.9, 74.8), so that the staging
 buffer's 512 bits reach the table without crossing the channel. The AXI reset's first two stages
 are held in the west column, by ``aresetn``.
