@@ -43,24 +43,26 @@ Floorplan
 The hub keeps release 1.0's arrangement. The reference banks stand in two 2 x 2 groups on the
 south edge (x 195.3 and 262.3), and the coefficient table stands upright between them (x 243.2,
 42 um tall). The dispatcher lies by the sample pins on the north edge, where its pins draw it.
-The banks and the table take the hub's south edge, so the grader and the verdict queue did not
-go to the verdict pins: the placer put their registers in the hub's upper half (median heights
-77 um and 67 um), between the lanes' result stages and the reference banks. Their paths to the
+The banks and the table take most of the hub's south edge, so the grader sits in the hub's upper
+half (median height 77 um), between the lanes' result stages and the reference banks, and the
+verdict queue lower down, over the east reference group (median 45 um). Their paths to the
 verdict pins meet. A trial that held the verdict queue's 459 registers in the east reference
-group's channel, by the verdict pins, took the paths between registers to -98 ps at placement
-and the port paths to -102 ps at global route (103 failing endpoints), so the queue stays where
-the placer puts it. The AXI slave and register file (635 registers, found as those clocked from ``aclk``)
-are held above the table, in a region from (223.2, 46.2) to (279.9, 74.8), so that the staging
+group's channel, right by the verdict pins, took the paths between registers to -98 ps at
+placement and the port paths to -102 ps at global route (103 failing endpoints), so the queue
+stays where the placer puts it. The AXI slave and register file (635 registers, found as those clocked
+from ``aclk``) are held above the table, in a region from (223.2, 46.2) to (279.9, 74.8), so that the staging
 buffer's 512 bits reach the table without crossing the channel. The AXI reset's first two stages
 are held in the west column, by ``aresetn``.
 
-The registers next to the outer lanes (the far feed stage and the first result stage of lanes 0
-and 3, 108 each) are found from the lanes' pins through the logic and held at the pin fields, in
-regions from x 74.4 to 110.4 and from 392.6 to 428.6 in the channel. The second result stages are
-left to timing-driven placement, which put them in the channel between each outer lane and the
-hub. Soft blockages keep logic off the channel over lanes 0 and 3 beyond their pin fields. Pins are
-placed as in release 1.0: ``smp_*``, ``clk`` and ``rst_n`` north over the hub, ``ref_*`` and
-``vrd_*`` south over the hub, and the 239 AXI, scan and test pins along the whole west edge.
+The outer lanes' feed and result stages get no region. Timing-driven placement puts them in the
+channel between each lane's pins and the hub (lane 0's first result stage at a median x of
+130 um, lane 3's far feed stage at 370 um), and fences for them only crowded the routes at their
+edges (channel record). Soft blockages keep logic off the channel over lanes 0 and 3 beyond their
+pin fields. Pins are placed as in release 1.0: ``smp_*``, ``clk`` and ``rst_n`` north over the hub,
+``ref_*`` and ``vrd_*`` south over the hub. The 239 AXI, scan and test pins fill the whole west
+edge in three bands at 7 tracks apiece: the lanes' scan ports next to the channel (51.6 to
+86.4 um), the AXI ports below them (13.1 to 51.6 um), and the top's own scan ports, clocks,
+resets and test controls at the bottom.
 
 Utilization after placement, without taps:
 
@@ -78,23 +80,23 @@ Utilization after placement, without taps:
      - 343.0
      - 0.3%
    * - channel over lanes 0 and 1
-     - 2,175
-     - 289.0
+     - 2,324
+     - 316.9
      - 1,346.3
-     - 21.5%
+     - 23.5%
    * - hub
-     - 16,601
-     - 2,445.3
+     - 16,366
+     - 2,386.3
      - 4,757.4
-     - 51.4%
+     - 50.2%
    * - channel over lanes 2 and 3
-     - 2,111
-     - 329.6
+     - 2,261
+     - 360.0
      - 1,347.5
-     - 24.5%
+     - 26.7%
    * - all
-     - 20,893
-     - 3,065
+     - 20,957
+     - 3,064
      - 7,794
      - 39.3%
 
@@ -121,12 +123,12 @@ the levels that its path joins:
 
 .. code-block:: text
 
-   clk   setup WNS   -91.8 ps  TNS    -682.9 ps  failing    19  hold WNS   24.8 ps
-   aclk  setup WNS   122.3 ps  TNS       0.0 ps  failing     0  hold WNS   43.6 ps
-   cells 20893, cell area 3065 um2, LVT 13.4%, RVT 86.6%, SLVT 0.0%
+   clk   setup WNS   -84.5 ps  TNS    -560.8 ps  failing    27  hold WNS   23.2 ps
+   aclk  setup WNS    95.3 ps  TNS       0.0 ps  failing     0  hold WNS   47.0 ps
+   cells 20957, cell area 3064 um2, LVT 14.1%, RVT 85.9%, SLVT 0.0%
 
-At placement the paths between registers have 69.5 ps to spare, well within the aim of 5% of the
-period (45 ps). Only the port paths below miss, up to 91.8 ps.
+At placement the paths between registers have 53.8 ps to spare, within the aim of 5% of the
+period (45 ps). Only port paths miss, up to 84.5 ps.
 
 .. list-table:: Setup WNS by the levels that a path joins (ps)
    :header-rows: 1
@@ -138,86 +140,120 @@ period (45 ps). Only the port paths below miss, up to 91.8 ps.
      - Routed
      - After ECO
    * - top to top
-     - +69.5
-     - +82.4
-     - +104.2
-     - +97.6
-     - +97.6
+     - +53.8
+     - +1.7
+     - +22.5
+     - +22.5
+     - +22.5
    * - top to lane
-     - +198.2
-     - +123.2
-     - +103.5
-     - +102.8
-     - +102.8
+     - +194.4
+     - +115.8
+     - +93.2
+     - +101.6
+     - +101.5
    * - lane to top
-     - +595.3
-     - +550.7
-     - +422.1
-     - +420.5
-     - +420.5
+     - +534.0
+     - +494.0
+     - +457.8
+     - +182.1
+     - +182.1
    * - port to top
-     - +29.3
-     - -5.7
-     - -32.6
-     - -30.6
      - -10.6
+     - -35.1
+     - -35.7
+     - -35.8
+     - -35.3
    * - port to lane (``rst_n``)
-     - -91.8
-     - -189.8
-     - -176.3
-     - -167.1
-     - -167.1
+     - -84.5
+     - -182.5
+     - -150.4
+     - -151.1
+     - -151.6
    * - scan port to lane
-     - -37.3
-     - -108.8
-     - -24.2
-     - -22.8
-     - -22.8
+     - -23.5
+     - -64.2
+     - -31.5
+     - -26.4
+     - -26.4
    * - lane to scan port
-     - -61.7
-     - -118.9
-     - -17.7
-     - -22.9
-     - -17.0
+     - -48.8
+     - -102.5
+     - -78.1
+     - -71.0
+     - -71.0
    * - top's chains to and from their ports
-     - +101.4
-     - +85.0
-     - +115.0
-     - +103.6
-     - +103.6
+     - +102.0
+     - +45.6
+     - +74.0
+     - +68.2
+     - +68.2
 
 Every path between two registers meets at every stage, within and across the levels, and hold
-meets at FF at every stage after the tree (top to top +12.0 ps routed). The routed design misses
-on 28 endpoints, all on paths from and to ports:
+meets at FF at every stage after the tree (+9.6 ps routed). The routed design misses on 31
+endpoints, all on paths from and to ports:
 
-* ``rst_n`` to the lanes' ``rst_n`` pins (-141 to -167 ps, 4 endpoints) and to a few registers
-  of the dispatcher and the AXI slave (up to -10.6 ps). With ``test_mode`` at 0 the reset reaches
-  them from the synchronizer's last stage. Synthesis built the synchronizer's test bypass as an
-  OAI222 whose third term (``rst_n`` or the held stage) repeats the second, so the timer still
-  sees a path from the port, although the output can't depend on it. The lane's Liberty then asks
-  the reset about 190 ps ahead of the lane's clock pin, for its own reset tree. The path is not
-  real in functional mode. It needs the bypass kept as a mux by synthesis, or a written exception.
-* The scan ports of lanes 2 and 3 in functional mode (8 inputs to -22.8 ps, 10 outputs to
-  -17.0 ps). The lane's Liberty times ``scan_in`` and ``scan_out`` whatever ``scan_en`` is, and
+* ``rst_n`` to the lanes' ``rst_n`` pins (-116 to -152 ps, 4 endpoints) and to five registers of
+  the AXI slave (up to -16.2 ps). With ``test_mode`` at 0 the reset reaches them from the
+  synchronizer's last stage. Synthesis built the synchronizer's test bypass as an OAI222 whose
+  third term (``rst_n`` or the held stage) repeats the second, so the timer still sees a path
+  from the port, although the output can't depend on it. The lane's Liberty then asks the reset
+  about 190 ps ahead of the lane's clock pin, for its own reset tree. The path is not real in
+  functional mode. It needs the bypass kept as a mux by synthesis, or a written exception.
+* The scan ports of lanes 2 and 3 in functional mode (7 inputs to -26.4 ps, 13 outputs to
+  -71.0 ps). The lane's Liberty times ``scan_in`` and ``scan_out`` whatever ``scan_en`` is, and
   the 330 ps port budget leaves about 250 ps for the 400 um between the west pins and lane 3. The
   lane's ``clk`` to ``scan_out`` arc is 456 ps, because its chains end away from its pins.
+* ``smp_valid`` into two bits of the dispatcher's beat buffer (-35.3 ps) and ``vrd_ready`` into
+  the verdict queue (-0.5 ps).
 
-Sign-off's own timing of the routed top level agrees: 24 of 9,898 endpoints miss at SS in
-functional mode, 13 on ``rst_n`` (worst -169.6 ps, to lane 3) and 11 on the lanes' ``scan_in``
-(worst -27.7 ps), while hold (+12.0 ps), the other corners and the clocks checks pass.
+Sign-off's own timing of the routed top level finds the same paths: 20 of 9,898 endpoints miss at
+SS in functional mode (8 on ``rst_n``, worst -153.4 ps to lane 3, 8 on the lanes' ``scan_in``,
+worst -31.3 ps, 3 on ``smp_valid``, worst -40.0 ps, and 1 on ``vrd_ready``), and 1 output
+(``scan_out[53]`` from lane 3, -10.8 ps). Hold (+9.6 ps), the other corners and the clocks checks
+pass.
+
+Pins and fences
+---------------
+
+Before the west pins were spread, the placer packed them into the upper half of the edge by the
+channel (211 of 239 pins between 50 and 86 um, none between 10 and 50 um), which the plan rules
+out. Spread over the whole edge, some of them reach the channel through 75 um of the west column.
+The same change took out the stage fences, which had crowded the routes. The two routed layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - West pins, stage fences
+     - Top to top (ps)
+     - Lane to scan port (ps)
+     - Scan port to lane (ps)
+     - Failing endpoints
+     - Edges over derated capacity (placed)
+   * - upper half, fences at the pin fields (C7)
+     - +97.6
+     - -17.0
+     - -22.8
+     - 28
+     - 26
+   * - whole edge, no fences (C8)
+     - +22.5
+     - -71.0
+     - -26.4
+     - 31
+     - 2
 
 Design repair at global route
 -----------------------------
 
-The first full run repaired the design again at global route, as release 1.0 does. The repair
+The first full runs repaired the design again at global route, as release 1.0 does. The repair
 broke no limit, yet it reported 5,873 nets into or over the lanes and SRAMs whose edges it
 sharpened, and added 5,728 buffers. On the west pins' nets it stacked up to eight of them within
 8 um of the port's first buffer (``scan_in[6]``: 5 buffers after the tree, 16 after the global
-route). The long port paths lost up to 130 ps, and the top-internal paths 65 ps. The top now
+route). The long port paths lost up to 130 ps, and the paths between registers 70 ps. The top now
 leaves that repair out (``route(design_repair) 0``). The ECO stage still repairs any limit that
-the routes break, and found none.
+the routes break, and found none. Both runs below are on C7's floorplan:
 
-.. list-table:: Routed top level, with and without the design repair at global route
+.. list-table::
    :header-rows: 1
 
    * - Design repair at global route
@@ -252,13 +288,13 @@ root by eight buffers until it trails the lanes' pins by at least the lane's ins
 .. code-block:: text
 
    lane                  pin (ps)  registers (ps)  lead (ps)
-   g_lane[0].u_lane      168.3     382.4           214.1
-   g_lane[3].u_lane      167.7     382.4           214.7
-   cts: 11 buffers ahead of aclk, registers at 382.4 ps on clk and 384.2 ps on aclk
+   g_lane[0].u_lane      173.0     376.2           203.2
+   g_lane[3].u_lane      172.3     376.2           203.9
+   cts: 11 buffers ahead of aclk
 
-The lead is 23 ps over the lane's mean, because the last root buffer overshot, and the register
-tree's 382 ps of latency is long. Flat timing of both levels was not run, so the skew between
-the registers on both ends of a cross-level path is not measured.
+The lead is 13 ps over the lane's mean, because the last root buffer overshot, and the register
+tree's 376 ps of latency is long. The tree added 579 hold buffers. Flat timing of both levels was
+not run, so the skew between the registers on both ends of a cross-level path is not measured.
 
 Later stages
 ------------
@@ -274,43 +310,44 @@ Later stages
      - Overflow
      - DRC
    * - placement
-     - 20,893
-     - -91.8 / +122.3
-     - -683
+     - 20,957
+     - -84.5 / +95.3
+     - -561
      - (ideal)
-     - 26 edges over the derated capacity
+     - 2 edges over the derated capacity
      -
    * - clock tree
-     - 20,140
-     - -194.8 / +62.1
-     - -3,050
-     - +10.1
+     - 21,735
+     - -186.1 / -38.8
+     - -2,524
+     - +10.0
      -
      -
    * - global route
-     - 21,035
-     - -176.3 / -5.1
-     - -852
-     - +11.8
-     - 63 edges over the derated capacity, none over capacity
+     - 22,554
+     - -150.4 / +4.4
+     - -1,122
+     - +10.8
+     - 5 edges over the derated capacity, none over capacity
      -
    * - detailed route
-     - 21,035
-     - -167.1 / -10.5
-     - -922
-     - +12.0
+     - 22,554
+     - -151.1 / -17.0
+     - -1,000
+     - +9.6
      -
      - 0
    * - ECO
-     - 21,035
-     - -167.1 / -10.6
-     - -801
-     - +12.0
+     - 22,554
+     - -151.6 / -16.2
+     - -1,001
+     - +9.6
      -
      - 0
 
-The routed design has no router violations and no antenna violations, and the GDS holds the
-lanes' own layout (405 cells). Sign-off's checks run so far on the routed top level:
+The ECO stage found 38 setup misses, all on the port paths above, and changed nothing. The
+routed design has no router violations and no antenna violations, and the GDS holds the lanes'
+own layout (405 cells). Sign-off's checks run so far on the routed top level:
 
 .. list-table::
    :header-rows: 1
@@ -321,10 +358,11 @@ lanes' own layout (405 cells). Sign-off's checks run so far on the routed top le
      - lock, placement, exceptions, constrained and sdc pass
    * - macros, grid, routing
      - pass
-   * - power, ir (on the run with the design repair kept)
-     - pass: 0.68% static drop (4.3 mV) from the M9 pins, against the top's 1.5%
+   * - power, ir
+     - pass: 0.73% static drop (4.6 mV) from the M9 pins, against the top's 1.5%, at 51.6 mW
    * - slack, clocks
-     - slack fails at SS in functional mode (24 endpoints, -169.6 ps); hold +12.0 ps; clocks pass
+     - slack fails at SS in functional mode (20 endpoints, -153.4 ps, and 1 output, -10.8 ps);
+       hold +9.6 ps; clocks pass
 
 What was not checked
 --------------------

@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set channel_bottom [expr {max($channel_bottom, [$box yMax])}]
   regexp $floorplan(lane_pattern) [$inst getName] -> index
-  lappend lanes [list $index [$box xMin] [$box xMax]]
+  lappend lanes [list $index [$box xMin] [$box xMax] $inst]
 }
 set channel_top [$die yMax]
 set lanes [lsort -integer -index 0 $lanes]
@@ -112,6 +112,53 @@ proc net_ends {net} {
   return $ends
 }
 
+# The outer lanes' feed and result stages, found from each lane's pins through logic of small
+# fan-out: the registers one and two stages from them count with the lane's ports.
+proc registers_beyond {inst direction} {
+  set found {}
+  set seen [dict create]
+  set front [list $inst]
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach current $front {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isInputSignal] != ($direction eq "back")} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] != ($direction eq "back")} continue
+          set cell [$other getInst]
+          if {[dict exists $seen [$cell getName]] || [[$cell getMaster] isBlock]} continue
+          dict set seen [$cell getName] 1
+          if {[regexp {^(DFF|SDF)} [[$cell getMaster] getName]]} {
+            lappend found $cell
+          } else {
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+set stage_lane [dict create]
+foreach entry $lanes {
+  set index [lindex $entry 0]
+  set inst [lindex $entry 3]
+  foreach direction {back forward} {
+    foreach first [registers_beyond $inst $direction] {
+      dict set stage_lane [$first getName] $index
+      foreach second [registers_beyond $first $direction] {
+        if {![dict exists $stage_lane [$second getName]]} {
+          dict set stage_lane [$second getName] $index
+        }
+      }
+    }
+  }
+}
+
 proc net_kind {net_name} {
   set net [$::block findNet $net_name]
   if {$net eq "NULL"} {
@@ -146,9 +193,8 @@ proc net_kind {net_name} {
       }
       return "lane $index ports"
     }
-    set group [$inst getGroup]
-    if {$group ne "NULL" && [$group getName] in {west_stages east_stages}} {
-      return [dict get {west_stages "lane 0 ports" east_stages "lane 3 ports"} [$group getName]]
+    if {[dict exists $::stage_lane [$inst getName]]} {
+      return "lane [dict get $::stage_lane [$inst getName]] ports"
     }
   }
   return "hub and other"

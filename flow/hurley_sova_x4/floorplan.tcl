@@ -85,55 +85,27 @@ place_group [lrange $banks 0 3] $group_a
 place_group [lrange $banks 4 7] $group_b
 place_macro -macro_name [$table getName] -location [list [snap_x $table_x] [snap_y $space]] -orientation R0 -exact
 
-# Feed and result stages of the outer lanes
-# Lanes 0 and 3 have two register stages a way between their pins and the hub. The stage next
-# to the lane is held at the lane's pin field, and the placer puts the second one between it and
-# the hub. Synthesis names some of these registers after the nets that they drive, so they are
-# found from the lane's pins through the logic (nets of a small fan-out) instead.
+# Channel over the outer lanes
+# The channel over lanes 0 and 3 beyond their pin fields is kept for wires. Soft blockages there
+# keep logic off the west pins' way into the channel, and still let repair put buffers on the
+# long nets. The outer lanes' feed and result stages need no region: timing-driven placement puts
+# them in the channel between each lane's pins and the hub. Fences there piled the registers at
+# their edges and crowded the routes (runs/x4_channel.rst).
+set pin_field 16.0
+set pin_reach 10.0
+set spans [list $lane_x(0) [expr {$lane_x(0) + $lane_width - $pin_field - $pin_reach}] \
+  [expr {$lane_x(3) + $pin_field + $pin_reach}] [expr {$lane_x(3) + $lane_width}]]
+foreach {x1 x2} $spans {
+  set blockage [odb::dbBlockage_create $block [expr {int($x1 * $dbu)}] [expr {int($channel_bottom * $dbu)}] \
+    [expr {int($x2 * $dbu)}] [expr {int(($space + $core_height) * $dbu)}]]
+  $blockage setSoft
+}
+
 proc is_register {inst} {
   regexp {^(DFF|SDF)} [[$inst getMaster] getName]
 }
 
-# registers that an instance's input or output pins reach through logic alone
-proc registers_beyond {inst direction} {
-  set found {}
-  set seen [dict create]
-  set front [list $inst]
-  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
-    set next {}
-    foreach current $front {
-      foreach iterm [$current getITerms] {
-        if {[$iterm isInputSignal] != ($direction eq "back")} continue
-        set net [$iterm getNet]
-        # the reset and other wide fan-outs lead everywhere
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
-        foreach other [$net getITerms] {
-          if {[$other isOutputSignal] != ($direction eq "back")} continue
-          set cell [$other getInst]
-          if {[dict exists $seen [$cell getName]] || [[$cell getMaster] isBlock]} continue
-          dict set seen [$cell getName] 1
-          if {[is_register $cell]} {
-            lappend found $cell
-          } else {
-            lappend next $cell
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return $found
-}
-
-proc stage_registers {lane_inst} {
-  lsort -unique [concat [registers_beyond $lane_inst back] [registers_beyond $lane_inst forward]]
-}
-
-proc register_region {name x1 x2 members {y1 ""} {y2 ""}} {
-  if {$y1 eq ""} {
-    set y1 [expr {$::channel_bottom + $::floorplan(halo)}]
-    set y2 [expr {$::space + $::core_height}]
-  }
+proc register_region {name x1 y1 x2 y2 members} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {int($x1 * $::dbu)}] [expr {int($y1 * $::dbu)}] \
@@ -143,26 +115,6 @@ proc register_region {name x1 x2 members {y1 ""} {y2 ""}} {
     $group addInst $inst
   }
   puts [format "floorplan: %s from (%.1f, %.1f) to (%.1f, %.1f) um holds %d registers" $name $x1 $y1 $x2 $y2 [llength $members]]
-}
-# The boxes span the lane's pin field and a little beyond. gpl keeps other cells out of a
-# region, so a box along the whole channel would push the hub's overflow past it.
-set pin_field 16.0
-set outer_reach 10.0
-set hub_reach 10.0
-set outer(0) [lindex $lanes 0 1]
-set outer(3) [lindex $lanes 3 1]
-set west_box [list [expr {$lane_x(0) + $lane_width - $pin_field - $outer_reach}] [expr {$lane_x(0) + $lane_width + $hub_reach}]]
-set east_box [list [expr {$lane_x(3) - $hub_reach}] [expr {$lane_x(3) + $pin_field + $outer_reach}]]
-register_region west_stages {*}$west_box [stage_registers $outer(0)]
-register_region east_stages {*}$east_box [stage_registers $outer(3)]
-
-# The channel over the far ends of lanes 0 and 3 is kept for wires. Soft blockages there keep
-# logic off the west pins' way into the channel, and still let repair put buffers on the long nets.
-set spans [list $lane_x(0) [lindex $west_box 0] [lindex $east_box 1] [expr {$lane_x(3) + $lane_width}]]
-foreach {x1 x2} $spans {
-  set blockage [odb::dbBlockage_create $block [expr {int($x1 * $dbu)}] [expr {int($channel_bottom * $dbu)}] \
-    [expr {int($x2 * $dbu)}] [expr {int(($space + $core_height) * $dbu)}]]
-  $blockage setSoft
 }
 
 # AXI slave and register file
@@ -200,12 +152,12 @@ foreach register [clock_registers aclk] {
     lappend axi_registers $register
   }
 }
-register_region axi_slave [expr {$table_x - $axi_reach}] [expr {$table_x + $table_width + $axi_reach}] \
-  $axi_registers [expr {$table_top + $floorplan(halo)}] $channel_bottom
+register_region axi_slave [expr {$table_x - $axi_reach}] [expr {$table_top + $floorplan(halo)}] \
+  [expr {$table_x + $table_width + $axi_reach}] $channel_bottom $axi_registers
 
 # The AXI reset's first stages stay in the west column by aresetn, whose path to them has the
 # asynchronous reset's budget of one core period from the port.
-register_region axi_reset $space $lane_x(0) $axi_synchronizer $space [expr {$space + $core_height}]
+register_region axi_reset $space $space $lane_x(0) [expr {$space + $core_height}] $axi_synchronizer
 
 # pin sides: north and south over the hub, the west pins along the whole west edge
 proc port_names {patterns} {
@@ -221,4 +173,26 @@ set hub_from [format %.3f [expr {$hub_left + $floorplan(halo)}]]
 set hub_to [format %.3f [expr {$hub_right - $floorplan(halo)}]]
 set_io_pin_constraint -pin_names [port_names $pins(north)] -region top:$hub_from-$hub_to
 set_io_pin_constraint -pin_names [port_names $pins(south)] -region bottom:$hub_from-$hub_to
-set_io_pin_constraint -pin_names [port_names $pins(west)] -region left:*
+# The west pins fill the whole edge at pins(min_distance) tracks apiece. The lanes' scan ports
+# have the longest way, to lanes 2 and 3, so they take the band next to the channel, the AXI
+# ports the band below it, and the top's own scan ports and the controls the bottom.
+set lane_scan {}
+set axi {}
+set controls {}
+foreach name [port_names $pins(west)] {
+  if {[regexp "^($scan(input)|$scan(output))\\\[(\[0-9\]+)\\\]\$" $name -> bus index] && $index >= $scan(chains)} {
+    lappend lane_scan $name
+  } elseif {[string match s_axi_* $name]} {
+    lappend axi $name
+  } else {
+    lappend controls $name
+  }
+}
+set die_height [expr {$core_height + 2 * $space}]
+set per_pin [expr {$die_height / ([llength $lane_scan] + [llength $axi] + [llength $controls])}]
+set top_edge $die_height
+foreach band [list $lane_scan $axi $controls] {
+  set bottom_edge [expr {max(0.0, $top_edge - [llength $band] * $per_pin)}]
+  set_io_pin_constraint -pin_names $band -region [format "left:%.3f-%.3f" $bottom_edge $top_edge]
+  set top_edge $bottom_edge
+}

@@ -51,7 +51,7 @@ set floorplan(table_master) fakeram_256x64
 set pins(north) {smp_* clk rst_n}
 set pins(south) {ref_* vrd_*}
 set pins(west) {s_axi_* aclk aresetn scan_* test_mode}
-set pins(min_distance) 2
+set pins(min_distance) 7
 
 # taps
 set taps(distance) 25
