@@ -90,7 +90,7 @@ place_macro -macro_name [$table getName] -location [list [snap_x $table_x] [snap
 # keep logic off the west pins' way into the channel, and still let repair put buffers on the
 # long nets. The outer lanes' feed and result stages need no region: timing-driven placement puts
 # them in the channel between each lane's pins and the hub. Fences there piled the registers at
-# their edges and crowded the routes (runs/x4_channel.rst).
+# their edges and crowded the routes.
 set pin_field 16.0
 set pin_reach 10.0
 set spans [list $lane_x(0) [expr {$lane_x(0) + $lane_width - $pin_field - $pin_reach}] \
@@ -180,7 +180,7 @@ set lane_scan {}
 set axi {}
 set controls {}
 foreach name [port_names $pins(west)] {
-  if {[regexp "^($scan(input)|$scan(output))\\\[(\[0-9\]+)\\\]\$" $name -> bus index] && $index >= $scan(chains)} {
+  if {[string match scan_* $name] && [regexp {\[([0-9]+)\]$} $name -> index] && $index >= $scan(chains)} {
     lappend lane_scan $name
   } elseif {[string match s_axi_* $name]} {
     lappend axi $name
