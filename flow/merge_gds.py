@@ -49,7 +49,9 @@ def main():
     options = technology.load_layout_options
     lefdef = options.lefdef_config
     lefdef.read_lef_with_def = False
-    lefdef.lef_files = setup["SETUP_TECH_LEF"] + setup["SETUP_CELL_LEFS"] + setup["SETUP_MACRO_LEFS"] + args.macro_lef
+    # A block's abstract is found the same way, and without it a mirrored block lands a width off.
+    macro_lefs = [str(Path(lef).resolve()) for lef in args.macro_lef]
+    lefdef.lef_files = setup["SETUP_TECH_LEF"] + setup["SETUP_CELL_LEFS"] + setup["SETUP_MACRO_LEFS"] + macro_lefs
 
     layout = db.Layout()
     layout.read(args.def_file, options)
