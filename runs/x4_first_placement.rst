@@ -347,7 +347,10 @@ Later stages
 
 The ECO stage found 38 setup misses, all on the port paths above, and changed nothing. The
 routed design has no router violations and no antenna violations, and the GDS holds the lanes'
-own layout (405 cells). Sign-off's checks run so far on the routed top level:
+own layout (412 cells). The first merges put lanes 2 and 3 a lane's width west of their places,
+over the hub, because the merge looked for the lane's abstract relative to the DEF's folder and
+fell back to an empty cell. It now reads the abstract by its absolute path, and the four lanes'
+boxes in the GDS equal those in the DEF. DRC and LVS were not run on the GDS. Sign-off's checks run so far on the routed top level:
 
 .. list-table::
    :header-rows: 1
