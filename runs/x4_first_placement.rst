@@ -293,7 +293,9 @@ root by eight buffers until it trails the lanes' pins by at least the lane's ins
    cts: 11 buffers ahead of aclk
 
 The lead is 13 ps over the lane's mean, because the last root buffer overshot, and the register
-tree's 376 ps of latency is long. The tree added 579 hold buffers. Flat timing of both levels was
+tree's 376 ps of latency is long. The SRAMs' taps give them 23 to 73 ps of lead against the
+50 ps aimed at, since the nearest taps near the root of the register tree lie far from the banks,
+and hold into the SRAMs' inputs meets at FF (+18.2 ps routed). The tree added 579 hold buffers. Flat timing of both levels was
 not run, so the skew between the registers on both ends of a cross-level path is not measured.
 
 Later stages
