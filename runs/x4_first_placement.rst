@@ -352,7 +352,7 @@ routed design has no router violations and no antenna violations, and the GDS ho
 own layout (412 cells). The first merges put lanes 2 and 3 a lane's width west of their places,
 over the hub, because the merge looked for the lane's abstract relative to the DEF's folder and
 fell back to an empty cell. It now reads the abstract by its absolute path, and the four lanes'
-boxes in the GDS equal those in the DEF. DRC and LVS were not run on the GDS. Sign-off's checks run so far on the routed top level:
+boxes in the GDS equal those in the DEF. Sign-off's checks run so far on the routed top level:
 
 .. list-table::
    :header-rows: 1
@@ -368,11 +368,14 @@ boxes in the GDS equal those in the DEF. DRC and LVS were not run on the GDS. Si
    * - slack, clocks
      - slack fails at SS in functional mode (20 endpoints, -153.4 ps, and 1 output, -10.8 ps);
        hold +9.6 ps; clocks pass
+   * - drc, on the merged GDS
+     - pass on 90 of the die's 450 windows, with the SRAMs as their LEF pins; 123,405 markers in
+       16 rules that stock blocks break too are not judged
 
 What was not checked
 --------------------
 
-The top was not taken through a whole sign-off run. DRC and LVS on the merged GDS, the bench,
+The top was not taken through a whole sign-off run. LVS, DRC over the whole die, the bench,
 equivalence, crossings and electrical checks were not run. Flat timing of both levels, the
 levels' budgets against each other and the scan shift through all 64 chains were not run. The
 lanes' power and IR figures rest on their Liberty alone, and the SRAMs' on their typical view.
