@@ -104,6 +104,40 @@ if {$scan_edge eq "north"} {
   set away -increasing
   set back -decreasing
 }
+# With scan(ends_by_pins) set, the flops nearest the scan pins open and close the chains, and
+# each chain's band lies between them. Only the links to and from the band are long, and they
+# are timed at the shift clock alone, while the paths from and to the scan pins, which the
+# functional mode times through the level above, stay short.
+array set heads {}
+array set tails {}
+if {[info exists scan(ends_by_pins)] && $scan(ends_by_pins)} {
+  set pin_x 0
+  set pin_y 0
+  set pin_count 0
+  foreach bterm [$block getBTerms] {
+    if {[string match "$scan(input)*" [$bterm getName]] || [string match "$scan(output)*" [$bterm getName]]} {
+      lassign [$bterm getFirstPinLocation] found x y
+      incr pin_x $x
+      incr pin_y $y
+      incr pin_count
+    }
+  }
+  set pin_x [expr {$pin_x / $pin_count}]
+  set pin_y [expr {$pin_y / $pin_count}]
+  foreach domain $scan(domains) {
+    set ranked [lsort -integer -index 3 [lmap member $flops($domain) {
+      lassign $member inst x y
+      list $inst $x $y [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    }]]
+    set ends [lrange $ranked 0 [expr {2 * $chains($domain) - 1}]]
+    for {set band 0} {$band < $chains($domain)} {incr band} {
+      lappend heads($domain) [lindex $ends [expr {2 * $band}] 0]
+      lappend tails($domain) [lindex $ends [expr {2 * $band + 1}] 0]
+    }
+    set flops($domain) [lmap member [lrange $ranked [llength $ends] end] { lrange $member 0 2 }]
+  }
+}
+
 set chain_list {}
 foreach domain $scan(domains) {
   set members [lsort -integer -index $across $flops($domain)]
@@ -116,6 +150,9 @@ foreach domain $scan(domains) {
     set outward [lsort -integer $away -index $along [lrange $slice 0 [expr {$half - 1}]]]
     set inward [lsort -integer $back -index $along [lrange $slice $half end]]
     set order [lmap member [concat $outward $inward] { lindex $member 0 }]
+    if {[info exists heads($domain)]} {
+      set order [concat [list [lindex $heads($domain) $band]] $order [list [lindex $tails($domain) $band]]]
+    }
     set middle [lindex [lindex $slice $half] $across]
     lappend chain_list [list $middle $domain $order]
   }

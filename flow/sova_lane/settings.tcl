@@ -69,6 +69,9 @@ set scan(input) scan_in
 set scan(output) scan_out
 set scan(free_ports) {scan_en}
 set scan(edge) north
+# Each chain opens and closes on flops by the scan pins, because the top level times the scan
+# ports in its functional mode across the channel.
+set scan(ends_by_pins) 1
 
 # clock tree
 set cts(sram_lead) 50.0
