@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([0-9]+)(_ASAP7_75t_\w+)$} $master -> drive flavour]} continue
   set twin [$db findMaster SDFHx$drive$flavour]
   set name [$inst getName]
+  # flops that already carry scan data (scan(plain)) stay as they are
+  if {[info exists scan(plain)] && [regexp $scan(plain) $name]} continue
   set nets {}
   foreach pin {D CLK QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]

@@ -93,17 +93,12 @@ puts [format "cts: %d buffers ahead of the register tree, registers at %.1f ps, 
 # aclk delayed to the registers' latency of clk
 # The two clocks are timed as one, so a shorter aclk tree costs every crossing and every
 # port path between them its difference. Buffers at the aclk root make it up.
-set gap [expr {[register_latency clk] - [register_latency aclk]}]
-set step 0.0
 set delay_buffers 0
-while {$gap > $step / 2} {
-  insert_buffer -buffer_cell [lindex $setup(clock_buffers) 0] -net aclk -buffer_name aclk_delay -net_name aclk_delay
+while {[register_latency clk] - [register_latency aclk] > $cts(balance_tolerance) \
+    && $delay_buffers < 2 * $cts(max_root_buffers)} {
+  insert_buffer -buffer_cell $setup(clock_root_buffer) -net aclk -buffer_name aclk_delay -net_name aclk_delay
   estimate_parasitics -placement
-  set left [expr {[register_latency clk] - [register_latency aclk]}]
-  set step [expr {$gap - $left}]
-  set gap $left
   incr delay_buffers
-  if {$step <= 0} break
 }
 puts [format "cts: %d buffers ahead of aclk, registers at %.1f ps on clk and %.1f ps on aclk" $delay_buffers \
   [register_latency clk] [register_latency aclk]]

@@ -156,8 +156,15 @@ register_region axi_slave [expr {$table_x - $axi_reach}] [expr {$table_top + $fl
   [expr {$table_x + $table_width + $axi_reach}] $channel_bottom $axi_registers
 
 # The AXI reset's first stages stay in the west column by aresetn, whose path to them has the
-# asynchronous reset's budget of one core period from the port.
-register_region axi_reset $space $space $lane_x(0) [expr {$space + $core_height}] $axi_synchronizer
+# asynchronous reset's budget of one core period from the port, and so do the lanes' scan stages
+# by their scan ports, which the functional mode times with a port budget too.
+set west_registers $axi_synchronizer
+foreach inst [$block getInsts] {
+  if {[regexp $floorplan(scan_stages) [$inst getName]]} {
+    lappend west_registers $inst
+  }
+}
+register_region west_column $space $space $lane_x(0) [expr {$space + $core_height}] $west_registers
 
 # pin sides: north and south over the hub, the west pins along the whole west edge
 proc port_names {patterns} {

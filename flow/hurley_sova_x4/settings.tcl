@@ -45,6 +45,7 @@ set floorplan(stack_gap) 2.0
 set floorplan(macro_step) 2.16
 set floorplan(bank_master) fakeram7_128x64
 set floorplan(axi_synchronizer) {^u_axi_reset\.sync_stage}
+set floorplan(scan_stages) {^lane_scan_(in|out)_stage}
 set floorplan(table_master) fakeram_256x64
 
 # pins
@@ -92,13 +93,19 @@ set scan(enable) scan_en
 set scan(input) scan_in
 set scan(output) scan_out
 set scan(free_ports) {scan_en test_mode}
+# The lanes' scan stages are links of the lanes' chains and are not swapped.
+set scan(plain) {^lane_scan_(in|out)_stage}
 
 # clock tree
 set cts(sram_lead) 50.0
 # The lane's Liberty gives its clock tree path at SS as 162 ps (min) to 221 ps (max) at a 20 ps
-# slew, so its pin is clocked the mean ahead of the top's registers.
-set cts(lead,sova_lane) 191.0
+# slew, so its pin should be clocked the mean, 191 ps, ahead of the top's registers. The tree
+# stage's estimate put the lanes' pins 22 ps later and the reference register 17 ps earlier than
+# the routed layout did (lead 213 ps estimated, 252 ps routed), so the lead is set 40 ps short.
+set cts(lead,sova_lane) 151.0
 set cts(max_root_buffers) 8
+# aclk's tree is delayed until its registers sit within half a root buffer of clk's
+set cts(balance_tolerance) 12.0
 set cts(hold_margin) 10.0
 set cts(ndr) half
 
