@@ -122,16 +122,21 @@ function-ci:
 check-routed: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack --out build/signoff/routed
 
-# the whole sign-off run and the own checks of release 1.0 and of the first-error ECO
-# (release 1.1) on it, from a clean checkout to GDS, one sign-off run at a time
+# the whole sign-off run and the own checks of every configuration, from a clean checkout to GDS,
+# one sign-off run at a time: release 1.0, the first-error ECO on it (release 1.1), then the
+# derivative's lane and top level, and the own checks across the derivative's levels
 # ECO_SIGNOFF_ARGS=--record writes release 1.1's figures to runs/signoff.csv, which holds the
-# figures of the latest release; SIGNOFF_ARGS passes options to release 1.0's run.
-signoff: final eco-final
+# figures of the latest release of each configuration; SIGNOFF_ARGS, LANE_SIGNOFF_ARGS and
+# X4_SIGNOFF_ARGS pass options to the other runs.
+signoff: final eco-final lane-views x4-final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory check-floorplan check-scan-shift check-reset-x check-slvt check-views check-equivalence correlate \
 	  CORRELATE_SIGNOFF=build/signoff/hurley_sova || status=1; \
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks eco-timing || status=1; \
+	signoff run $(LANE_CONFIG) $(LANE_SIGNOFF_ARGS) || status=1; \
+	signoff run $(X4_CONFIG) $(X4_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory x4-checks || status=1; \
 	exit $$status
 
 $(addprefix ci-,$(CI_STEPS) $(X4_CI_LAYOUT_STEPS) $(X4_CI_SOURCE_STEPS)): ci-%:
