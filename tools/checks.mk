@@ -17,8 +17,14 @@ CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
 CHECK_NETLIST ?= $(CHECK_DIR)/4_place.v
 SCAN_CHAINS ?= $(FLOW_DIR)/reports/scan_chains.txt
+SCAN_PREPARE_ARGS ?=
 RESET_RTL ?= $(RTL_FILES)
 EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_TOP ?= hurley_sova
+EQ_RTL ?= $(RTL_FILES)
+EQ_PARAMETERS ?= LANES=$(LANES)
+EQ_BLACKBOXES ?=
+EQ_JOB ?= tools/eqcheck.yaml
 
 SCAN_DIR = $(CHECK_DIR)/scan
 RESET_DIR = $(CHECK_DIR)/reset
@@ -35,7 +41,7 @@ $(CHECK_DIR)/%.v: $(FLOW_DIR)/%.odb checks/write_netlist.tcl
 
 # scan shift through every chain
 check-scan-shift: $(CHECK_NETLIST)
-	$(PYTHON) checks/scan_shift.py prepare --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR)
+	$(PYTHON) checks/scan_shift.py prepare --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR) $(SCAN_PREPARE_ARGS)
 	timeout $(CHECK_TIMEOUT) poppy sim -f $(SCAN_DIR)/sim.f --top scan_shift_tb --timescale 1ns/1ps -nospecify \
 	  --threads $(CHECK_THREADS) --seed 1 > $(SCAN_DIR)/sim.log 2>&1 \
 	  || { tail -20 $(SCAN_DIR)/sim.log; echo "scan shift: FAIL (the simulation stopped, see $(SCAN_DIR)/sim.log)"; exit 1; }
@@ -60,15 +66,31 @@ check-equivalence: $(CHECK_NETLIST)
 	@[ -n "$(EQ_LIBS)" ] || { echo "equivalence: FAIL (no libraries in $(SETUP))"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top hurley_sova $(addprefix --lib ,$(EQ_LIBS)) -G LANES=$(LANES) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/ref_findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	gatesyn ref --top $(EQ_TOP) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -G ,$(EQ_PARAMETERS)) \
+	  $(addprefix --blackbox ,$(EQ_BLACKBOXES)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref_findings.txt -o $(EQ_DIR)/in/ref.v $(EQ_RTL) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; echo "equivalence: FAIL (no reference, see $(EQ_DIR)/ref.log)"; exit 1; }
 	$(PYTHON) checks/drop_output.py $(CHECK_NETLIST) scan_out $(EQ_DIR)/in/net.v \
 	  || { echo "equivalence: FAIL (no netlist copy without scan_out)"; exit 1; }
 	cp -rl $(EQ_STAGES) $(EQ_DIR)/in/stages 2>/dev/null || cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
-	libs=$$(printf "'%s', " $(EQ_LIBS)); sed "s|@LIBERTY@|$${libs%, }|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	libs=$$(printf "'%s', " $(EQ_LIBS)); sed "s|@LIBERTY@|$${libs%, }|" $(EQ_JOB) > $(EQ_DIR)/job.yaml
 	@start=$$(date +%s); status=0; \
 	cd "$$(realpath $(EQ_DIR))" && { timeout $(CHECK_TIMEOUT) eqcheck --config job.yaml > run.log 2>&1 || status=$$?; }; \
 	grep -h "Verdict:" run.log | sed 's/^.*Verdict: /equivalence verdict: /'; \
 	if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status after $$(( $$(date +%s) - start )) s)"; exit 1; fi; \
 	echo "equivalence: PASS (exit 0 after $$(( $$(date +%s) - start )) s)"
+
+# Equivalence of each level of the four-lane derivative with the derivative's RTL: the lane
+# alone, and the top level with the lane as a black box on both sides. x4/x4.mk names the
+# netlists (those of the sign-off runs, or the flow's while no run exists).
+.PHONY: x4-check-equivalence
+X4_EQ_MAKE = $(MAKE) --no-print-directory -f tools/checks.mk SETUP_DIR=$(SETUP_DIR) EQ_RTL="$(wildcard $(X4_SRC)/rtl/*.sv)"
+x4-check-equivalence:
+	@status=0; \
+	echo "== sova_lane: $(X4_LANE_NETLIST)"; \
+	$(X4_EQ_MAKE) check-equivalence CHECK_NETLIST=$(X4_LANE_NETLIST) CHECK_DIR=$(X4_CHECK_DIR)/lane EQ_TOP=sova_lane \
+	  EQ_PARAMETERS= EQ_STAGES=$(X4_LANE_DIR)/synth/stages EQ_JOB=tools/eqcheck_lane.yaml || status=1; \
+	echo "== hurley_sova_x4: $(X4_TOP_NETLIST)"; \
+	$(X4_EQ_MAKE) check-equivalence CHECK_NETLIST=$(X4_TOP_NETLIST) CHECK_DIR=$(X4_CHECK_DIR)/top EQ_TOP=hurley_sova \
+	  EQ_PARAMETERS=LANES=4 EQ_BLACKBOXES=sova_lane EQ_STAGES=$(X4_TOP_DIR)/synth/stages || status=1; \
+	[ $$status -eq 0 ] && echo "x4 equivalence: PASS (both levels)" || { echo "x4 equivalence: FAIL"; exit 1; }
