@@ -51,3 +51,87 @@ $(X4_BUILD)/top/outline.txt: $(X4_BUILD)/lane/synth/sova_lane.v $(X4_BUILD)/top/
 	  NETLIST=$(X4_BUILD)/top/synth/hurley_sova.v $(OPENROAD) flow/hurley_sova_x4/outline.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep '^outline:' $@.log > $@
 	cat $@
+
+# own checks across the levels
+# Each level's netlist, parasitics and report are those of its sign-off run (build/signoff/NAME);
+# while no run exists, the flow's final netlist and extraction stand in, and what needs a report
+# fails. X4_LANE_DIR and X4_TOP_DIR may point at another build of the levels.
+X4_LANE_DIR ?= $(X4_BUILD)/lane
+X4_TOP_DIR ?= $(X4_BUILD)/top
+LANE_SIGNOFF_DIR ?= build/signoff/sova_lane
+X4_SIGNOFF_DIR ?= build/signoff/hurley_sova_x4
+X4_CHECK_DIR ?= $(X4_BUILD)/checks
+X4_LANE_NETLIST ?= $(firstword $(wildcard $(LANE_SIGNOFF_DIR)/layout/final.v) $(X4_LANE_DIR)/flow/final.v)
+X4_TOP_NETLIST ?= $(firstword $(wildcard $(X4_SIGNOFF_DIR)/layout/final.v) $(X4_TOP_DIR)/flow/final.v)
+X4_LANE_REPORT ?= $(LANE_SIGNOFF_DIR)/report.json
+X4_TOP_REPORT ?= $(X4_SIGNOFF_DIR)/report.json
+# a level's extraction at a corner (SS or FF), or the flow's
+level_spef = $$(f=$(1)/parasitics/$(3).spef; [ -f $$f ] || f=$(2)/flow/8_eco.spef; echo $$f)
+X4_PARASITICS ?=
+
+.PHONY: x4-checks x4-flat-timing x4-budgets x4-check-scan-shift x4-check-reset-x x4-check-slvt x4-check-ir \
+  x4-check-floorplan x4-correlate
+
+# flat timing of both levels linked, each mode at SS and FF, one session each
+x4-flat-timing:
+	@mkdir -p $(X4_CHECK_DIR)/flat
+	@status=0; \
+	for session in func:ss func:ff shift:ss shift:ff; do \
+	  mode=$${session%:*}; corner=$${session#*:}; upper=$$(echo $$corner | tr a-z A-Z); \
+	  SETUP_DIR=$(SETUP_DIR) MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$$mode.sdc \
+	    TOP_NETLIST=$(X4_TOP_NETLIST) LANE_NETLIST=$(X4_LANE_NETLIST) PARASITICS=$(X4_PARASITICS) \
+	    TOP_SPEF=$(call level_spef,$(X4_SIGNOFF_DIR),$(X4_TOP_DIR),$$upper) \
+	    LANE_SPEF=$(call level_spef,$(LANE_SIGNOFF_DIR),$(X4_LANE_DIR),$$upper) \
+	    LANE_REPORT=$(X4_LANE_REPORT) TOP_REPORT=$(X4_TOP_REPORT) OUT=$(X4_CHECK_DIR)/flat/$${mode}_$$corner \
+	    timeout $(CHECK_TIMEOUT) sta -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl \
+	    > $(X4_CHECK_DIR)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|flat timing)' $(X4_CHECK_DIR)/flat/$${mode}_$$corner.log \
+	    || { echo "flat timing $$mode $$upper: FAIL (the session stopped, see $(X4_CHECK_DIR)/flat/$${mode}_$$corner.log)"; status=1; }; \
+	done; \
+	exit $$status
+
+# the lane's port budgets against the top level's timing with the lane's Liberty model
+x4-budgets:
+	@mkdir -p $(X4_CHECK_DIR)
+	@status=0; \
+	for corner in ss ff; do \
+	  upper=$$(echo $$corner | tr a-z A-Z); \
+	  $(PYTHON) checks/budgets.py --corner $$corner --setup-dir $(SETUP_DIR) --top-netlist $(X4_TOP_NETLIST) \
+	    --top-spef $(if $(X4_PARASITICS),$(X4_PARASITICS),$(call level_spef,$(X4_SIGNOFF_DIR),$(X4_TOP_DIR),$$upper)) \
+	    --lane-lib $(X4_LANE_DIR)/views/sova_lane_$$corner.lib --lane-report $(X4_LANE_REPORT) \
+	    --out $(X4_CHECK_DIR)/budgets --threads $(CHECK_THREADS) > $(X4_CHECK_DIR)/budgets_$$corner.txt || status=1; \
+	  grep -E '^(lane |g_lane|budgets: |FAIL|budgets [SF])' $(X4_CHECK_DIR)/budgets_$$corner.txt | head -40; \
+	done; \
+	exit $$status
+
+# scan shift through all 64 chains of the linked netlists, the lane's 12 chains in each instance
+X4_LANE_CHAINS ?= $(X4_LANE_DIR)/flow/reports/scan_chains.txt
+X4_TOP_CHAINS ?= $(X4_TOP_DIR)/flow/reports/scan_chains.txt
+x4-check-scan-shift:
+	$(MAKE) --no-print-directory -f tools/checks.mk check-scan-shift CHECK_NETLIST=$(X4_TOP_NETLIST) \
+	  SCAN_CHAINS=$(X4_TOP_CHAINS) CHECK_DIR=$(X4_CHECK_DIR) \
+	  SCAN_PREPARE_ARGS="--lane-netlist $(X4_LANE_NETLIST) --lane-chains $(X4_LANE_CHAINS)"
+
+# control outputs known after reset, on the derivative's RTL (LANES = 4 by its default)
+X4_RESET_RTL ?= $(X4_SRC)/rtl/*.sv
+x4-check-reset-x:
+	$(MAKE) --no-print-directory -f tools/checks.mk check-reset-x RESET_RTL="$(X4_RESET_RTL)" CHECK_DIR=$(X4_CHECK_DIR)
+
+# SLVT share of all cells of both levels, the lane counted for each instance
+x4-check-slvt:
+	$(PYTHON) checks/slvt_share.py $(X4_TOP_NETLIST) $(X4_LANE_NETLIST)
+
+# the top level's drop at each lane's supply pins plus the lane's own, per rail
+x4-check-ir:
+	$(PYTHON) checks/ir_levels.py --top-dir $(X4_SIGNOFF_DIR) --lane-dir $(LANE_SIGNOFF_DIR) --out $(X4_CHECK_DIR)/ir_levels.txt
+
+# both correlation targets at each level, against its own sign-off run
+x4-correlate:
+	@status=0; \
+	for level in sova_lane:$(X4_LANE_DIR):$(LANE_SIGNOFF_DIR) hurley_sova_x4:$(X4_TOP_DIR):$(X4_SIGNOFF_DIR); do \
+	  IFS=: read -r name dir signoff <<< "$$level"; \
+	  echo "== $$name"; \
+	  $(PYTHON) flow/correlate.py --level $$name --flow-dir $$dir/flow --signoff-dir $$signoff --setup $(SETUP_DIR)/setup.mk \
+	    --report $(X4_CHECK_DIR)/correlation_$$name.txt || status=1; \
+	done; \
+	exit $$status
