@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import Netlist  # noqa: E402
+from netlist import Netlist, unescape  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHAINS = 64
@@ -26,7 +26,7 @@ def fail(message):
     sys.exit(1)
 
 
-def expected_lengths(report):
+def expected_lengths(report, chains=CHAINS):
     lengths = {}
     with open(report) as lines:
         header = next(lines).split()
@@ -37,13 +37,14 @@ def expected_lengths(report):
             if len(fields) < 3 or not fields[0].isdigit() or not fields[2].isdigit():
                 fail(f"unparsed line in {report}: {line.strip()}")
             lengths[int(fields[0])] = int(fields[2])
-    if sorted(lengths) != list(range(CHAINS)):
-        fail(f"{report} lists {len(lengths)} chains, not {CHAINS}")
+    if sorted(lengths) != list(range(chains)):
+        fail(f"{report} lists {len(lengths)} chains, not {chains}")
     return lengths
 
 
-# scan ends behind buffers and inverters, with the inversion on the way
-def scan_ends(netlist, net, inverted):
+# scan ends behind buffers and inverters, with the inversion on the way; a scan input of a
+# hardened block (a master in blocks) is an end too
+def scan_ends(netlist, net, inverted, blocks=()):
     ends = []
     pending = [(net, inverted)]
     visited = set()
@@ -56,7 +57,10 @@ def scan_ends(netlist, net, inverted):
             ends.append(("port", net, inverted))
         for cell, pin in netlist.nets.get(net, []):
             master, pins = netlist.cells[cell]
-            if pin == "SI":
+            block_pin = re.match(r"scan_in\[(\d+)\]$", pin)
+            if master in blocks and block_pin:
+                ends.append(("block", (cell, int(block_pin.group(1))), inverted))
+            elif pin == "SI":
                 ends.append(("flop", cell, inverted))
             elif pin == "A" and REPEATER.match(master) and "Y" in pins:
                 pending.append((pins["Y"], inverted ^ bool(INVERTER.match(master))))
@@ -65,14 +69,18 @@ def scan_ends(netlist, net, inverted):
     return ends
 
 
-def trace(netlist, chain):
-    """Flop count, inversion parity at scan_out and a fault, following one chain from its input."""
+def trace(netlist, chain, blocks=None, inverted=False):
+    """Flop count, inversion parity at scan_out and a fault, following one chain from its input.
+
+    Through an instance of a hardened block in blocks (master -> Netlist), the chain follows the
+    block's own chain of that scan input to its scan output, and its flops are named by instance.
+    """
+    blocks = blocks or {}
     net = f"scan_in[{chain}]"
-    inverted = False
     flops = []
     seen = set()
     while True:
-        ends = scan_ends(netlist, net, inverted)
+        ends = scan_ends(netlist, net, inverted, blocks)
         if len(ends) != 1:
             what = "open" if not ends else f"forked into {len(ends)}"
             return flops, inverted, f"{what} after {len(flops)} flops"
@@ -81,6 +89,20 @@ def trace(netlist, chain):
             if name != f"scan_out[{chain}]":
                 return flops, inverted, f"ends at {name}"
             return flops, inverted, None
+        if kind == "block":
+            instance, index = name
+            if instance in seen:
+                return flops, inverted, f"loops at {instance}"
+            seen.add(instance)
+            master, pins = netlist.cells[instance]
+            inner, inverted, fault = trace(blocks[master], index, inverted=inverted)
+            flops += [f"{instance}/{flop}" for flop in inner]
+            if fault:
+                return flops, inverted, f"in {instance} chain {index}: {fault}"
+            net = pins.get(f"scan_out[{index}]")
+            if net is None:
+                return flops, inverted, f"no scan_out[{index}] on {instance}"
+            continue
         if name in seen:
             return flops, inverted, f"loops at {name}"
         seen.add(name)
@@ -89,6 +111,33 @@ def trace(netlist, chain):
         net = netlist.cells[name][1].get("QN")
         if net is None:
             return flops, inverted, f"no QN on {name}"
+
+
+def split_buses(netlist, block):
+    """Connections of each instance of a block bit by bit: a bus pin's concatenation lists its
+    bits from the highest down, as the block's port declarations run."""
+    widths = {}
+    for port in block.ports:
+        match = re.match(r"(\w+)\[(\d+)\]$", port)
+        if match:
+            widths[match.group(1)] = max(widths.get(match.group(1), 0), int(match.group(2)) + 1)
+    for name, (master, pins) in netlist.cells.items():
+        if master != block.top:
+            continue
+        for pin, net in list(pins.items()):
+            if pin not in widths:
+                continue
+            if net.startswith("{"):
+                bits = [unescape(item) for item in re.findall(r"\\\S+\s|[^,{}\s]+", net[1:-1])]
+            else:
+                bits = [f"{net}[{bit}]" for bit in reversed(range(widths[pin]))]
+            if len(bits) != widths[pin]:
+                fail(f"{name}.{pin} has {len(bits)} bits, the block's port {widths[pin]}")
+            del pins[pin]
+            netlist.nets[net] = [end for end in netlist.nets.get(net, []) if end != (name, pin)]
+            for bit, bit_net in zip(reversed(range(widths[pin])), bits):
+                pins[f"{pin}[{bit}]"] = bit_net
+                netlist.nets.setdefault(bit_net, []).append((name, f"{pin}[{bit}]"))
 
 
 def cell_models(kit_dir, masters, out):
@@ -124,20 +173,37 @@ def prepare(args):
     os.makedirs(args.out, exist_ok=True)
     if os.path.exists(os.path.join(args.out, "sim.log")):
         os.remove(os.path.join(args.out, "sim.log"))
-    for path in (args.netlist, args.chains):
+    for path in (args.netlist, args.chains) + ((args.lane_netlist, args.lane_chains) if args.lane_netlist else ()):
         if not os.path.isfile(path):
             fail(f"missing {path}")
-    lengths = expected_lengths(args.chains)
     try:
         netlist = Netlist(args.netlist)
+        lane = Netlist(args.lane_netlist) if args.lane_netlist else None
     except ValueError as error:
         fail(str(error))
+
+    # With a hardened lane, the top level's report gives its own chains and the lane's report
+    # those of each instance, whose chains sit on the top's scan ports in instance order.
+    blocks = {}
+    if lane:
+        blocks[lane.top] = lane
+        split_buses(netlist, lane)
+        own = expected_lengths(args.chains, args.top_chains)
+        inner = expected_lengths(args.lane_chains, args.lane_chain_count)
+        instances = sorted(name for name, (master, _) in netlist.cells.items() if master == lane.top)
+        if args.top_chains + len(instances) * args.lane_chain_count != CHAINS:
+            fail(f"{args.top_chains} chains and {len(instances)} lanes of {args.lane_chain_count} are not {CHAINS}")
+        lengths = dict(own)
+        for chain in range(args.top_chains, CHAINS):
+            lengths[chain] = inner[(chain - args.top_chains) % args.lane_chain_count]
+    else:
+        lengths = expected_lengths(args.chains)
 
     faults = []
     polarity = {}
     on_chain = 0
     for chain in range(CHAINS):
-        flops, inverted, fault = trace(netlist, chain)
+        flops, inverted, fault = trace(netlist, chain, blocks)
         on_chain += len(flops)
         if fault:
             faults.append(f"chain {chain} is broken: {fault}")
@@ -146,10 +212,15 @@ def prepare(args):
             if len(flops) != lengths[chain]:
                 faults.append(f"chain {chain} has {len(flops)} flops, {lengths[chain]} expected")
     scan_flops = sum(1 for master, _ in netlist.cells.values() if master.startswith("SDF"))
+    if lane:
+        placed = netlist.masters().get(lane.top, 0)
+        scan_flops += placed * sum(1 for master, _ in lane.cells.values() if master.startswith("SDF"))
     if on_chain != scan_flops:
         faults.append(f"{scan_flops - on_chain} of {scan_flops} scan flops are on no chain")
 
-    masters = {master for master in netlist.masters() if master not in MACROS}
+    masters = {master for master in netlist.masters() if master not in MACROS and master not in blocks}
+    if lane:
+        masters |= {master for master in lane.masters() if master not in MACROS}
     kit_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
     models = os.path.join(args.out, "cells.v")
     missing = cell_models(kit_dir, masters, models)
@@ -160,8 +231,10 @@ def prepare(args):
     with open(os.path.join(args.out, "sim.f"), "w") as files:
         files.write(f"{os.path.abspath(models)}\n")
         for macro in MACROS:
-            if macro in netlist.masters():
+            if macro in netlist.masters() or (lane and macro in lane.masters()):
                 files.write(os.path.join(ROOT, "tb/models", f"{macro}.sv") + "\n")
+        if lane:
+            files.write(f"{os.path.abspath(args.lane_netlist)}\n")
         files.write(f"{os.path.abspath(args.netlist)}\n")
         files.write(os.path.join(ROOT, "checks/scan_shift_tb.sv") + "\n")
         files.write(f"+cycles={cycles}\n")
@@ -242,6 +315,10 @@ def main():
     parser.add_argument("--netlist", default="build/checks/4_place.v")
     parser.add_argument("--chains", default="build/flow/reports/scan_chains.txt")
     parser.add_argument("--out", default="build/checks/scan")
+    parser.add_argument("--lane-netlist", help="netlist of the hardened lane that the top level places")
+    parser.add_argument("--lane-chains", help="the lane's chain report")
+    parser.add_argument("--lane-chain-count", type=int, default=12)
+    parser.add_argument("--top-chains", type=int, default=16, help="the top level's own chains, with a lane")
     args = parser.parse_args()
     prepare(args) if args.step == "prepare" else judge(args)
 
