@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+"""Static IR drop across the levels: the top's drop at each lane's supply pins plus the lane's own."""
+
+import argparse
+import csv
+import json
+import os
+import re
+import sys
+
+RAILS = ("VDD", "VSS")
+LANE = re.compile(r"^g_lane\[(\d+)\]\.u_lane$")
+
+
+class CannotRun(Exception):
+    pass
+
+
+def level_drops(report):
+    """Rail -> (percent, mV) of a level's own drop, from the ir items of its sign-off report."""
+    try:
+        checks = json.load(open(report)).get("checks", {})
+    except (OSError, ValueError) as error:
+        raise CannotRun(f"{report}: {error}")
+    drops = {}
+    for item in checks.get("ir", {}).get("items", []):
+        match = re.match(r"drop/(\w+)$", item.get("name", ""))
+        figures = re.match(r"([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV", item.get("text", ""))
+        if match and figures:
+            drops[match.group(1)] = (float(figures.group(1)), float(figures.group(3)), float(figures.group(2)))
+    missing = [rail for rail in RAILS if rail not in drops]
+    if missing:
+        raise CannotRun(f"{report}: no ir item drop/{' or drop/'.join(missing)} with its figures")
+    return drops
+
+
+def supply_volts(ir_dir):
+    path = os.path.join(ir_dir, "VDD.log")
+    try:
+        match = re.search(r"^Supply voltage\s*:\s*([0-9.eE+-]+) V", open(path).read(), re.M)
+    except OSError as error:
+        raise CannotRun(str(error))
+    if not match or float(match.group(1)) <= 0:
+        raise CannotRun(f"{path}: no supply voltage")
+    return float(match.group(1))
+
+
+def lane_pin_volts(ir_dir, rail, supply):
+    """Lane index -> worst voltage at its pins of the rail, in the top level's analysis."""
+    path = os.path.join(ir_dir, f"{rail}.voltage.csv")
+    worst = {}
+    try:
+        with open(path) as table:
+            rows = csv.DictReader(table)
+            if rows.fieldnames is None or not {"Instance", "Terminal", "Voltage"} <= set(rows.fieldnames):
+                raise CannotRun(f"{path}: no Instance, Terminal and Voltage columns")
+            for row in rows:
+                match = LANE.match(row["Instance"].replace("\\", ""))
+                if not match:
+                    continue
+                try:
+                    volts = float(row["Voltage"])
+                except ValueError:
+                    raise CannotRun(f"{path}: unparsed voltage {row['Voltage']!r}")
+                lane = int(match.group(1))
+                # The worst pin is the lowest on the supply and the highest on ground.
+                drop = supply - volts if rail == "VDD" else volts
+                worst[lane] = max(worst.get(lane, drop), drop)
+    except OSError as error:
+        raise CannotRun(str(error))
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top-dir", default="build/signoff/hurley_sova_x4", help="the top level's sign-off run")
+    parser.add_argument("--lane-dir", default="build/signoff/sova_lane", help="the lane's sign-off run")
+    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--limit", type=float, default=3.0, help="the block's drop per rail in percent")
+    parser.add_argument("--out", help="report file")
+    args = parser.parse_args()
+
+    try:
+        top = level_drops(os.path.join(args.top_dir, "report.json"))
+        lane = level_drops(os.path.join(args.lane_dir, "report.json"))
+        supply = supply_volts(os.path.join(args.top_dir, "ir"))
+        at_pins = {rail: lane_pin_volts(os.path.join(args.top_dir, "ir"), rail, supply) for rail in RAILS}
+        for rail in RAILS:
+            if sorted(at_pins[rail]) != list(range(args.lanes)):
+                raise CannotRun(f"{args.top_dir}/ir/{rail}.voltage.csv has pins of lanes {sorted(at_pins[rail])}, "
+                                f"not 0 to {args.lanes - 1}")
+    except CannotRun as error:
+        print(f"ir levels: FAIL (can't run: {error})")
+        sys.exit(2)
+
+    lines = [f"supply {1000 * supply:.0f} mV; each level's own drop as its sign-off run gives it:"]
+    for rail in RAILS:
+        lines.append(f"  {rail}: top level {top[rail][0]:.2f}% ({top[rail][1]:.2f} mV, limit {top[rail][2]:g}%), "
+                     f"lane {lane[rail][0]:.2f}% ({lane[rail][1]:.2f} mV, limit {lane[rail][2]:g}%)")
+    lines += ["", "lane  rail  top at pins (mV)  lane (mV)  sum (mV)  sum (%)  left of the block's 3% (%)"]
+    faults = []
+    worst = 0.0
+    for index in range(args.lanes):
+        for rail in RAILS:
+            pins_mv = 1000.0 * at_pins[rail][index]
+            total_mv = pins_mv + lane[rail][1]
+            percent = 100.0 * total_mv / (1000.0 * supply)
+            worst = max(worst, percent)
+            lines.append(f"{index:4}  {rail:4}  {pins_mv:16.2f}  {lane[rail][1]:9.2f}  {total_mv:8.2f}  {percent:7.2f}  "
+                         f"{args.limit - percent:26.2f}")
+            if percent > args.limit:
+                faults.append(f"lane {index} {rail}: {percent:.2f}% over {args.limit:g}%")
+    lines += [f"FAIL {fault}" for fault in faults]
+    lines.append("ir levels: " + (f"FAIL ({len(faults)} rails over)" if faults else
+                                  f"PASS (at most {worst:.2f}% of {args.limit:g}% at a lane's cells)"))
+    if args.out:
+        os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
+        open(args.out, "w").write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if faults else 0)
+
+
+if __name__ == "__main__":
+    main()
