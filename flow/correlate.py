@@ -292,6 +292,8 @@ def main():
     parser.add_argument("--layer-rc", default="flow/hurley_sova/layer_rc.tcl", help="fitted values in force, if any")
     parser.add_argument("--fit", help="layer values to write, as Tcl")
     parser.add_argument("--report", help="default reports/correlation.txt of the flow")
+    parser.add_argument("--level", help="a level of a hierarchical design, whose rows in the pending list are "
+                                        "keyed LEVEL.correlation_capacitance and LEVEL.correlation_wns")
     args = parser.parse_args()
     flow = Path(args.flow_dir)
     signoff = Path(args.signoff_dir)
@@ -319,7 +321,7 @@ def main():
         sys.exit(2)
 
     lines = [
-        "Global-route estimates against sign-off",
+        "Global-route estimates against sign-off" + (f", level {args.level}" if args.level else ""),
         "",
         f"estimate: {estimate_path}",
         f"extraction: {extracted_path} (the sign-off command's own)",
@@ -383,7 +385,10 @@ def main():
     rows = read_pending(args.pending)
     failures = []
     lines.append("")
+    # A level's rows carry its name and a dot: the sign-off command takes a key with a colon as one
+    # of its own checks.
     for target, key in PENDING_KEYS.items():
+        key = f"{args.level}.{key}" if args.level else key
         if target in missed and key in rows:
             lines.append(f"open: {key} ({missed[target]}), listed in {args.pending}")
         elif target in missed:
