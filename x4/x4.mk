@@ -135,3 +135,20 @@ x4-correlate:
 	    --report $(X4_CHECK_DIR)/correlation_$$name.txt || status=1; \
 	done; \
 	exit $$status
+
+# both levels' routed layouts against their floorplan and scan targets
+X4_LANE_SETTINGS ?= flow/sova_lane/settings.tcl
+X4_TOP_SETTINGS ?= flow/hurley_sova_x4/settings.tcl
+X4_FLOORPLAN_ENV = SETUP_DIR=$(SETUP_DIR) LANE_VIEW_DIR=$(X4_LANE_DIR)/views LANE_LEF=$(X4_LANE_DIR)/views/sova_lane.lef \
+  LANE_DEF=$(X4_LANE_DIR)/flow/final.def
+x4-check-floorplan:
+	@status=0; \
+	echo "== sova_lane"; \
+	LEVEL=lane DEF=$(X4_LANE_DIR)/flow/final.def SETTINGS=$(X4_LANE_SETTINGS) $(X4_FLOORPLAN_ENV) \
+	  $(OPENROAD) checks/levels_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|levels floorplan)'; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	echo "== hurley_sova_x4"; \
+	LEVEL=top DEF=$(X4_TOP_DIR)/flow/final.def SETTINGS=$(X4_TOP_SETTINGS) $(X4_FLOORPLAN_ENV) \
+	  $(OPENROAD) checks/levels_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|levels floorplan)'; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	exit $$status
