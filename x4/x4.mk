@@ -152,3 +152,15 @@ x4-check-floorplan:
 	  $(OPENROAD) checks/levels_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|levels floorplan)'; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	exit $$status
+
+# every own check across the levels, each run whatever the others gave
+X4_CHECKS := x4-flat-timing x4-budgets x4-check-scan-shift x4-check-reset-x x4-check-slvt x4-check-ir \
+  x4-check-floorplan x4-check-equivalence x4-correlate
+x4-checks:
+	@passed=0; failed=0; \
+	for check in $(X4_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "CHECK FAIL $$check"; fi; \
+	done; \
+	echo "x4 checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
