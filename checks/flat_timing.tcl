@@ -76,6 +76,15 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "none"} {
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 
+# The port budgets count from the mean clock arrival over the registers of both levels, as in a
+# flat block. The top level's own sign-off counts from its own registers only.
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  set words [at_mean_arrival $clock]
+  if {[llength $words] > 2} {
+    say "reference register of $clock: [get_full_name [lindex $words end]]"
+  }
+}
+
 # cells and pins of each level
 set registers [all_registers -cells]
 set top_registers {}
