@@ -1,0 +1,148 @@
+Own checks across the levels of the four-lane derivative
+========================================================
+
+The four-lane derivative is signed off in two levels: the lane ``sova_lane``, hardened once, and
+the top level ``hurley_sova_x4``, which places it four times as ``g_lane[0..3].u_lane``. The
+sign-off command judges each level on its own and leaves out flat timing, the lane's Liberty model
+against its layout and whether the levels' budgets match. The checks below cover that ground and
+the derivative's other own targets. ``make x4-checks`` runs them all, and each has a target of
+its own.
+
+Each check reads a level's netlist, parasitics and report from its sign-off run
+(``build/signoff/sova_lane`` and ``build/signoff/hurley_sova_x4``). While a level has no run, the
+flow's ``final.v`` and ``8_eco.spef`` stand in, and whatever needs the run's report fails.
+``X4_LANE_DIR``, ``X4_TOP_DIR``, ``LANE_SIGNOFF_DIR`` and ``X4_SIGNOFF_DIR`` point the checks at
+another build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - What it holds
+   * - ``x4-flat-timing``
+     - ``checks/flat_timing.tcl``
+     - both levels linked, each mode at SS and FF: setup and hold overall, across the levels and
+       inside each level; each level's sign-off slack within 5 ps; clock arrival at each lane's
+       port registers within 5% of the period (at least 30 ps) of the top's registers at the
+       other end
+   * - ``x4-budgets``
+     - ``checks/budgets.py``, ``checks/budgets.tcl``
+     - the time the top level takes outside each lane pin, with the lane's Liberty model, within
+       the lane's budgets (its SDC and its configuration, which must agree)
+   * - ``x4-check-scan-shift``
+     - ``checks/scan_shift.py``
+     - all 64 chains shift through the linked netlists
+   * - ``x4-check-reset-x``
+     - ``checks/reset_x_tb.sv``
+     - no unknown control output after reset, on the derivative's RTL (``LANES = 4``)
+   * - ``x4-check-slvt``
+     - ``checks/slvt_share.py``
+     - SLVT share of every cell of both levels, the lane counted four times, at most 32%
+   * - ``x4-check-ir``
+     - ``checks/ir_levels.py``
+     - the top's drop at each lane's supply pins plus the lane's own drop, at most 3% per rail
+   * - ``x4-check-floorplan``
+     - ``checks/levels_floorplan.tcl``
+     - each level's utilization, macros, pins, chains, layers and outputs; at the top also the
+       lanes' order and mirroring, the channel and that no signal wire crosses a lane
+   * - ``x4-check-equivalence``
+     - ``tools/checks.mk``
+     - each level's netlist equal to its RTL, the lane a black box at the top
+   * - ``x4-correlate``
+     - ``flow/correlate.py --level``
+     - both correlation targets at each level against its own sign-off run
+
+Flat timing counts the top's port budgets from the mean clock arrival over the registers of both
+levels, as a flat block does, while the top level's sign-off counts from its own registers only.
+Port paths can therefore read a few ps apart in the two.
+
+The tolerance of 5 ps for the agreement with each level's sign-off is set by what differs between
+them. Both read the same netlists and extractions, and the common clock path is credited back, so
+an inner path changes only with the slew at the lane's clock and port pins and with the register
+that the port budgets count from. Where a level's worst path starts or ends at a port of the lane,
+sign-off times it against the port budget, which flat timing replaces by the top level, so the
+flat inner paths can only be held to at least that slack less 5 ps.
+
+A miss of the correlation targets at a level is listed in ``signoff/pending`` as
+``LEVEL.correlation_capacitance`` or ``LEVEL.correlation_wns``, for example
+``sova_lane.correlation_capacitance``. The name of the level and a dot keep the key free of a
+colon, since the sign-off command reads a key with a colon as one of its own checks.
+
+Each check has a test under ``tests/`` (``x4_*_fails.sh``) that damages its input and expects it
+to fail.
+
+First run
+---------
+
+The checks ran on the first routed layouts of both levels (the lane's branch at 1263cf1 and the
+top level's at 50a5ff7), with the lane's timing-only sign-off run (slack, clocks and
+parasitics). The top level had no sign-off run, so its flow's netlist and extraction stood in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - flat timing, func SS
+     - fail
+     - setup -191.1 ps (``rst_n`` to lane 3's ``u_schedule.slot_count[3]``); inside the top -62.1
+       ps (``scan_in[6]`` to a scan input of the verdict queue); hold +27.0 ps; lane 0's port
+       registers up to 52.9 ps from the top's mean, limit 44.6 ps
+   * - flat timing, func FF
+     - fail (top agreement only)
+     - setup +125.3 ps, hold +9.6 ps, port skew 44.4 ps of 44.6
+   * - flat timing, shift SS and FF
+     - fail (top agreement only)
+     - setup +1,833.4 and +3,374.5 ps, hold +27.0 and +9.6 ps
+   * - agreement with the lane's sign-off
+     - pass
+     - hold 27.0 against 27.0 ps (SS) and 9.6 against 9.6 ps (FF); setup bounded, since the
+       lane's worst setup path starts at ``feed_data[18]``
+   * - agreement with the top's sign-off
+     - not judged
+     - no sign-off run of the top level
+   * - budgets, SS
+     - fail
+     - inputs up to 750.7 ps (``scan_in`` and ``rst_n``, and ``feed_valid`` of lane 2 at 431.7 ps)
+       and outputs up to 728.7 ps (``scan_out``), budget 400 ps
+   * - budgets, FF
+     - fail
+     - inputs up to 580.3 ps; lane 0's ``seg_track[1]`` leaves -19.1 ps of its 0 ps hold budget
+   * - scan shift
+     - pass
+     - 64 chains of 272 to 318 flops
+   * - reset
+     - pass
+     - 2,500 cycles, no unknown control output
+   * - SLVT share
+     - pass
+     - 0% of 132,056 cells (26,764 in the top level, 26,323 in each lane)
+   * - IR drop
+     - not run
+     - no sign-off run with the ``ir`` check at either level
+   * - floorplan, lane
+     - pass
+     - utilization 75.2% (target 72%), 12 chains of 302 to 303, supply pins on M7
+   * - floorplan, top
+     - pass
+     - utilization 66.7% (target 62%), 35 rows over each lane, west pins over 84.9 of 86.4 um,
+       no wire over a lane
+   * - equivalence
+     - pass
+     - lane in 12 s, top in 5 s
+   * - correlation, lane
+     - fail
+     - capacitance 70.3% of 1,227 nets within 10% (target 90%); WNS 11.4 ps apart (met)
+   * - correlation, top
+     - not run
+     - no sign-off run of the top level
+
+The lane's budgets for ``scan_in``, ``scan_out`` and ``rst_n`` (400 ps in the functional mode)
+are short of what the top level takes: a scan input reaches the lane's pin from the west edge
+through the channel after the port's own 330 ps, and the synchronized reset reaches the lanes
+through a buffer tree along the strip. The flat path from the ``rst_n`` port passes the reset
+bypass and the same tree. These are the first
+readings on layouts that were still being worked on. No row was added to ``signoff/pending``,
+since neither level has a whole sign-off run yet.
