@@ -71,6 +71,32 @@ def lane_pin_volts(ir_dir, rail, supply):
     return worst
 
 
+def lane_watts(top_dir, lanes):
+    """Lane index -> power that the top level's drop analysis draws at the instance, in watts."""
+    found = {}
+    table = os.path.join(top_dir, "power", "instances.tsv")
+    script = os.path.join(top_dir, "ir", "VDD.tcl")
+    if os.path.isfile(table):
+        with open(table) as rows:
+            for row in csv.DictReader(rows, delimiter="\t"):
+                match = LANE.match(row.get("instance", "").replace("\\", ""))
+                if match:
+                    found[int(match.group(1))] = float(row["total_w"])
+    elif os.path.isfile(script):
+        # the power of each instance, as the analysis script of the sign-off run lists it
+        listed = re.search(r"^set ::so::watts \[list (.*?)\]$", open(script).read(), re.M)
+        for name, watts in re.findall(r'"([^"]*)" "([^"]*)"', listed.group(1) if listed else ""):
+            match = LANE.match(name.replace("\\", ""))
+            if match:
+                found[int(match.group(1))] = float(watts)
+    else:
+        raise CannotRun(f"neither {table} nor {script} gives the power drawn at the lanes")
+    missing = [index for index in range(lanes) if index not in found]
+    if missing:
+        raise CannotRun(f"the top level's drop analysis names no power for lanes {missing}")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-dir", default="build/signoff/hurley_sova_x4", help="the top level's sign-off run")
@@ -89,11 +115,20 @@ def main():
             if sorted(at_pins[rail]) != list(range(args.lanes)):
                 raise CannotRun(f"{args.top_dir}/ir/{rail}.voltage.csv has pins of lanes {sorted(at_pins[rail])}, "
                                 f"not 0 to {args.lanes - 1}")
+        # A lane that draws nothing in the top's analysis leaves its pins at the supply, which
+        # measures nothing.
+        watts = lane_watts(args.top_dir, args.lanes)
+        idle = [index for index in range(args.lanes) if watts[index] <= 0]
+        if idle:
+            raise CannotRun(f"the top level's drop analysis draws no power at lanes {idle}, so its drop at their "
+                            f"pins ({', '.join(f'{1000 * at_pins[rail][index]:.3f} mV' for index in idle for rail in RAILS)}) "
+                            "is not measured")
     except CannotRun as error:
         print(f"ir levels: FAIL (can't run: {error})")
         sys.exit(2)
 
-    lines = [f"supply {1000 * supply:.0f} mV; each level's own drop as its sign-off run gives it:"]
+    lines = [f"supply {1000 * supply:.0f} mV; lanes drawing {', '.join(f'{1000 * watts[index]:.1f}' for index in range(args.lanes))} mW "
+             "in the top level's analysis; each level's own drop as its sign-off run gives it:"]
     for rail in RAILS:
         lines.append(f"  {rail}: top level {top[rail][0]:.2f}% ({top[rail][1]:.2f} mV, limit {top[rail][2]:g}%), "
                      f"lane {lane[rail][0]:.2f}% ({lane[rail][1]:.2f} mV, limit {lane[rail][2]:g}%)")

@@ -13,6 +13,8 @@ for name in sunk open; do
   mkdir -p "$work/$name/ir"
   cp "$top/report.json" "$work/$name/"
   cp "$top"/ir/*.log "$top"/ir/*.voltage.csv "$work/$name/ir/"
+  cp "$top"/ir/VDD.tcl "$work/$name/ir/" 2>/dev/null || true
+  [ ! -d "$top/power" ] || cp -r "$top/power" "$work/$name/"
 done
 python3 - "$work" <<'PYTHON'
 import re
