@@ -1,6 +1,4 @@
-# A level of the four-lane derivative against its floorplan and scan targets (openroad -exit)
-# LEVEL is lane or top, DEF the routed layout, SETTINGS the level's layout settings; the top
-# also needs the lane's abstract (LANE_LEF) and routed layout (LANE_DEF).
+# A routed level of the four-lane derivative against its floorplan and scan targets (openroad -exit)
 
 set failures 0
 
