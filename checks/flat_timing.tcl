@@ -121,7 +121,8 @@ proc worst {delay args} {
   set end [lindex $ends 0]
   set points [get_property $end points]
   set start [get_full_name [get_property [lindex $points 0] pin]]
-  list [sta::time_sta_ui [$end slack]] $start [get_full_name [$end pin]]
+  set clock [get_property $end endpoint_clock]
+  list [sta::time_sta_ui [$end slack]] $start [get_full_name [$end pin]] [expr {$clock eq "" ? "" : [get_name $clock]}]
 }
 
 proc show {found} {
@@ -180,6 +181,27 @@ foreach check {setup hold} {
   verdict "inside top $check" [expr {[llength $inside(top,$check)] && [lindex $inside(top,$check) 0] >= 0}] [show $inside(top,$check)]
 }
 
+# Mean clock arrival over the registers of both levels, which flat port budgets count from, and
+# over the top level's own, which its sign-off counts from. A port path of the top level reads
+# later by the difference in flat timing.
+proc mean_arrival {clock cells} {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || ($cells ne "" && ![dict exists $cells [get_full_name $cell]])} continue
+    lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}
+}
+set own [dict create]
+foreach cell $top_registers {
+  dict set own [get_full_name $cell] 1
+}
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  set shift($clock) [expr {[mean_arrival $clock ""] - [mean_arrival $clock $own]}]
+  say [format "mean clock arrival of %s over both levels' registers %.1f ps later than over the top level's" $clock $shift($clock)]
+}
+
 # Agreement with each level's sign-off run. Both read the same netlists and extraction, and the
 # common clock path is credited back, so inner paths differ only by the slew at the lane's clock
 # and port pins and by the register that the port budgets count from: 5 ps covers that.
@@ -203,7 +225,7 @@ proc signoff_worst {path check} {
       }
     }
   }
-  if {![regexp {, (\S+) to (\S+)$} $text -> start end]} {
+  if {![regexp {, (\S+) to ([^\s;]+)(;.*)?$} $text -> start end]} {
     return [list "no item $check/$::mode/$::corner_name with its path in $path"]
   }
   list "" [expr {1000.0 * [dict get $report figures $key]}] $start $end
@@ -241,9 +263,16 @@ foreach check {setup hold} {
     if {![llength $found]} {
       verdict "top agrees $check" 0 "no flat $kind path"
     } else {
-      set difference [expr {[lindex $found 0] - $signed}]
+      # a path from an input port gains the shift of the budgets' reference, one to an output loses it
+      set correction 0.0
+      set clock [lindex $found 3]
+      if {[info exists shift($clock)]} {
+        set correction [expr {([string first / $start] < 0 ? $shift($clock) : 0.0) - ([string first / $end] < 0 ? $shift($clock) : 0.0)}]
+      }
+      set difference [expr {[lindex $found 0] + $correction - $signed}]
       verdict "top agrees $check" [expr {abs($difference) <= $tolerance}] \
-        [format "flat %s %.1f ps, signed off %.1f ps (%s to %s), %+.1f ps (within %.0f)" $kind [lindex $found 0] $signed $start $end $difference $tolerance]
+        [format "flat %s %.1f ps%s, signed off %.1f ps (%s to %s), %+.1f ps (within %.0f)" $kind [lindex $found 0] \
+          [expr {$correction != 0.0 ? [format " (%+.1f ps for the budgets' reference)" $correction] : ""}] $signed $start $end $difference $tolerance]
     }
   }
 }
