@@ -195,6 +195,15 @@ def main():
                 lines.append(f"{lane} {key}: {found[0]:.1f} ps at {found[1]}")
     if untimed:
         lines.append(f"not judged, held constant in this mode: {', '.join(sorted(set(pin.split('/')[-1] for pin in untimed)))}")
+    over = {}
+    for fault in faults:
+        match = re.match(r"g_lane\[\d\]\.u_lane/(\w+)\S* (input|output) (max|min) ", fault)
+        if match:
+            key = f"{match.group(1)} {match.group(2)} {match.group(3)}"
+            over[key] = over.get(key, 0) + 1
+    if over:
+        lines.append("pins over budget: " + ", ".join(f"{key} {count}" for key, count in sorted(over.items())))
+
     # at most five faults of each lane, and the count of the rest
     shown = {}
     for fault in faults:

@@ -199,7 +199,7 @@ foreach cell $top_registers {
 }
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   set shift($clock) [expr {[mean_arrival $clock ""] - [mean_arrival $clock $own]}]
-  say [format "mean clock arrival of %s over both levels' registers %.1f ps later than over the top level's" $clock $shift($clock)]
+  say [format "mean clock arrival of %s over both levels' registers: %+.1f ps from the top level's own" $clock $shift($clock)]
 }
 
 # Agreement with each level's sign-off run. Both read the same netlists and extraction, and the
