@@ -55,7 +55,9 @@ another build.
 
 Flat timing counts the top's port budgets from the mean clock arrival over the registers of both
 levels, as a flat block does, while the top level's sign-off counts from its own registers only.
-Port paths can therefore read a few ps apart in the two.
+The session measures the difference of the two means (-11.8 ps at FF and -17.7 ps at SS in run X2
+below) and shifts a top-level port path by it before it compares the path with the top's
+sign-off.
 
 The tolerance of 5 ps for the agreement with each level's sign-off is set by what differs between
 them. Both read the same netlists and extractions, and the common clock path is credited back, so
@@ -72,14 +74,18 @@ colon, since the sign-off command reads a key with a colon as one of its own che
 Each check has a test under ``tests/`` (``x4_*_fails.sh``) that damages its input and expects it
 to fail.
 
-First run
----------
+Runs on the first routed layouts
+--------------------------------
 
-The checks ran on the first routed layouts of both levels (the lane's branch at 1263cf1 and the
-top level's at 50a5ff7), with the lane's timing-only sign-off run (slack, clocks and
-parasitics). The top level had no sign-off run, so its flow's netlist and extraction stood in.
+Run X1 read the lane's first routed layout (the lane's branch at 1263cf1) with its timing-only
+sign-off run, and the top level's first routed layout (the top level's branch at 50a5ff7). Run X2
+read the same lane with its whole sign-off run (SIGNOFF PASS) and the top level routed again
+without design repair at global route (951820c). Neither run had a sign-off run of the top level
+on the same layout, so the top's flow netlist and extraction stood in. A partial sign-off run of
+the top level (slack only) was at hand, but its netlist differs from that layout in about 3,000
+cells and its chains from the layout's chain report, so its figures were not compared.
 
-.. list-table::
+.. list-table:: Run X2
    :header-rows: 1
 
    * - Check
@@ -87,29 +93,29 @@ parasitics). The top level had no sign-off run, so its flow's netlist and extrac
      - Figures
    * - flat timing, func SS
      - fail
-     - setup -191.1 ps (``rst_n`` to lane 3's ``u_schedule.slot_count[3]``); inside the top -62.1
-       ps (``scan_in[6]`` to a scan input of the verdict queue); hold +27.0 ps; lane 0's port
-       registers up to 52.9 ps from the top's mean, limit 44.6 ps
+     - setup -182.3 ps (``rst_n`` to lane 3's ``u_schedule.slot_count[3]``); hold +27.0 ps;
+       lane 0's port registers up to 47.5 ps from the top's mean, limit 44.6 ps
    * - flat timing, func FF
      - fail (top agreement only)
-     - setup +125.3 ps, hold +9.6 ps, port skew 44.4 ps of 44.6
+     - setup +133.0 ps, hold +7.4 ps, port skew 40.3 ps of 44.6
    * - flat timing, shift SS and FF
      - fail (top agreement only)
-     - setup +1,833.4 and +3,374.5 ps, hold +27.0 and +9.6 ps
+     - setup +2,269.4 and +3,588.0 ps, hold +27.0 and +7.4 ps
    * - agreement with the lane's sign-off
      - pass
      - hold 27.0 against 27.0 ps (SS) and 9.6 against 9.6 ps (FF); setup bounded, since the
-       lane's worst setup path starts at ``feed_data[18]``
+       lane's worst setup path starts at a port (``feed_data[18]``)
    * - agreement with the top's sign-off
      - not judged
-     - no sign-off run of the top level
+     - no sign-off run of the top level on this layout
    * - budgets, SS
      - fail
-     - inputs up to 750.7 ps (``scan_in`` and ``rst_n``, and ``feed_valid`` of lane 2 at 431.7 ps)
-       and outputs up to 728.7 ps (``scan_out``), budget 400 ps
+     - over the 400 ps budgets: ``scan_in`` on 48 pins (up to 665.5 ps), ``scan_out`` on 48
+       (up to 665.0 ps), ``rst_n`` on 4 (up to 606.1 ps) and ``feed_data`` on 2
    * - budgets, FF
      - fail
-     - inputs up to 580.3 ps; lane 0's ``seg_track[1]`` leaves -19.1 ps of its 0 ps hold budget
+     - ``scan_in`` 46, ``scan_out`` 35 and ``rst_n`` 4 pins over; lane 0's ``seg_track[1]`` and
+       ``dec_pos_t[5]`` leave up to -14.2 ps of the 0 ps hold budget
    * - scan shift
      - pass
      - 64 chains of 272 to 318 flops
@@ -118,31 +124,36 @@ parasitics). The top level had no sign-off run, so its flow's netlist and extrac
      - 2,500 cycles, no unknown control output
    * - SLVT share
      - pass
-     - 0% of 132,056 cells (26,764 in the top level, 26,323 in each lane)
+     - 0% of 126,327 cells (21,035 in the top level, 26,323 in each lane)
    * - IR drop
      - not run
-     - no sign-off run with the ``ir`` check at either level
+     - no sign-off run of the top level on this layout
    * - floorplan, lane
      - pass
      - utilization 75.2% (target 72%), 12 chains of 302 to 303, supply pins on M7
    * - floorplan, top
      - pass
-     - utilization 66.7% (target 62%), 35 rows over each lane, west pins over 84.9 of 86.4 um,
-       no wire over a lane
+     - 35 rows over each lane (27 of them top-level rows), west pins over 84.9 of 86.4 um, no wire
+       over a lane
    * - equivalence
      - pass
-     - lane in 12 s, top in 5 s
+     - lane in 15 s, top in 4 s
    * - correlation, lane
      - fail
      - capacitance 70.3% of 1,227 nets within 10% (target 90%); WNS 11.4 ps apart (met)
    * - correlation, top
      - not run
-     - no sign-off run of the top level
+     - no sign-off run of the top level on this layout
+
+Run X1 gave the same verdicts but for these figures: flat setup -191.1 ps at SS, a top-level path
+from ``scan_in[6]`` at -62.1 ps, lane 0's port registers 52.9 ps from the top's mean, and 132,056
+cells. The top level's own ``ir`` run on X1's layout drew 0.0 W at each lane, so the drop that it
+gives at the lanes' pins (none) measures nothing, and the IR check stops on it.
 
 The lane's budgets for ``scan_in``, ``scan_out`` and ``rst_n`` (400 ps in the functional mode)
 are short of what the top level takes: a scan input reaches the lane's pin from the west edge
 through the channel after the port's own 330 ps, and the synchronized reset reaches the lanes
 through a buffer tree along the strip. The flat path from the ``rst_n`` port passes the reset
-bypass and the same tree. These are the first
-readings on layouts that were still being worked on. No row was added to ``signoff/pending``,
-since neither level has a whole sign-off run yet.
+bypass and the same tree. Lane 0, nearest the west edge, sees its port registers clocked furthest
+from the top's feed stages at SS. These are readings on layouts that were still being worked on,
+so no row was added to ``signoff/pending``.
