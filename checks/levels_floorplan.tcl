@@ -446,6 +446,19 @@ proc driver_beyond {net} {
 }
 
 # scan chains: the level's own, and at the top the lanes' chains from port to lane pin and back
+# the plain flop whose pin is the only one in a list, or nothing
+proc stage_beyond {iterms pin} {
+  if {[llength $iterms] != 1 || [is_port [lindex $iterms 0]]} {
+    return ""
+  }
+  set iterm [lindex $iterms 0]
+  set master [[$iterm getInst] getMaster]
+  if {[[$iterm getMTerm] getName] ne $pin || ![regexp {^DFFHQN} [$master getName]]} {
+    return ""
+  }
+  return [$iterm getInst]
+}
+
 proc pin_name {object} {
   if {[is_port $object]} {
     return [$object getName]
@@ -463,16 +476,25 @@ foreach bterm [$block getBTerms] {
   if {$index >= $own_chains} {
     set lane_index [expr {($index - $own_chains) / 12}]
     set bit [expr {($index - $own_chains) % 12}]
+    # one register at each end, by the west pins
     set loads [expr {$net eq "NULL" ? {} : [loads_beyond $net]}]
+    set stage [stage_beyond $loads D]
+    if {$stage ne ""} {
+      set loads [loads_beyond [[$stage findITerm QN] getNet]]
+    }
     set names [lmap load $loads { pin_name $load }]
-    if {$names ne [list "g_lane\[$lane_index\].u_lane/scan_in\[$bit\]"]} {
-      lappend faults "scan_in\[$index\] reaches [expr {[llength $names] ? [join $names ,] : "nothing"}], not lane $lane_index scan_in\[$bit\]"
+    if {$stage eq "" || $names ne [list "g_lane\[$lane_index\].u_lane/scan_in\[$bit\]"]} {
+      lappend faults "scan_in\[$index\] reaches [expr {[llength $names] ? [join $names ,] : "nothing"}][expr {$stage eq "" ? " without a register" : ""}], not lane $lane_index scan_in\[$bit\] through one register"
     }
     set out [$block findBTerm "scan_out\[$index\]"]
     set driver [expr {$out eq "NULL" || [$out getNet] eq "NULL" ? "" : [driver_beyond [$out getNet]]}]
+    set stage [expr {$driver eq "" ? "" : [stage_beyond [list $driver] QN]}]
+    if {$stage ne ""} {
+      set driver [driver_beyond [[$stage findITerm D] getNet]]
+    }
     set name [expr {$driver eq "" ? "nothing" : [pin_name $driver]}]
-    if {$name ne "g_lane\[$lane_index\].u_lane/scan_out\[$bit\]"} {
-      lappend faults "scan_out\[$index\] is driven by $name, not lane $lane_index scan_out\[$bit\]"
+    if {$stage eq "" || $name ne "g_lane\[$lane_index\].u_lane/scan_out\[$bit\]"} {
+      lappend faults "scan_out\[$index\] is driven by $name[expr {$stage eq "" ? " without a register" : ""}], not lane $lane_index scan_out\[$bit\] through one register"
     }
     continue
   }
@@ -539,7 +561,7 @@ if {$enable_faults} {
 }
 set range [expr {[llength $lengths] ? "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]" : "no"}]
 verdict scan [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : \
-  "[llength $flops] flops on $own_chains chains of $range[expr {$level eq "top" ? ", the lanes' 48 chains joined port to pin" : ""}]"}]
+  "[llength $flops] flops on $own_chains chains of $range[expr {$level eq "top" ? ", the lanes' 48 chains joined port to pin through a register at each end" : ""}]"}]
 
 # signal wires on M1 to M7, and at the top none over a lane; a wire may reach a lane's pins,
 # which lie within 0.3 um of its edge

@@ -44,7 +44,7 @@ def expected_lengths(report, chains=CHAINS):
 
 # scan ends behind buffers and inverters, with the inversion on the way; a scan input of a
 # hardened block (a master in blocks) is an end too
-def scan_ends(netlist, net, inverted, blocks=()):
+def scan_ends(netlist, net, inverted, blocks=(), stages=False):
     ends = []
     pending = [(net, inverted)]
     visited = set()
@@ -62,6 +62,8 @@ def scan_ends(netlist, net, inverted, blocks=()):
                 ends.append(("block", (cell, int(block_pin.group(1))), inverted))
             elif pin == "SI":
                 ends.append(("flop", cell, inverted))
+            elif stages and pin == "D" and master.startswith("DFFHQN"):
+                ends.append(("stage", cell, inverted))
             elif pin == "A" and REPEATER.match(master) and "Y" in pins:
                 pending.append((pins["Y"], inverted ^ bool(INVERTER.match(master))))
         for alias in netlist.aliases.get(net, []):
@@ -69,18 +71,20 @@ def scan_ends(netlist, net, inverted, blocks=()):
     return ends
 
 
-def trace(netlist, chain, blocks=None, inverted=False):
+def trace(netlist, chain, blocks=None, inverted=False, stages=False):
     """Flop count, inversion parity at scan_out and a fault, following one chain from its input.
 
     Through an instance of a hardened block in blocks (master -> Netlist), the chain follows the
     block's own chain of that scan input to its scan output, and its flops are named by instance.
+    With stages, a plain flop's data pin also counts as a link, for the registers that carry a
+    block's chain to the ports.
     """
     blocks = blocks or {}
     net = f"scan_in[{chain}]"
     flops = []
     seen = set()
     while True:
-        ends = scan_ends(netlist, net, inverted, blocks)
+        ends = scan_ends(netlist, net, inverted, blocks, stages)
         if len(ends) != 1:
             what = "open" if not ends else f"forked into {len(ends)}"
             return flops, inverted, f"{what} after {len(flops)} flops"
@@ -195,7 +199,7 @@ def prepare(args):
             fail(f"{args.top_chains} chains and {len(instances)} lanes of {args.lane_chain_count} are not {CHAINS}")
         lengths = dict(own)
         for chain in range(args.top_chains, CHAINS):
-            lengths[chain] = inner[(chain - args.top_chains) % args.lane_chain_count]
+            lengths[chain] = inner[(chain - args.top_chains) % args.lane_chain_count] + args.lane_stages
     else:
         lengths = expected_lengths(args.chains)
 
@@ -203,7 +207,7 @@ def prepare(args):
     polarity = {}
     on_chain = 0
     for chain in range(CHAINS):
-        flops, inverted, fault = trace(netlist, chain, blocks)
+        flops, inverted, fault = trace(netlist, chain, blocks, stages=bool(lane and args.lane_stages))
         on_chain += len(flops)
         if fault:
             faults.append(f"chain {chain} is broken: {fault}")
@@ -215,6 +219,7 @@ def prepare(args):
     if lane:
         placed = netlist.masters().get(lane.top, 0)
         scan_flops += placed * sum(1 for master, _ in lane.cells.values() if master.startswith("SDF"))
+        scan_flops += placed * args.lane_chain_count * args.lane_stages
     if on_chain != scan_flops:
         faults.append(f"{scan_flops - on_chain} of {scan_flops} scan flops are on no chain")
 
@@ -318,6 +323,8 @@ def main():
     parser.add_argument("--lane-netlist", help="netlist of the hardened lane that the top level places")
     parser.add_argument("--lane-chains", help="the lane's chain report")
     parser.add_argument("--lane-chain-count", type=int, default=12)
+    parser.add_argument("--lane-stages", type=int, default=0,
+                        help="plain registers that the top level puts on each lane chain")
     parser.add_argument("--top-chains", type=int, default=16, help="the top level's own chains, with a lane")
     args = parser.parse_args()
     prepare(args) if args.step == "prepare" else judge(args)

@@ -204,7 +204,7 @@ X4_TOP_CHAINS ?= $(X4_TOP_DIR)/flow/reports/scan_chains.txt
 x4-check-scan-shift:
 	$(MAKE) --no-print-directory -f tools/checks.mk check-scan-shift CHECK_NETLIST=$(X4_TOP_NETLIST) \
 	  SCAN_CHAINS=$(X4_TOP_CHAINS) CHECK_DIR=$(X4_CHECK_DIR) \
-	  SCAN_PREPARE_ARGS="--lane-netlist $(X4_LANE_NETLIST) --lane-chains $(X4_LANE_CHAINS)"
+	  SCAN_PREPARE_ARGS="--lane-netlist $(X4_LANE_NETLIST) --lane-chains $(X4_LANE_CHAINS) --lane-stages 2"
 
 # control outputs known after reset, on the derivative's RTL (LANES = 4 by its default)
 X4_RESET_RTL ?= $(X4_SRC)/rtl/*.sv
