@@ -57,7 +57,7 @@ x4-check-routed:
 
 X4_SOURCE_STEPS := x4-bench x4-function-ci lane-function-ci
 X4_LAYOUT_STEPS := lane-synth lane-place lane-early lane-final lane-check-routed lane-views \
-                   x4-synth x4-place x4-early x4-final x4-check-routed
+                   x4-synth x4-place x4-early x4-final x4-check-routed x4-check-floorplan x4-check-equivalence
 
 # the outline from the first synthesis of both levels
 .PHONY: x4-outline
