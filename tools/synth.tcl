@@ -52,6 +52,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_timing_derate -late 1.10 -cell_delay
 # An always-enabled gate would otherwise be dropped.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
+# library cells that the RTL places for their structure (SYNTH_DONT_TOUCH, instance patterns)
+if {[info exists env(SYNTH_DONT_TOUCH)] && $env(SYNTH_DONT_TOUCH) ne ""} {
+  set_dont_touch [get_cells -hierarchical $env(SYNTH_DONT_TOUCH)]
+}
 
 # inner stages guide the equivalence check and leave the netlist as it is
 synthesize -effort $env(SYNTH_EFFORT) -stages [file join $out_dir stages]
