@@ -4,8 +4,8 @@ Four-lane derivative: first synthesis and outline
 The derivative's sources are release 1.1's with ``LANES = 4`` and the lane's scan ports
 (``x4/1_lanes.patch``, written to ``build/x4/src`` by ``make x4-src``). We synthesized each level
 once at 892.8 ps and SS, with registers kept one for one as in release 1.0: the lane alone
-(``make lane-synth``, run X1) and the top level with ``sova_lane`` as a black box
-(``make x4-synth``, run X2), both from commit ed89016.
+(``make lane-synth``, run LS1) and the top level with ``sova_lane`` as a black box
+(``make x4-synth``, run XS1), both from commit ed89016.
 
 .. list-table:: Cells at the first synthesis against the plan
    :header-rows: 1
@@ -62,10 +62,10 @@ Release 1.1's testbench runs unchanged on the derivative and reads the lane coun
 ``make x4-bench``: all 16 runs pass, ``lane_throughput_pct`` 94.70 (at least 92.9) with every
 lane giving verdicts, ``verdict_latency_cycles`` 302 (at most 320).
 
-``signoff run signoff/hurley_sova_x4.toml --only lock,design,bench,coverage,mutants`` (run F1):
+``signoff run signoff/hurley_sova_x4.toml --only lock,design,bench,coverage,mutants`` (run XF1):
 lock 3 of 3, bench 16 of 16, coverage 99.76% of lines and 99.01% of branches, mutants 27 of 30
 caught (2 more proved equivalent) and 14 of 20 in control logic. The survivors are in the lanes'
 branch metrics, schedule and coefficient sets and in the grader, as in release 1.0's draw. The
 testbench is locked, so they get no new test in this derivative; they stand as a listed weakness.
-``signoff run signoff/sova_lane.toml --only lock,design,bench`` (run F2, the lane tested where it
+``signoff run signoff/sova_lane.toml --only lock,design,bench`` (run LF1, the lane tested where it
 stands as ``dut.g_lane[0].u_lane``): lock, design and 15 bench items pass.

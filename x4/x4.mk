@@ -29,7 +29,7 @@ $(X4_SRC)/rtl/hurley_sova.sv: $(call stamp,x4_src) $(ECO_SRC)/design.json
 X4_BENCH_RUNS ?= $(BENCH_RUNS)
 x4-bench: $(X4_SRC)/rtl/hurley_sova.sv
 	$(MAKE) --no-print-directory bench BENCH_BUILD=$(X4_BUILD)/bench BENCH_RUNS="$(X4_BENCH_RUNS)" \
-	  BENCH_SOURCES="$$(echo $(X4_SRC)/rtl/*.sv $(X4_SRC)/tb/models/*.sv $(X4_SRC)/tb/*.sv)"
+	  BENCH_SOURCES="$$(echo $(X4_SRC)/rtl/*.sv $(X4_SRC)/tb/models/*.sv x4/models/*.sv $(X4_SRC)/tb/*.sv)"
 
 # synthesis of each level
 lane-synth: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP)
@@ -207,7 +207,7 @@ x4-check-scan-shift:
 	  SCAN_PREPARE_ARGS="--lane-netlist $(X4_LANE_NETLIST) --lane-chains $(X4_LANE_CHAINS) --lane-stages 2"
 
 # control outputs known after reset, on the derivative's RTL (LANES = 4 by its default)
-X4_RESET_RTL ?= $(X4_SRC)/rtl/*.sv
+X4_RESET_RTL ?= $(X4_SRC)/rtl/*.sv x4/models/*.sv
 x4-check-reset-x:
 	$(MAKE) --no-print-directory -f tools/checks.mk check-reset-x RESET_RTL="$(X4_RESET_RTL)" CHECK_DIR=$(X4_CHECK_DIR)
 

@@ -9,6 +9,8 @@ RTL_FILES ?= $(sort $(wildcard build/x4/src/rtl/*.sv))
 LANES := 4
 SYNTH_PARAMETERS = LANES=$(LANES)
 SYNTH_BLACKBOXES := sova_lane
+# the reset synchronizers' test bypass, built from library cells in the RTL
+SYNTH_DONT_TOUCH := *u_bypass*
 
 # constraints: those of release 1.0, which name only the block's ports and library cells
 FUNC_SDC ?= constraints/func.sdc
@@ -20,7 +22,7 @@ VIEW_CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(NETLIST_TRACE)
 SIGNOFF_CONFIG := signoff/hurley_sova_x4.toml
 
 # models of the library cells and macros that the RTL instantiates
-CELL_MODELS := $(sort $(wildcard tb/models/*.sv))
+CELL_MODELS := $(sort $(wildcard tb/models/*.sv x4/models/*.sv))
 
 # The lane's views: its abstract, Liberty and GDS from the lane's own build
 LANE_VIEW_DIR ?= build/x4/lane/views
