@@ -527,6 +527,86 @@ and the reasons.
      -
      - 0 judged
      - 3,498
+   * - LS1
+     - ed89016, lane of the four-lane derivative
+     - synthesis
+     - 24,151
+     - +1 / - (estimate)
+     -
+     -
+     -
+     -
+     - 4,419
+   * - XS1
+     - ed89016, four-lane top level, lanes as black boxes
+     - synthesis
+     - 15,324
+     - +4 / (estimate)
+     -
+     -
+     -
+     -
+     - 5,595
+   * - L3
+     - 3f6f204, lane (the same layout at a92d7f2)
+     - ECO stage, routed
+     - 26,272 (placed)
+     - +18.2 / -
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 3,477
+   * - XR1
+     - 3f6f204, four-lane top level with the lane's reset register
+     - ECO stage, routed
+     - 
+     - -43.0 / -2.6
+     - -1,098.9
+     - +12.2 (FF)
+     -
+     - 0
+     -
+   * - XR2
+     - 7aa57cb, top level with the scan stages
+     - ECO stage, routed
+     -
+     - +12.2 / +8.2
+     - 0
+     - +9.9 (FF)
+     -
+     - 0
+     -
+   * - XR3
+     - a92d7f2, top level with the bypass cells
+     - ECO stage, routed
+     - 21,051 (placed)
+     - +40.0 / +190.6
+     - 0
+     - +10.0 (FF)
+     - 21 edges over the derated capacity (C9)
+     - 0
+     - 3,059
+   * - LW3
+     - L3's layout, the lane's configuration
+     - whole sign-off
+     - 24,464 (synthesized)
+     - +14.0 / -
+     - 0
+     - +8.9 (FF)
+     -
+     - 0 judged
+     - 3,477
+   * - XW1
+     - XR3's layout, the top level's configuration
+     - whole sign-off
+     - 15,424 (synthesized)
+     - +49.1 / met
+     - 0
+     - +10.1 (FF)
+     -
+     - 0 judged
+     - 3,059
 
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925

@@ -29,17 +29,32 @@ hurley_sova-eco,setup_slack_ns,0.020607
 hurley_sova-eco,synth_cells,86178
 hurley_sova-eco,timed_endpoints,76682
 hurley_sova-eco,wire_length_um,541633
+hurley_sova_x4,bench_lane_throughput_pct,94.7
+hurley_sova_x4,bench_verdict_latency_cycles,302
+hurley_sova_x4,cell_area_um2,3059.19
+hurley_sova_x4,core_area_um2,40453.8
+hurley_sova_x4,die_area_um2,42956.2
+hurley_sova_x4,excepted_endpoints,12
+hurley_sova_x4,exceptions,5
+hurley_sova_x4,hold_slack_ns,0.010052
+hurley_sova_x4,max_delays_ns,0.8928
+hurley_sova_x4,period_ns,0.8928
+hurley_sova_x4,power_mw,153.135
+hurley_sova_x4,setup_slack_ns,0.049116
+hurley_sova_x4,synth_cells,15424
+hurley_sova_x4,timed_endpoints,24775
+hurley_sova_x4,wire_length_um,256077
 sova_lane,bench_lane_throughput_pct,94.7
 sova_lane,bench_verdict_latency_cycles,302
-sova_lane,cell_area_um2,3497.55
+sova_lane,cell_area_um2,3477.11
 sova_lane,core_area_um2,6617.86
 sova_lane,die_area_um2,6698.81
 sova_lane,excepted_endpoints,0
 sova_lane,exceptions,1
-sova_lane,hold_slack_ns,0.009594
+sova_lane,hold_slack_ns,0.008866
 sova_lane,period_ns,0.8928
-sova_lane,power_mw,25.5793
-sova_lane,setup_slack_ns,0.004036
-sova_lane,synth_cells,24147
-sova_lane,timed_endpoints,18829
-sova_lane,wire_length_um,106622
+sova_lane,power_mw,25.3545
+sova_lane,setup_slack_ns,0.013971
+sova_lane,synth_cells,24464
+sova_lane,timed_endpoints,18834
+sova_lane,wire_length_um,107848

@@ -63,7 +63,7 @@ and 7 clock, reset and test nets. Over lane 0 there are 234 nets (44.1%), over l
 
 No gcell edge in the channel is over its capacity, nor over the derated capacity. The router's
 summary lists 2 edges over the derated capacity, both in the hub (``GRT-9010``, with free tracks
-left). The map (``runs/x4_channel.png``, layers M2 to M7) shows the lanes and SRAMs as full,
+left). The map (``runs/x4_channel.png``, layers M2 to M7, from run C9 below) shows the lanes and SRAMs as full,
 because their blockages take every track. The channel over lanes 0 and 1 is the busiest stretch
 of the strip, and it is lighter east of the hub.
 
@@ -156,6 +156,21 @@ capacity. Spreading the west pins over the whole edge brought 437 such edges at 
 the fences (C8) the placer still puts the stages in the channel, between each outer lane's pins
 and the hub (lane 0's first result stage at a median x of 130 um, lane 3's far feed stage at
 370 um), and the channel is clear.
+
+On the first full pass
+----------------------
+
+The study ran again on the placement of the first full pass (run C9, layout XR3 in the record of
+the first full pass), with the lanes' scan stages in the west column and the reset and bypass
+changes in. The channel carries the same nets: 322 over lane 1 on 531.2 usable tracks (60.6%),
+237 over lane 0 (44.6%) and 143 over lane 2 (26.9%). The router's summary lists 21 gcell edges
+over the derated capacity, each by one track and each with free tracks left, so no edge is
+short of tracks. The tightest area lies over the hub, at the channel's lower edge.
+
+.. code-block:: text
+
+   [INFO GRT-9010] 21 gcell edges exceed the adjusted capacity by 21 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (240.5, 75.2) (242.8, 77.5) um: 110% of what detailed routing can fill; 0.4% of the die is above 100%.
 
 What was not checked
 --------------------
