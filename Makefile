@@ -97,7 +97,8 @@ check-views: views
 # continuous integration: each step runs, and the summary line counts them
 # Three groups run side by side, each its steps in order: releases 1.0 and 1.1, the derivative's
 # layout (the lane, then the top level, which reads the lane's views), and the derivative's
-# sources. Inputs that the groups share are made first.
+# sources. Inputs that the groups share are made first. Both layout groups keep the eight
+# threads of the recorded runs, since a layout repeats exactly only at its thread count.
 CI_STEPS := model-test bench function-ci synth place timing check-floorplan early picture \
             final check-routed correlate check-scan-shift check-reset-x check-slvt check-views check-equivalence \
             eco-model-test eco-bench eco-function-ci eco-final eco-check-scan-shift eco-check-equivalence
@@ -107,8 +108,8 @@ CI_GROUPS := release x4_layout x4_sources
 ci_group_steps_release = $(CI_STEPS)
 ci_group_steps_x4_layout = $(X4_CI_LAYOUT_STEPS)
 ci_group_steps_x4_sources = $(X4_CI_SOURCE_STEPS)
-ci_group_threads_release = 6
-ci_group_threads_x4_layout = 6
+ci_group_threads_release = 8
+ci_group_threads_x4_layout = 8
 ci_group_threads_x4_sources = 3
 CI_LOG_DIR := $(BUILD)/ci
 
