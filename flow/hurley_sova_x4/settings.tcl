@@ -99,10 +99,11 @@ set scan(plain) {^lane_scan_(in|out)_stage}
 # clock tree
 set cts(sram_lead) 50.0
 # The lane's Liberty gives its clock tree path at SS as 162 ps (min) to 221 ps (max) at a 20 ps
-# slew, so its pin should be clocked the mean, 191 ps, ahead of the top's registers. The tree
-# stage's estimate put the lanes' pins 22 ps later and the reference register 17 ps earlier than
-# the routed layout did (lead 213 ps estimated, 252 ps routed), so the lead is set 40 ps short.
-set cts(lead,sova_lane) 151.0
+# slew, so its pin should be clocked about the mean, 191 ps, ahead of the top's registers. A lead
+# of 213 ps at the tree stage became 252 ps in the routed layout, and one of 154 ps left the lanes'
+# port registers up to 52 ps late against the top's registers at the other end in flat timing, so
+# the lead is set between the two.
+set cts(lead,sova_lane) 181.0
 set cts(max_root_buffers) 8
 # aclk's tree is delayed until its registers sit within half a root buffer of clk's
 set cts(balance_tolerance) 12.0
