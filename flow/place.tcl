@@ -11,6 +11,16 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # ports, scan enable tree, electrical and setup repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell $setup(port_buffer)
+# With place(hold_port_nets) set, the nets from the data inputs to their port buffers are held,
+# because later repair otherwise hung gates straight on a port.
+if {[info exists place(hold_port_nets)] && $place(hold_port_nets)} {
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {[lsearch -exact $timing(clocks) $name] < 0} {
+      set_dont_touch [get_nets $name]
+    }
+  }
+}
 repair_design
 repair_timing -setup -skip_pin_swap
 

@@ -80,6 +80,9 @@ set grid(m7_m8_cut_pitch) 0.078
 set grid(m8_m9_cut_pitch) 0.114
 
 # placement
+# Repair after the tree hung a gate straight on vrd_ready, past its port buffer, which the
+# sign-off command's electrical check fails.
+set place(hold_port_nets) 1
 set place(density) 0.75
 set place(seed) 1
 
