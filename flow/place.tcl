@@ -11,8 +11,17 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # ports, scan enable tree, electrical and setup repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell $setup(port_buffer)
-# With place(hold_port_nets) set, the nets from the data inputs to their port buffers are held,
-# because later repair otherwise hung gates straight on a port.
+repair_design
+repair_timing -setup -skip_pin_swap
+
+# legal placement
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# With place(hold_port_nets) set, the nets from the data inputs to their first buffer are held
+# once placement's repair has buffered them, because the repair after the tree otherwise hung
+# gates straight on a port.
 if {[info exists place(hold_port_nets)] && $place(hold_port_nets)} {
   foreach port [get_ports -filter "direction == input"] {
     set name [get_full_name $port]
@@ -21,13 +30,6 @@ if {[info exists place(hold_port_nets)] && $place(hold_port_nets)} {
     }
   }
 }
-repair_design
-repair_timing -setup -skip_pin_swap
-
-# legal placement
-detailed_placement
-improve_placement
-check_placement -verbose
 
 estimate_parasitics -placement
 report_design_area
