@@ -219,11 +219,12 @@ after the tree, 2,340 hold buffers, SRAM inputs +17.7 ps) and the first whole si
        360 usable tracks in 8 um.
      - serious
      - The AXI slave and register file sit in the hub beside the table, so only the 106 AXI port
-       nets run in the channel. The channel is 37 rows (9.99 um) and carries about 330 nets over
-       lane 1.
+       nets run in the channel. The channel is 35 rows (9.45 um) and carries 322 nets over lane 1
+       on 531 usable tracks (run C9).
      - the top level's global route with no overflow in the channel and its congestion map in
-       ``runs/``, and the floorplan check (channel height, no top-level signal over a lane)
-     - open
+       ``runs/`` (C9: no gcell edge short of tracks), and the floorplan check (channel height, no
+       top-level signal over a lane; run X4)
+     - passes
    * - D2
      - The lane's supply pins were planned on M6. M6 and M8 both run horizontally, so the top
        level's M8 could reach them only through M7, which the lane's abstract blocks. Release
@@ -233,8 +234,8 @@ after the tree, 2,340 hold buffers, SRAM inputs +17.7 ps) and the first whole si
      - The lane keeps release 1.0's vertical M7 straps as its supply pins, and its abstract
        blocks M7 everywhere but over them.
      - the top level's ``grid``, ``macros``, ``routing`` (no shorts) and ``ir`` checks, and DRC
-       on the merged GDS
-     - open
+       on the merged GDS (run XW3: all pass, IR 0.77%)
+     - passes
    * - D3
      - With 1.5% for the top level and 1.5% for each lane, the two levels use the whole 3% below
        the block's M9 pins, and at about 270 mA the chip's grid, bumps and package are left no
@@ -244,7 +245,9 @@ after the tree, 2,340 hold buffers, SRAM inputs +17.7 ps) and the first whole si
      - The 3% stays the block's, as the specification gives it. A script of the project adds the
        top level's drop at each lane's supply pins to that lane's own drop and holds the sum to
        3%, and the integration notes give the sum and what remains for the chip.
-     - that script in ``make signoff``, with its figures in the README
+     - that script in ``make signoff``, with its figures in the README (run X4: it cannot run,
+       because the sign-off command's drop analysis of the top level draws no current at the
+       lanes; each level's own drop is 0.60% and 0.77%)
      - open
    * - D4
      - The top level is timed at SS, TT and FF, but the lane's Liberty was planned at SS and FF
@@ -253,16 +256,17 @@ after the tree, 2,340 hold buffers, SRAM inputs +17.7 ps) and the first whole si
      - serious
      - The lane's Liberty is written at SS, TT and FF, each in a session with that corner alone.
      - the top level's ``slack`` and ``clocks`` checks at all three corners, with the three
-       models named under the lane's macro
-     - open
+       models named under the lane's macro (run XW3: both pass)
+     - passes
    * - D5
      - With lane 0 at the west end, the 238 AXI, scan and test pins could stand only on the
        channel's 10 um of the west edge, a pitch of 42 nm against M4's 48 nm.
      - serious
      - A west column of top-level rows, about 6 um wide, with the pins spread along the whole
        west edge as in release 1.0.
-     - the floorplan check of pin sides, and the top level's ``routing`` check
-     - open
+     - the floorplan check of pin sides, and the top level's ``routing`` check (runs X4 and
+       XW3: both pass)
+     - passes
 
 Two points were noted and left to the design, with no failing case to show yet. The static IR
 drop of 3% per rail is 18.9 mV at about 143 mA, which needs less than 0.13 ohm per rail from bump

@@ -332,3 +332,21 @@ picoseconds. The mean clock arrival at the port registers is 280.5 ps at SS and 
 ``clk`` (run W7), against 279 and 166 ps in release 1.0, and ``aclk``'s is unchanged. The block
 draws 126.8 mW on the workload run at SS (an estimate).
 
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative ``hurley_sova_x4`` (see the specification, section "Four-lane
+derivative") has had its first full pass, but it is not released, and no hand-off views of its top
+level are built yet. What differs for the chip from release 1.1:
+
+* The outline is 497.178 x 86.400 um (42,956.2 um2) against release 1.0's 444.9 x 77.5 um, with
+  the ports on the same edges and in the same order.
+* INFO reads four lanes, and the block verifies the 32 tracks at the top tape speed of 130 Mb/s.
+* The block draws 153.3 mW on the workload run at SS (run XW3, an estimate from the SRAMs' typical
+  views), with 25.4 mW in each lane.
+* The static IR limit of 3% per rail is shared between the levels, 1.5% each. The top level drops
+  0.77% from its M9 pins and each lane 0.60% from its M7 pins (runs XW3 and LW4). The top level's
+  drop at each lane's pins with the lane's own current drawn there, and so the sum across the
+  levels and what remains of the chip's budget, is not measured yet, because the sign-off
+  command's drop analysis of the top level draws no current at the lanes.

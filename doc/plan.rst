@@ -555,7 +555,10 @@ banks and the pin channel between them), the 16.72 um table stands between the t
 2 um halos at six edges bring the hub to 2 x 45.44 + 16.72 + 12 = 119.6 um. Four lanes of 1,700
 sites (91.8 um) take 367.2 um. The remaining 6.06 um at the west end is the west column, which
 holds the buffers of the AXI, scan and test pins spread along the whole west edge, as in
-release 1.0. They would not fit on the channel's 10 um of that edge.
+release 1.0. They would not fit on the channel's 10 um of that edge. In the layout each lane's
+die carries a margin of 4 sites at its west and east edges (92.232 um), the lanes stand on a
+92.448 um pitch so that a mirrored lane's pins stay on the M5 tracks, the west column is
+6.048 um and the hub 117.288 um, whose halos share the lanes' margins.
 
 The hub keeps the release's arrangement: the reference banks in two groups on the south edge, the
 upright table between them, the dispatcher by the sample pins and the grader and verdict queue by
@@ -563,8 +566,9 @@ the verdict pins. The AXI slave and register file also sit in the hub, beside th
 the 512-bit staging buffer feeds the table and a bus that wide does not fit in the channel. The
 AXI paths have room for the longer wires, with 890 ps outside on a 1,786 ps period.
 
-A channel of 37 top-level rows (9.99 um) runs along the north edge over all four lanes, so a lane
-is 304 - 37 = 267 rows tall. The channel holds the extra feed and result stages of lanes 0 and 3
+A channel of top-level rows runs along the north edge over all four lanes. It was planned at 37
+rows (9.99 um), so that a lane's core is 304 - 37 = 267 rows tall. The lane's die adds a row of
+margin at its north and south edges (269 rows, 72.630 um), so the channel is 35 rows (9.45 um). The channel holds the extra feed and result stages of lanes 0 and 3
 and carries every top-level net that passes a lane, because the lane's abstract blocks M1 to M7
 over its whole outline. Over lane 1, the busiest stretch, it carries about 330 nets:
 
@@ -576,12 +580,15 @@ over its whole outline. Over lane 1, the busiest stretch, it carries about 330 n
 At about 45 usable horizontal tracks per micron (an estimate), these need about 7.3 um, and the
 rest is left for the pin access of the channel's own cells. The height stands once a global route
 of the top level, with the lanes as blockages, shows no overflow in the channel. That route runs
-before the lane is hardened, because every row added to the channel comes off the lanes.
+before the lane is hardened, because every row added to the channel comes off the lanes. The
+route of the placed top level (runs C8 and C9) carries 322 nets over lane 1 on 531 usable tracks
+of M2, M4 and M6 (61%), with no gcell edge short of tracks, so the 35 rows stand.
 
 Lane floorplan
 ~~~~~~~~~~~~~~
 
-The lane's outline is 1,700 sites by 267 rows (91.800 x 72.090 um, 6,617.8 um2). It holds
+The lane's core is 1,700 sites by 267 rows (91.800 x 72.090 um, 6,617.8 um2), and its die
+with the margins 92.232 x 72.630 um. The core holds
 3,308.0 um2 of cells with scan and four banks of 361.2 um2 (1,444.8 um2), which is 71.8%. That is
 denser than release 1.0, whose core was 63.6% full after placement (run P8), because the hub's
 width is fixed by its macros and the channel's area comes out of the lanes.
@@ -617,8 +624,11 @@ every lane output to the result stage must fit in 400 ps, setup included.
 
 The top level's clock tree drives each lane's ``clk`` pin ahead of the top level's own registers
 by the lane's insertion delay, so the registers at both ends of a cross-level path are clocked
-within the skew of a flat tree. The insertion delay is measured on the lane's built tree and
-carried in its timing models, and it is not known yet.
+within the skew of a flat tree. The lane's timing models give its insertion delay at SS as 162 to
+221 ps. The lanes get a small tree of their own from the clock port, and the top level's register
+tree is delayed at its root by whole root buffers until it trails the lanes' pins by the lead
+(``cts(lead,sova_lane)``, 181 ps; 182 ps at the tree stage of the first full pass, run XR6). aclk's tree is
+delayed to within 12 ps of clk's registers, because the two clocks are timed together.
 
 Flat timing is a script of the project. It links the final netlists of both levels with their
 parasitics and times both modes at SS and FF. Its worst cross-level paths, setup and hold must

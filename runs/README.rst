@@ -587,6 +587,16 @@ and the reasons.
      - 21 edges over the derated capacity (C9)
      - 0
      - 3,059
+   * - XR6
+     - 920b67c, top level with the lead of 181 ps and the held port nets
+     - ECO stage, routed
+     - 22,686 (placed)
+     - +32.3 / +124.7
+     - 0
+     - +11.6 (FF)
+     -
+     - 0
+     - 3,256
    * - LW3
      - L3's layout, the lane's configuration
      - whole sign-off
@@ -607,6 +617,16 @@ and the reasons.
      -
      - 0 judged
      - 3,059
+   * - XW3
+     - XR6's layout, the top level's configuration
+     - whole sign-off
+     - 15,424 (synthesized)
+     - +42.7 / met
+     - 0
+     - +11.6 (FF)
+     -
+     - 0 judged
+     - 3,256
 
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925
@@ -628,8 +648,13 @@ IR fix, R6), ``signoff_second_whole.rst`` (the whole run on the mended grid, W2)
 the rule trials D1 to D3)
 ``synthesis_naming.rst`` (the register names of synthesis against the setup margin, N0 to N2)
 ``eco_first_error.rst`` (release 1.1's first-error ECO, T1 to T6, W7, W7B and the release
-run W7R, which passed with ``lock`` and ``record``) and ``lane_first_placement.rst`` (the
-four-lane derivative's lane, L1, L2 and its whole sign-off runs LW1 and LW2).
+run W7R, which passed with ``lock`` and ``record``), ``lane_first_placement.rst`` (the
+four-lane derivative's lane, L1, L2 and its whole sign-off runs LW1 and LW2),
+``x4_first_synthesis.rst`` (the derivative's first synthesis and outline, LS1, XS1, XF1, LF1),
+``x4_channel.rst`` (the channel study, C1 to C9), ``x4_first_placement.rst`` (the top level's
+first placement and routing), ``x4_first_full_pass.rst`` (the first full pass: L3, XR1 to XR6,
+the whole runs LW3, LW4, XW1 to XW3 and the trials XT1 to XT3) and ``x4_checks.rst`` (the own
+checks across the levels, X1 to X4).
 
 T1 to T6 are functional ECOs on W6's routed layout (the W5 layout) in the main build folder, and
 their cell figures count what the ECO added. ``eco_first_error.png`` is the picture that

@@ -157,3 +157,55 @@ through a buffer tree along the strip. The flat path from the ``rst_n`` port pas
 bypass and the same tree. Lane 0, nearest the west edge, sees its port registers clocked furthest
 from the top's feed stages at SS. These are readings on layouts that were still being worked on,
 so no row was added to ``signoff/pending``.
+
+Run X4 on the first full pass
+-----------------------------
+
+Run X4 is ``make x4-checks`` on the first full pass (record of the first full pass): the lane's
+signed-off run LW4 and the top level's XW3, with their netlists and extractions. Five checks
+pass and four fail; the misses stand in ``signoff/pending``.
+
+.. list-table:: Run X4
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - flat timing
+     - fail
+     - functional mode at SS and FF passes: setup +22.6 ps inside the lanes, cross-level setup
+       +65.0 ps and hold +103.2 ps, port-register skew across the levels 44.0 ps at most (limit
+       44.6 ps, lane 0); shift mode at SS and FF meets, but the path from ``scan_en`` to lane 3's
+       ``scan_en`` pin is 61.8 ps (SS) and 30.5 ps (FF) worse flat than signed off
+   * - budgets
+     - fail
+     - 72 lane pins outside the 400 ps budgets: lane 2's ``scan_in`` up to 526.8 ps, lane 3's
+       ``busy`` and ``feed_credit`` 451.0 and 469.1 ps, the decision outputs' hold side down to
+       -13.6 ps
+   * - scan shift
+     - pass
+     - 64 chains of 272 to 318 flops, the lanes' chains with the top level's register at each end
+   * - reset
+     - pass
+     - no unknown control output after either reset
+   * - SLVT
+     - pass
+     - 0.0% of 127,774 cells, each lane counted four times
+   * - IR across the levels
+     - cannot run
+     - the top level's drop analysis draws 0.0 W at the lanes
+   * - floorplan and scan
+     - pass
+     - both levels, every item
+   * - equivalence
+     - pass
+     - lane 6 s, top level 2 s
+   * - correlation
+     - fail, listed
+     - capacitance 67.2% (lane) and 58.4% (top level) of the nets over 20 um within 10%; WNS
+       within 0.7 ps (lane) and 19.5 ps (top level, clk)
+
+With the rows in ``signoff/pending`` the correlation check passes at both levels. Run X3, the flat
+timing alone on the layout before (XR3, with the runs LW4 and XW2), had found the port-register
+skew of lanes 0 and 1 at 52 ps, and the lanes' clock lead was set to 181 ps after it.
+

@@ -34,9 +34,20 @@ missed setup on port paths only. We traced each group of paths:
   loop stopped when a buffer appeared to gain nothing. Its registers sat 150 ps ahead of clk's, and
   the ``rst_n`` path into the AXI registers missed by 16 ps. The loop now adds root buffers until
   the two trees are within 12 ps.
-- The lanes' clock pins led the top level's registers by 252 ps in the routed layout against the
-  lane's 191 ps insertion delay, because the tree stage's estimate put the lead 40 ps short. The
-  lead is now set 40 ps lower (151 ps), and every port path into a lane gained.
+- The lanes' clock pins led the top level's reference register by 252 ps in the routed layout
+  (213 ps at the tree stage) against the lane's mean insertion delay of 191 ps, and port paths
+  into the lanes lost the difference. A lead of 151 ps (154 ps at the tree stage, layout XR3)
+  cleared them, but flat timing then found the lanes' port registers up to 52 ps late against the
+  top's registers at the other end (own check, limit 44.6 ps). The lead is now 181 ps (200 ps at
+  the tree stage in layout XR4, 182 ps in XR6), between the two.
+
+- On XR4 the repair after the tree hung a NAND gate straight on ``vrd_ready``, next to the port's
+  buffer, and the sign-off command's electrical check failed (``port_buffers``, trial XT2). Held
+  from the port buffers on (XR5), the port nets kept their loads, but the long AXI nets from the
+  west pins got no repeaters and 17 pins broke the slew limit (0.50 ns against 0.32, trial XT3).
+  The nets from the data inputs to their first buffer are now held once placement's repair has
+  buffered them (``place(hold_port_nets)``), and XR6 keeps ``vrd_ready``'s buffer alone on its
+  port and passes the electrical check.
 
 Every bench run passes after each source change, with the same figures (throughput 94.70%,
 latency 302 cycles).
@@ -48,32 +59,32 @@ latency 302 cycles).
      - first routed
      - XR1
      - XR2
-     - XR3
+     - XR6
    * - top to top
      - +22.5
      - +73.9
      - +68.8
-     - met
+     - +60.2
    * - port to lane
      - -151.6
      - -35.6
      - +12.2
-     - met
+     - (none left)
    * - lane to top
      - +182.1
      - +428.9
      - +35.4
-     - met
+     - +101.1
    * - top to lane
      - +101.5
      - +77.0
      - +52.8
-     - met
+     - +77.5
    * - port to top
      - -35.3
      - -28.7
      - +8.2
-     - met
+     - +32.3
    * - scan port to lane
      - -26.4
      - -43.0
@@ -88,7 +99,12 @@ latency 302 cycles).
      - -151.6, -16.2
      - -43.0, -2.6
      - +12.2, +8.2
-     - +40.0, +190.6
+     - +32.3, +124.7
+   * - hold (FF)
+     - +9.6
+     - +12.2
+     - +9.9
+     - +11.6
    * - failing endpoints
      - 31
      - 60
@@ -97,8 +113,11 @@ latency 302 cycles).
 
 The first routed top level is the top level's first placement record (floorplan C8, the lane's
 first final views). XR1 adds the lane's reset register and the chain ends by its pins (lane L3),
-XR2 the scan stages, the aclk delay loop and the lower lead, and XR3 the bypass cells. XR3's
-figures are the flow's summary by clock (``8_eco_summary.txt``).
+XR2 the scan stages, the aclk delay loop and the lead of 151 ps, XR3 the bypass cells (clk
++40.0 ps, aclk +190.6 ps), XR4 the lead of 181 ps (clk +27.1 ps), XR5 the port nets held from
+the port buffers on (clk +11.0 ps) and XR6 the port nets held after placement's repair.
+With the bypass cells no port reaches a lane. The figures are the flow's reports by the levels
+that a path joins (``8_eco_levels.txt``) and by clock (``8_eco_summary.txt``).
 
 Placement
 ---------
@@ -119,26 +138,22 @@ Placed timing at SS with scan flops, clock gates, OCV and uncertainty in (``make
      - +46.4 ps
      - +77.5 ps (``path_metric[12]`` to ``path_metric[48]``)
      - +105.7 ps (bank 0 read data to ``u_decode.marginal[0]``)
-   * - top level (XR3)
-     - 21,572
-     - clk +58.7 ps, aclk +207.5 ps
+   * - top level (XR6)
+     - 21,371
+     - clk +44.8 ps, aclk +206.5 ps
      - 
      - 
 
-Both levels are inside the aim of 5% of the period (44.6 ps) at placement.
+Both levels meet the clock at placement, the lane with more than 5% of the period (44.6 ps) to
+spare and the top level with about that much.
 
 Whole sign-off runs
 -------------------
 
 LW3, ``signoff run signoff/sova_lane.toml`` on the rebuilt lane (L3): SIGNOFF PASS, 28 checks.
-
-.. code-block:: text
-
-   SIGNOFF PASS sova_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-
-XW1, ``signoff run signoff/hurley_sova_x4.toml`` on XR3: 28 checks pass, slack and clocks at SS,
-TT and FF with the lane's three Liberty files among them, crossings, DRC on the merged GDS, LVS,
-IR and the die-area goal. Two fail:
+XW1, ``signoff run signoff/hurley_sova_x4.toml`` on XR3: 28 checks passed, slack and clocks at
+SS, TT and FF with the lane's three Liberty files among them, crossings, DRC on the merged GDS,
+LVS, IR and the die-area goal. Two failed:
 
 .. code-block:: text
 
@@ -147,39 +162,52 @@ IR and the die-area goal. Two fail:
    ERROR record       0 of 1 items passed, 0 s
            error run: runs/signoff.csv has no row for hurley_sova_x4: run once with --record, and commit it
 
-The lane's bench runs the whole top level's RTL around the lane, so the bypass change made LW3 out
-of date. LW4 and XW2 repeat both runs with ``--record`` on the same build.
+The lane's testbench runs the whole top level's RTL around the lane, so the bypass change made LW3
+out of date. LW4 repeated the lane's run with ``--record`` (SIGNOFF PASS, 27 checks, the same
+figures), and XW2 the top level's on XR3 (SIGNOFF PASS, 29 checks). The lead change and the held
+port nets then gave XR6, and XW3 signed it off with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS sova_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS hurley_sova_x4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Trials XT2 (on XR4, stopped after ``electrical`` failed on ``vrd_ready``) and XT3 (on XR5, stopped
+after ``electrical`` failed on slew) are the two partial runs between XW2 and XW3.
 
 .. list-table:: Figures of the whole runs
    :header-rows: 1
 
    * - Figure
-     - Lane (LW3)
-     - Top level (XW1)
+     - Lane (LW4)
+     - Top level (XW3)
    * - setup, worst mode and corner
      - +14.0 ps (functional, SS)
-     - +49.1 ps (functional, SS)
+     - +42.7 ps (functional, SS)
    * - hold
      - +8.9 ps (FF)
-     - +10.1 ps (FF)
+     - +11.6 ps (FF)
    * - synthesized cells
      - 24,464
      - 15,424 (113,199 at all levels)
    * - placed cells, utilization
      - 26,272, 74.9%
-     - 21,051, 82.8% with the lanes
+     - 22,686, 83.3% with the lanes
    * - power at SS on the workload
      - 25.4 mW
-     - 153.1 mW, the lanes included
+     - 153.3 mW, the lanes included
    * - static IR drop (share 1.5%)
      - 0.60%
-     - 0.85%
+     - 0.77%
    * - coverage, lines and branches
      - 100%, 100% (the lane's RTL)
      - 99.76%, 99.00%
    * - mutants, all and control
      - 96.7%, 95%
      - 90%, 70%
+   * - clock skew, port skew
+     - 31.8 ps, 24.2 ps
+     - 26.0 ps, 14.0 ps
    * - router violations, DRC
      - 0, 0 judged
      - 0, 0 judged
@@ -189,5 +217,14 @@ Timing, power and IR rest on the SRAMs' typical-only views and are estimates.
 What was not checked here
 -------------------------
 
-The own checks across the levels ran after the whole runs (record of the own checks, run X3).
-The capacitance correlation at both levels and the IR sum across the levels are reported there.
+The own checks across the levels ran on LW4 and XW3 (record of the own checks, run X4): scan
+shift, reset, SLVT, both floorplans and both equivalence proofs pass; flat timing fails on one
+shift-mode agreement, the lane's budgets do not match the top level, the capacitance correlation
+misses at both levels, and the IR sum across the levels cannot run. Each stands in
+``signoff/pending``.
+
+The whole pass ran stage by stage in the main build, not as one ``make signoff`` from a clean
+checkout, and no whole sign-off of releases 1.0 and 1.1 ran beside it. CI's clean build of
+920b67c rebuilt both releases' final netlists and routed DEFs byte for byte (equal to W6's and
+W7's) and the derivative's lane and top level exactly as here. The lane's port budgets are still
+the 400 ps set before the top level was placed. No hand-off views of the top level were built.

@@ -10,11 +10,55 @@ three detector lanes, a dispatcher, a reference buffer, a grader and an AXI4-Lit
 0.63 V, 100 C. Three lanes verify the 32 tracks at three quarters of the top tape speed. Because
 the block is one level, its own timing is the flat timing. Release 1.1 adds the verdict's
 first_error field as a functional ECO on release 1.0's routed layout (568 cells added, none
-moved).
+moved). The four-lane derivative `hurley_sova_x4`, with release 1.1's function at the top tape
+speed, is built in two levels from the same repository and has had its first full pass.
 
 ![Placed layout: lane 0, lane 1, the hub with the reference banks and the coefficient table, lane 2](runs/placed.png)
 
 ## Targets and results
+
+### Four-lane derivative (first full pass)
+
+`hurley_sova_x4` has release 1.1's function with four lanes, so it verifies the 32 tracks at the
+top tape speed of 130 Mb/s with the planned 25 SRAMs. Four lanes come to about 113,000 cells,
+more than the sign-off command takes in one level, so the lane `sova_lane` is hardened once and
+placed four times by the top level (plan, section "Four-lane derivative"). Its sources are a copy
+of release 1.1's with `x4/1_lanes.patch` applied (`make x4-src`): `LANES = 4`, the lane's scan
+ports, a register at each end of every lane chain, the lane's reset register and the reset
+bypass built from library cells, each with its reason from a report in `runs/x4_first_full_pass.rst`.
+`make lane-final lane-views` builds the lane and its views, `make x4-final` the top level, and
+`signoff/sova_lane.toml` and `signoff/hurley_sova_x4.toml` sign them off.
+
+![Routed four-lane top level: west column, lanes 0 and 1, the hub, lanes 2 and 3 mirrored, the channel along the north edge](runs/x4_routed.png)
+
+The figures come from the first full pass in the main build (record `runs/x4_first_full_pass.rst`):
+the lane L3 with its whole sign-off runs LW3 and LW4, the top level XR6 at commit 920b67c with its
+whole sign-off run XW3, and the own checks across the levels, run X4. The commits after 920b67c
+change records and documents only. This is a first pass, not a release: the outline and the
+lane's port budgets are not yet in the locked limits, and nothing is tagged.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Sign-off of each level | SIGNOFF PASS | lane PASS (27 checks), top level PASS (29 checks, `levels` among them) | LW4, XW3 |
+| Core and AXI clocks, every mode and corner | met | lane +14.0 ps, top level +42.7 ps (functional, SS; SS, TT and FF with the lane's three models) | LW4, XW3 |
+| Hold | met at every corner | lane +8.9 ps, top level +11.6 ps (FF) | LW4, XW3 |
+| Lane throughput, verdict latency | at least 92.9%, at most 320 cycles | 94.70%, 302 cycles | XW3 |
+| Cells, planned 80,000 (LANES from 2 to 4) | nearest with LANES | 113,199 synthesized at all levels (24,464 a lane, 15,424 in the top level) | XW3 |
+| Die area, from the first synthesis at 62% and 6:1 | at most 42,957 um2 (goal) | 42,956.2 um2 (497.178 x 86.400 um) | XW3 |
+| Placed timing within about 5% of the period | 44.6 ps | lane +46.4 ps (ACS loop +77.5, traceback step +105.7); top level +44.8 ps | L3, XR6 |
+| Static IR drop, each level's share | at most 1.5% each | lane 0.60%, top level 0.77%; the sum across the levels is not measured | LW4, XW3, X4 |
+| Power at SS on the workload | reported | 153.3 mW, 25.4 mW in each lane | XW3 |
+| Coverage, mutants (top level's configuration) | 90%; 85% and 70% | 99.76% and 99.00%; 90% and 70% | XW3 |
+| SLVT share of all cells | at most 32% | 0% of 127,774 cells, each lane counted four times | X4 |
+| Scan, reset, floorplan, equivalence (own checks) | pass | 64 chains shift; no unknown control output after reset; both floorplans; both levels equal to their RTL | X4 |
+| Flat timing across the levels | agrees with the levels' sign-off within 5 ps | functional mode agrees and meets, port-register skew 44.0 ps of 44.6; shift mode 61.8 ps apart on `scan_en` into lane 3 (open) | X4 |
+| Global-route capacitance within 10% of extracted | 90% of nets over 20 um | lane 67.2%, top level 58.4% (open) | X4 |
+| Global-route WNS within 25 ps of signed-off WNS | 25 ps for each clock | lane 0.7 ps, top level 19.5 ps (clk) and 4.1 ps (aclk) | X4 |
+
+The channel carries 322 nets over lane 1 on 531 usable tracks, with no gcell edge short of
+tracks (run C9, `runs/x4_channel.rst`). Releases 1.0 and 1.1 still rebuild byte for byte: CI's
+clean build of 920b67c gave the same final netlists and routed DEFs as W6 and W7. Timing, power and IR rest on the SRAMs' typical-only
+views and are estimates.
 
 ### Release 1.1
 
@@ -105,10 +149,22 @@ own checks pass on the ECO's netlist: floorplan, scan shift through all 64 chain
 the hand-off views with release 1.0's abstract pins, and equivalence in two proofs (netlist
 against the patched RTL's synthesis, and that synthesis against the patched RTL).
 
+Closed for the four-lane derivative's first pass: its sources (`x4/`), the two levels' layout
+flows to GDS, the lane's views at SS, TT and FF, both sign-off configurations (the lane tested
+where it stands by the top level's testbench), the first full pass with SIGNOFF PASS at both
+levels (LW4, XW3), and the own checks across the levels, each shown failing on a damaged input
+(`tests/x4_*_fails.sh`). Of these, scan shift through all 64 chains of the linked netlists,
+reset, SLVT share, both floorplans and the equivalence of both levels pass (X4). Review rows D1,
+D2, D4 and D5 pass; D3 stays open.
+
 Open, listed in `signoff/pending` with its figure:
 
 | Row | Figure | Cause |
 |---|---|---|
+| `sova_lane.correlation_capacitance`, `hurley_sova_x4.correlation_capacitance` | 67.2% of the lane's 1,203 and 58.4% of the top level's 4,501 nets over 20 um within 10% (X4) | Both levels take release 1.0's capacitance model and layer values, which are not refitted to them. |
+| `x4_flat_timing` | in shift mode, the path from `scan_en` to lane 3's `scan_en` pin is 61.8 ps (SS) and 30.5 ps (FF) worse flat than in the top level's sign-off, against 5 ps (X4); the functional mode agrees and meets | The lane's model gives one setup arc at `scan_en` for the whole enable tree behind the pin. |
+| `x4_budgets` | 72 lane pins outside the lane's 400 ps budgets: `scan_in` of lane 2 up to 526.8 ps, `busy` and `feed_credit` of lane 3 at 451 and 469 ps, the hold side of decision outputs down to -13.6 ps (X4) | The budgets were set before the top level was placed, and are yet to be set again from it. Both levels and the flat timing meet. |
+| `x4_ir_levels` | the top level's drop at each lane's pins with the lane's current is not measured | `tool:` the sign-off command's drop analysis of the top level draws no current at the lanes (0.0 W in its instance power). Each level's own drop, 0.60% and 0.77%, is within its 1.5%. |
 | `correlation_capacitance` | 65.7% of the 6,919 nets over 20 um within 10% of the sign-off command's extraction, against 90% (W5 and W6; 64.8% of the signal nets) | The estimate is rescaled net by net by a model of the router's demand around each route and the wiring at the pins. Four attempts of different kinds are in `runs/correlation.rst`. The fourth kept the next track free beside every long net (trial D3): a net's capacitance then followed its routed wire (92.0% within 10% of a fit to the routed lengths), but the global route foresees each net's routed lengths and layers no better than before (41.1%), so the refitted model reached only 67.7%, and the rule cost 21 ps of setup and was taken out. What is left is the detailed route's departure from each net's global route. |
 
 The sign-off command's release run on the same build (`signoff run --release`, W5R) ended in
@@ -146,9 +202,16 @@ and scan check and the early sign-off run; the sign-off command's `macros`, `gri
 capacitance and WNS with sign-off's; the scan shift, reset, SLVT, hand-off view and equivalence
 checks; then, for release 1.1, the patched model's self-checks and bench runs, the sign-off
 command's `lock`, `design` and `bench` checks on the ECO's configuration, the ECO on CI's routed
-layout, and the scan shift and equivalence checks on the ECO's netlist; and ends with a line
-`N passed, N failed`. `make signoff` builds both releases to GDS and runs the whole sign-off on
-both configurations, one after the other, with the own checks on both netlists
+layout, and the scan shift and equivalence checks on the ECO's netlist. Beside these, two groups
+run for the four-lane derivative: its testbench runs and the sign-off command's source checks at
+both levels (mutants and coverage on the top level's configuration), and the lane's and the top
+level's flows at full size through detailed routing, with the early sign-off run on each
+placement, the routed checks at both levels, the floorplan and scan check of both levels and the
+equivalence of both levels' last netlists. It ends with a line `N passed, N failed of N steps`.
+On a clean clone of 920b67c with an empty HOME it gave 39 passed, 0 failed in 1,767 s (about
+30 minutes). `make signoff` builds both releases to GDS and runs the whole sign-off on
+all four configurations (both releases, the lane and the four-lane top level), one after the
+other, with the own checks on every final netlist and across the derivative's levels
 (`make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` also writes both configurations'
 rows of `runs/signoff.csv`). `make views` writes the hand-off views (GDS, abstract LEF, Liberty at
 SS and FF, netlist, SPEF and SDC) of release 1.0 into `build/views/` and of release 1.1 into
@@ -180,9 +243,12 @@ runs each step.
 | `tests/cases/` | bench data written by the generator |
 | `tests/` | scripts that show each own check failing on a damaged input |
 | `eco/` | release 1.1's patches to the RTL, model, bench and design description, and their make rules |
+| `x4/` | the four-lane derivative's patch to release 1.1's sources, models of the library cells it places, and its make rules |
+| `designs/` | design descriptions of the derivative's two levels |
 | `constraints/` | SDC by mode |
 | `flow/` | layout flow library, technology set-up generator, correlation scripts |
 | `flow/hurley_sova/` | the block's own layout settings, floorplan, clock, ECO and fitted values |
+| `flow/sova_lane/`, `flow/hurley_sova_x4/` | the same for the derivative's lane and top level |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `runs/` | table and records of the runs, the correlation record and `signoff.csv` |
