@@ -130,21 +130,8 @@ x4-final: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP) $(LANE_LEF) $(LANE_LIBS) $(LANE_
 x4-channel: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP) $(LANE_LEF)
 	$(X4_TOP_MAKE) channel
 
-ifeq ($(BLOCK),hurley_sova_x4)
-# setup and hold of a stage by the levels that each path joins (make levels-5_cts)
-levels-%: $(FLOW_DIR)/reports/%_levels.txt ;
-.PRECIOUS: $(FLOW_DIR)/reports/%_levels.txt
-$(FLOW_DIR)/reports/%_levels.txt: $(FLOW_DIR)/%.odb flow/hurley_sova_x4/level_timing.tcl $(FLOW_COMMON)
-	$(call run_logged,$(FLOW_ENV) STAGE=$* $(LAYPNR) flow/hurley_sova_x4/level_timing.tcl,$(FLOW_DIR)/logs/levels_$*.log)
-
-.PHONY: channel
-channel: $(FLOW_DIR)/reports/channel_usage.txt $(FLOW_DIR)/channel.png
-$(FLOW_DIR)/reports/channel_usage.txt: $(FLOW_DIR)/4_place.odb flow/hurley_sova_x4/channel.tcl $(FLOW_COMMON)
-	$(call run_logged,$(FLOW_ENV) $(LAYPNR) flow/hurley_sova_x4/channel.tcl,$(FLOW_DIR)/logs/channel.log)
-$(FLOW_DIR)/channel.png: $(FLOW_DIR)/4_place.odb flow/hurley_sova_x4/channel_picture.tcl
-	$(call run_logged,$(FLOW_ENV) DEF=$(FLOW_DIR)/4_place.def IMAGE=$@ IMAGE_WIDTH=1400 $(OPENROAD) \
-	  flow/hurley_sova_x4/channel_picture.tcl,$(FLOW_DIR)/logs/channel_picture.log)
-endif
+# the top level's reports by level and the channel study (make levels-STAGE, make channel)
+include tools/x4.mk
 
 # own checks across the levels
 # Each level's netlist, parasitics and report are those of its sign-off run (build/signoff/NAME);
