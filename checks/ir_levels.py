@@ -72,25 +72,48 @@ def lane_pin_volts(ir_dir, rail, supply):
 
 
 def lane_watts(top_dir, lanes):
-    """Lane index -> power that the top level's drop analysis draws at the instance, in watts."""
+    """Lane index -> power that the top level's drop analysis draws at the instance, in watts.
+
+    The drop analysis sets each instance's power from a list in its script (ir/RAIL.tcl); a
+    hardened block gets its own sign-off run's power there, while the power table
+    (power/instances.tsv) gives it only what its Liberty model states. The list is read for each
+    rail, and its sum must be the total power that the analysis's log reports, within 1%, so that
+    the list read is the one that the analysis drew.
+    """
     found = {}
-    table = os.path.join(top_dir, "power", "instances.tsv")
-    script = os.path.join(top_dir, "ir", "VDD.tcl")
-    if os.path.isfile(table):
-        with open(table) as rows:
-            for row in csv.DictReader(rows, delimiter="\t"):
-                match = LANE.match(row.get("instance", "").replace("\\", ""))
-                if match:
-                    found[int(match.group(1))] = float(row["total_w"])
-    elif os.path.isfile(script):
-        # the power of each instance, as the analysis script of the sign-off run lists it
-        listed = re.search(r"^set ::so::watts \[list (.*?)\]$", open(script).read(), re.M)
-        for name, watts in re.findall(r'"([^"]*)" "([^"]*)"', listed.group(1) if listed else ""):
-            match = LANE.match(name.replace("\\", ""))
-            if match:
-                found[int(match.group(1))] = float(watts)
-    else:
-        raise CannotRun(f"neither {table} nor {script} gives the power drawn at the lanes")
+    for rail in RAILS:
+        script = os.path.join(top_dir, "ir", f"{rail}.tcl")
+        log = os.path.join(top_dir, "ir", f"{rail}.log")
+        try:
+            text = open(script).read()
+            total = re.search(r"^Total power\s*:\s*([0-9.eE+-]+) W", open(log).read(), re.M)
+        except OSError as error:
+            raise CannotRun(str(error))
+        listed = re.search(r"^set ::so::watts \[list (.*?)\]$", text, re.M)
+        if not listed:
+            raise CannotRun(f"{script}: no list of the instances' power")
+        pairs = re.findall(r'"([^"]*)" "([^"]*)"', listed.group(1))
+        if not pairs:
+            raise CannotRun(f"{script}: the list of the instances' power is empty")
+        try:
+            watts = {name.replace("\\", ""): float(value) for name, value in pairs}
+        except ValueError as error:
+            raise CannotRun(f"{script}: unparsed power ({error})")
+        if not total:
+            raise CannotRun(f"{log}: no total power")
+        listed_sum, reported = sum(watts.values()), float(total.group(1))
+        # The log gives three digits.
+        if abs(listed_sum - reported) > 0.01 * reported:
+            raise CannotRun(f"{script} lists {1000 * listed_sum:.2f} mW, but its analysis reports "
+                            f"{1000 * reported:.2f} mW in {log}")
+        for name, value in watts.items():
+            match = LANE.match(name)
+            if not match:
+                continue
+            index = int(match.group(1))
+            if rail != RAILS[0] and found.get(index) != value:
+                raise CannotRun(f"{script}: lane {index} draws {value} W, but {found.get(index)} W on {RAILS[0]}")
+            found[index] = value
     missing = [index for index in range(lanes) if index not in found]
     if missing:
         raise CannotRun(f"the top level's drop analysis names no power for lanes {missing}")
