@@ -245,10 +245,11 @@ after the tree, 2,340 hold buffers, SRAM inputs +17.7 ps) and the first whole si
      - The 3% stays the block's, as the specification gives it. A script of the project adds the
        top level's drop at each lane's supply pins to that lane's own drop and holds the sum to
        3%, and the integration notes give the sum and what remains for the chip.
-     - that script in ``make signoff``, with its figures in the README (run X4: it cannot run,
-       because the sign-off command's drop analysis of the top level draws no current at the
-       lanes; each level's own drop is 0.60% and 0.77%)
-     - open
+     - that script in ``make signoff``, with its figures in the README (run X5 on LW5 and XW4:
+       at most 1.01% at a lane's cells, on VSS, the top level's 2.6 mV at the lane's pins plus
+       the lane's own 3.78 mV, which leaves 1.99% of the 3% to the chip; in run X4 the script had
+       read the lanes' power from the power table, 0 W, and stopped)
+     - passes
    * - D4
      - The top level is timed at SS, TT and FF, but the lane's Liberty was planned at SS and FF
        only. At TT the 135 pins of each lane had no model, so the cross-level paths went untimed

@@ -346,7 +346,9 @@ level are built yet. What differs for the chip from release 1.1:
 * The block draws 153.3 mW on the workload run at SS (run XW3, an estimate from the SRAMs' typical
   views), with 25.4 mW in each lane.
 * The static IR limit of 3% per rail is shared between the levels, 1.5% each. The top level drops
-  0.77% from its M9 pins and each lane 0.60% from its M7 pins (runs XW3 and LW4). The top level's
-  drop at each lane's pins with the lane's own current drawn there, and so the sum across the
-  levels and what remains of the chip's budget, is not measured yet, because the sign-off
-  command's drop analysis of the top level draws no current at the lanes.
+  0.77% from its M9 pins and each lane 0.60% from its M7 pins (runs XW4 and LW5, on VSS). The
+  top level's drop at each lane's pins, with each lane's 25.35 mW drawn at it, is 0.8 to 0.9 mV
+  on VDD and 2.6 mV on VSS, so the sum at a lane's cells is at most 0.66% on VDD and 1.01%
+  (6.38 mV) on VSS (run X5). That leaves 1.99% (12.5 mV) of the 3% for the chip's grid, bumps
+  and package, with the block fed at the 49 M9 pin shapes of each rail. These figures rest on
+  the SRAMs' typical-only views and are estimates.

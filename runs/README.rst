@@ -627,6 +627,26 @@ and the reasons.
      -
      - 0 judged
      - 3,256
+   * - LW5
+     - a6b14e9, CI's clean build, the lane's configuration
+     - whole sign-off
+     - 24,464 (synthesized)
+     - +14.0 / -
+     - 0
+     - +8.9 (FF)
+     -
+     - 0 judged
+     - 3,477
+   * - XW4
+     - a6b14e9, CI's clean build, the top level's configuration
+     - whole sign-off
+     - 15,424 (synthesized)
+     - +42.7 / met
+     - 0
+     - +11.6 (FF)
+     -
+     - 0 judged
+     - 3,256
 
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925
@@ -653,8 +673,8 @@ four-lane derivative's lane, L1, L2 and its whole sign-off runs LW1 and LW2),
 ``x4_first_synthesis.rst`` (the derivative's first synthesis and outline, LS1, XS1, XF1, LF1),
 ``x4_channel.rst`` (the channel study, C1 to C9), ``x4_first_placement.rst`` (the top level's
 first placement and routing), ``x4_first_full_pass.rst`` (the first full pass: L3, XR1 to XR6,
-the whole runs LW3, LW4, XW1 to XW3 and the trials XT1 to XT3) and ``x4_checks.rst`` (the own
-checks across the levels, X1 to X4).
+the whole runs LW3, LW4, XW1 to XW3 and the trials XT1 to XT3, and their repeat LW5 and XW4 on
+CI's clean build of a6b14e9) and ``x4_checks.rst`` (the own checks across the levels, X1 to X5).
 
 T1 to T6 are functional ECOs on W6's routed layout (the W5 layout) in the main build folder, and
 their cell figures count what the ECO added. ``eco_first_error.png`` is the picture that

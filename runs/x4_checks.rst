@@ -193,7 +193,7 @@ pass and four fail; the misses stand in ``signoff/pending``.
      - 0.0% of 127,774 cells, each lane counted four times
    * - IR across the levels
      - cannot run
-     - the top level's drop analysis draws 0.0 W at the lanes
+     - the check read 0.0 W at the lanes from the power table (see run X5)
    * - floorplan and scan
      - pass
      - both levels, every item
@@ -208,4 +208,41 @@ pass and four fail; the misses stand in ``signoff/pending``.
 With the rows in ``signoff/pending`` the correlation check passes at both levels. Run X3, the flat
 timing alone on the layout before (XR3, with the runs LW4 and XW2), had found the port-register
 skew of lanes 0 and 1 at 52 ps, and the lanes' clock lead was set to 181 ps after it.
+
+Run X5 on CI's clean build
+--------------------------
+
+Run X5 is ``make x4-checks`` on CI's build of a6b14e9 and its whole sign-off runs LW5 and XW4
+(record of the first full pass). Every figure of X4 came out the same, but for the IR check
+across the levels, which now runs and passes: six checks pass, flat timing and budgets fail as
+listed in ``signoff/pending``, and the correlation check passes with its rows listed.
+
+Run X4's IR check had taken the lanes' power from the top level's power table
+(``power/instances.tsv``), which gives a hardened block only what its Liberty model states, 0 W.
+The top level's drop analysis draws each lane's own run's power at the lane's instance (25.35 mW,
+and 153 mW in all in its log), so the drop that it gives at the lanes' pins includes the lanes'
+current. The check now reads the power list of the analysis's script for each rail, and stops
+unless the list adds up to the total that the analysis's log reports (within 1%) and names every
+lane with power above zero. ``tests/x4_ir_levels_fails.sh`` sinks lane 2's supply pins by 3% of
+the supply (fail, 3.64%), takes lane 1's ground pins out (stop) and takes lane 3's power out of
+the list (stop); its first case had sunk 2%, which stays under the limit once the check runs.
+
+.. code-block:: text
+
+   lane  rail  top at pins (mV)  lane (mV)  sum (mV)  sum (%)  left of the block's 3% (%)
+      0  VDD               0.80       3.23      4.03     0.64                        2.36
+      0  VSS               2.59       3.78      6.37     1.01                        1.99
+      1  VDD               0.86       3.23      4.09     0.65                        2.35
+      1  VSS               2.57       3.78      6.35     1.01                        1.99
+      2  VDD               0.77       3.23      4.00     0.64                        2.36
+      2  VSS               2.60       3.78      6.38     1.01                        1.99
+      3  VDD               0.91       3.23      4.14     0.66                        2.34
+      3  VSS               2.60       3.78      6.38     1.01                        1.99
+   ir levels: PASS (at most 1.01% of 3% at a lane's cells)
+
+The top level drops more on VSS than on VDD at the lanes' pins (2.6 against 0.8 to 0.9 mV), and
+the lane's own drop is 3.78 mV on VSS against 3.23 on VDD, so VSS sets the sum at every lane. The
+worst drop in the block is therefore 1.01% (6.38 mV) at a lane's cells, against the top level's
+own 0.77% at its hub cells. Review row D3 passes on this run. Both drops rest on the SRAMs'
+typical-only views, and are estimates.
 

@@ -220,11 +220,65 @@ What was not checked here
 The own checks across the levels ran on LW4 and XW3 (record of the own checks, run X4): scan
 shift, reset, SLVT, both floorplans and both equivalence proofs pass; flat timing fails on one
 shift-mode agreement, the lane's budgets do not match the top level, the capacitance correlation
-misses at both levels, and the IR sum across the levels cannot run. Each stands in
-``signoff/pending``.
+misses at both levels, and the IR sum across the levels could not run. Each stood in
+``signoff/pending``; the IR sum passes since run X5 (below).
 
 The whole pass ran stage by stage in the main build, not as one ``make signoff`` from a clean
 checkout, and no whole sign-off of releases 1.0 and 1.1 ran beside it. CI's clean build of
 920b67c rebuilt both releases' final netlists and routed DEFs byte for byte (equal to W6's and
 W7's) and the derivative's lane and top level exactly as here. The lane's port budgets are still
 the 400 ps set before the top level was placed. No hand-off views of the top level were built.
+
+Repeat on CI's clean build (LW5, XW4)
+-------------------------------------
+
+CI's run on a clean clone of a6b14e9 (an empty HOME; 39 passed, 0 failed in 3,418 s, with the
+runs below started beside it) built into the cache folder that the main checkout's build folder
+also points to. On that build, with
+sign-off command 1.6d, the lane's whole run LW5 and then the top level's whole run XW4 were made,
+one after the other, and then ``make x4-checks`` (run X5, record of the own checks).
+
+.. code-block:: text
+
+   SIGNOFF PASS sova_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS hurley_sova_x4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   note: each sova_lane counts with the 25.35 mW of its own run
+
+.. list-table:: Whole sign-off runs on CI's build of a6b14e9
+   :header-rows: 1
+
+   * - Figure
+     - Lane (LW5)
+     - Top level (XW4)
+   * - verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks, ``levels`` among them
+   * - setup, ``clk`` (SS)
+     - +14.0 ps
+     - +42.7 ps
+   * - hold (FF)
+     - +8.9 ps
+     - +11.6 ps
+   * - cells synthesized
+     - 24,464
+     - 15,424
+   * - power at SS, workload
+     - 25.35 mW
+     - 153.33 mW, each lane counted with LW5's 25.35 mW
+   * - static IR drop, VDD and VSS
+     - 0.51%, 0.60% (3.23 and 3.78 mV)
+     - 0.72%, 0.77% (4.56 and 4.84 mV)
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 99.76%, 99.00%
+   * - mutants, all and control
+     - 96.7%, 95%
+     - 90%, 70% (3 of 30 and 6 of 20 survive)
+
+Every figure that both pairs give is equal to LW4's and XW3's, so the clean build rebuilt the
+pass as recorded. Each run counts one check more than LW4 and XW3: ``record``, which the
+``--record`` runs wrote and these two compared with ``runs/signoff.csv`` (16 and 17 figures,
+all equal). No check failed in either. The power figure of the top level counts each lane at its own run's power; the top level's
+drop analysis draws that power at each lane instance (its log's total, 153 mW), which the own IR
+check across the levels had misread from the power table (0 W at a hardened block). Timing,
+power and IR rest on the SRAMs' typical-only views and are estimates.

@@ -34,19 +34,22 @@ bypass built from library cells, each with its reason from a report in `runs/x4_
 The figures come from the first full pass in the main build (record `runs/x4_first_full_pass.rst`):
 the lane L3 with its whole sign-off runs LW3 and LW4, the top level XR6 at commit 920b67c with its
 whole sign-off run XW3, and the own checks across the levels, run X4. The commits after 920b67c
-change records and documents only. This is a first pass, not a release: the outline and the
+change records, documents and the own IR check across the levels only: CI's clean build of
+a6b14e9 gave the same layouts, and on it the whole runs LW5 and XW4 and the own checks X5
+repeated every figure and added the IR sum across the levels. This is a first pass, not a release: the outline and the
 lane's port budgets are not yet in the locked limits, and nothing is tagged.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off of each level | SIGNOFF PASS | lane PASS (27 checks), top level PASS (29 checks, `levels` among them) | LW4, XW3 |
+| Sign-off of each level | SIGNOFF PASS | lane PASS (28 checks), top level PASS (30 checks, `levels` and `record` among them) | LW5, XW4 (LW4, XW3 with `--record`) |
 | Core and AXI clocks, every mode and corner | met | lane +14.0 ps, top level +42.7 ps (functional, SS; SS, TT and FF with the lane's three models) | LW4, XW3 |
 | Hold | met at every corner | lane +8.9 ps, top level +11.6 ps (FF) | LW4, XW3 |
 | Lane throughput, verdict latency | at least 92.9%, at most 320 cycles | 94.70%, 302 cycles | XW3 |
 | Cells, planned 80,000 (LANES from 2 to 4) | nearest with LANES | 113,199 synthesized at all levels (24,464 a lane, 15,424 in the top level) | XW3 |
 | Die area, from the first synthesis at 62% and 6:1 | at most 42,957 um2 (goal) | 42,956.2 um2 (497.178 x 86.400 um) | XW3 |
 | Placed timing within about 5% of the period | 44.6 ps | lane +46.4 ps (ACS loop +77.5, traceback step +105.7); top level +44.8 ps | L3, XR6 |
-| Static IR drop, each level's share | at most 1.5% each | lane 0.60%, top level 0.77%; the sum across the levels is not measured | LW4, XW3, X4 |
+| Static IR drop, each level's share | at most 1.5% each | lane 0.60%, top level 0.77% | LW5, XW4 |
+| Static IR drop at a lane's cells, the top level's drop at the lane's pins plus the lane's own | at most 3% | 1.01% (VSS: 2.6 mV plus 3.78 mV), 0.66% on VDD | X5 |
 | Power at SS on the workload | reported | 153.3 mW, 25.4 mW in each lane | XW3 |
 | Coverage, mutants (top level's configuration) | 90%; 85% and 70% | 99.76% and 99.00%; 90% and 70% | XW3 |
 | SLVT share of all cells | at most 32% | 0% of 127,774 cells, each lane counted four times | X4 |
@@ -154,8 +157,8 @@ flows to GDS, the lane's views at SS, TT and FF, both sign-off configurations (t
 where it stands by the top level's testbench), the first full pass with SIGNOFF PASS at both
 levels (LW4, XW3), and the own checks across the levels, each shown failing on a damaged input
 (`tests/x4_*_fails.sh`). Of these, scan shift through all 64 chains of the linked netlists,
-reset, SLVT share, both floorplans and the equivalence of both levels pass (X4). Review rows D1,
-D2, D4 and D5 pass; D3 stays open.
+reset, SLVT share, the IR drop across the levels, both floorplans and the equivalence of both
+levels pass (X5). Review rows D1 to D5 pass.
 
 Open, listed in `signoff/pending` with its figure:
 
@@ -164,7 +167,6 @@ Open, listed in `signoff/pending` with its figure:
 | `sova_lane.correlation_capacitance`, `hurley_sova_x4.correlation_capacitance` | 67.2% of the lane's 1,203 and 58.4% of the top level's 4,501 nets over 20 um within 10% (X4) | Both levels take release 1.0's capacitance model and layer values, which are not refitted to them. |
 | `x4_flat_timing` | in shift mode, the path from `scan_en` to lane 3's `scan_en` pin is 61.8 ps (SS) and 30.5 ps (FF) worse flat than in the top level's sign-off, against 5 ps (X4); the functional mode agrees and meets | The lane's model gives one setup arc at `scan_en` for the whole enable tree behind the pin. |
 | `x4_budgets` | 72 lane pins outside the lane's 400 ps budgets: `scan_in` of lane 2 up to 526.8 ps, `busy` and `feed_credit` of lane 3 at 451 and 469 ps, the hold side of decision outputs down to -13.6 ps (X4) | The budgets were set before the top level was placed, and are yet to be set again from it. Both levels and the flat timing meet. |
-| `x4_ir_levels` | the top level's drop at each lane's pins with the lane's current is not measured | `tool:` the sign-off command's drop analysis of the top level draws no current at the lanes (0.0 W in its instance power). Each level's own drop, 0.60% and 0.77%, is within its 1.5%. |
 | `correlation_capacitance` | 65.7% of the 6,919 nets over 20 um within 10% of the sign-off command's extraction, against 90% (W5 and W6; 64.8% of the signal nets) | The estimate is rescaled net by net by a model of the router's demand around each route and the wiring at the pins. Four attempts of different kinds are in `runs/correlation.rst`. The fourth kept the next track free beside every long net (trial D3): a net's capacitance then followed its routed wire (92.0% within 10% of a fit to the routed lengths), but the global route foresees each net's routed lengths and layers no better than before (41.1%), so the refitted model reached only 67.7%, and the rule cost 21 ps of setup and was taken out. What is left is the detailed route's departure from each net's global route. |
 
 The sign-off command's release run on the same build (`signoff run --release`, W5R) ended in
