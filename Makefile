@@ -95,22 +95,35 @@ check-views: views
 	  --lef $(VIEW_DIR)/hurley_sova.lef --slow $(VIEW_DIR)/hurley_sova_ss.lib --fast $(VIEW_DIR)/hurley_sova_ff.lib
 
 # continuous integration: each step runs, and the summary line counts them
-# Three groups run side by side, each its steps in order: releases 1.0 and 1.1, the derivative's
-# layout (the lane, then the top level, which reads the lane's views), and the derivative's
-# sources. Inputs that the groups share are made first. Both layout groups keep the eight
-# threads of the recorded runs, since a layout repeats exactly only at its thread count.
-CI_STEPS := model-test bench function-ci synth place timing check-floorplan early picture \
-            final check-routed correlate check-scan-shift check-reset-x check-slvt check-views check-equivalence \
-            eco-model-test eco-bench eco-function-ci eco-final eco-check-scan-shift eco-check-equivalence
+# Groups run side by side, each its steps in order. Release 1.0's layout is built first, while
+# the derivative's layout (the lane, then the top level, which reads the lane's views) and the
+# sources of all three (bench runs and the sign-off command's source checks) run beside it; once
+# release 1.0's layout is routed, its routed checks and its other checks with release 1.1's ECO
+# run as two groups side by side. Inputs that the groups share are made first. The groups that
+# build layouts keep the eight threads of the recorded runs, since a layout repeats exactly only
+# at its thread count.
+RELEASE_CI_SOURCE_STEPS := model-test bench function-ci eco-model-test eco-bench eco-function-ci
+RELEASE_CI_LAYOUT_STEPS := synth place timing final
+RELEASE_CI_ROUTED_STEPS := check-routed correlate
+RELEASE_CI_CHECK_STEPS := check-floorplan early picture check-scan-shift check-reset-x check-slvt check-views \
+                          check-equivalence eco-final eco-check-scan-shift eco-check-equivalence
+CI_STEPS := $(RELEASE_CI_SOURCE_STEPS) $(RELEASE_CI_LAYOUT_STEPS) $(RELEASE_CI_ROUTED_STEPS) $(RELEASE_CI_CHECK_STEPS)
 X4_CI_LAYOUT_STEPS := $(X4_LAYOUT_STEPS)
 X4_CI_SOURCE_STEPS := $(X4_SOURCE_STEPS)
-CI_GROUPS := release x4_layout x4_sources
-ci_group_steps_release = $(CI_STEPS)
+CI_GROUPS := release_layout release_routed release_checks x4_layout sources
+ci_group_steps_release_layout = $(RELEASE_CI_LAYOUT_STEPS)
+ci_group_steps_release_routed = $(RELEASE_CI_ROUTED_STEPS)
+ci_group_steps_release_checks = $(RELEASE_CI_CHECK_STEPS)
 ci_group_steps_x4_layout = $(X4_CI_LAYOUT_STEPS)
-ci_group_steps_x4_sources = $(X4_CI_SOURCE_STEPS)
-ci_group_threads_release = 8
+ci_group_steps_sources = $(RELEASE_CI_SOURCE_STEPS) $(X4_CI_SOURCE_STEPS)
+ci_group_threads_release_layout = 8
+ci_group_threads_release_routed = 8
+ci_group_threads_release_checks = 8
 ci_group_threads_x4_layout = 8
-ci_group_threads_x4_sources = 3
+ci_group_threads_sources = 3
+# one group, with its log
+ci_group_run = $(MAKE) --no-print-directory ci-group THREADS=$(ci_group_threads_$(1)) \
+  CI_GROUP_STEPS="$(ci_group_steps_$(1))" > $(CI_LOG_DIR)/$(1).log 2>&1
 CI_LOG_DIR := $(BUILD)/ci
 
 .PHONY: function-ci check-routed ci-group $(addprefix ci-,$(CI_STEPS) $(X4_CI_LAYOUT_STEPS) $(X4_CI_SOURCE_STEPS))
@@ -155,8 +168,10 @@ ci-group:
 ci:
 	@$(MAKE) --no-print-directory setup eco-src x4-src
 	@mkdir -p $(CI_LOG_DIR); start=$$(date +%s); \
-	$(foreach group,$(CI_GROUPS),$(MAKE) --no-print-directory ci-group THREADS=$(ci_group_threads_$(group)) \
-	  CI_GROUP_STEPS="$(ci_group_steps_$(group))" > $(CI_LOG_DIR)/$(group).log 2>&1 & ) \
+	{ $(call ci_group_run,release_layout); \
+	  $(call ci_group_run,release_routed) & $(call ci_group_run,release_checks) & wait; } & \
+	$(call ci_group_run,x4_layout) & \
+	$(call ci_group_run,sources) & \
 	wait; \
 	for group in $(CI_GROUPS); do echo "##### group $$group"; cat $(CI_LOG_DIR)/$$group.log; done; \
 	passed=$$(cat $(addprefix $(CI_LOG_DIR)/,$(addsuffix .log,$(CI_GROUPS))) | grep -c '^STEP PASS'); \
