@@ -204,14 +204,17 @@ and scan check and the early sign-off run; the sign-off command's `macros`, `gri
 capacitance and WNS with sign-off's; the scan shift, reset, SLVT, hand-off view and equivalence
 checks; then, for release 1.1, the patched model's self-checks and bench runs, the sign-off
 command's `lock`, `design` and `bench` checks on the ECO's configuration, the ECO on CI's routed
-layout, and the scan shift and equivalence checks on the ECO's netlist. Beside these, two groups
-run for the four-lane derivative: its testbench runs and the sign-off command's source checks at
-both levels (mutants and coverage on the top level's configuration), and the lane's and the top
-level's flows at full size through detailed routing, with the early sign-off run on each
-placement, the routed checks at both levels, the floorplan and scan check of both levels and the
-equivalence of both levels' last netlists. It ends with a line `N passed, N failed of N steps`.
-On a clean clone of 920b67c with an empty HOME it gave 39 passed, 0 failed in 1,767 s (about
-30 minutes). `make signoff` builds both releases to GDS and runs the whole sign-off on
+layout, and the scan shift and equivalence checks on the ECO's netlist. For the four-lane
+derivative it runs its testbench and the sign-off command's source checks at both levels
+(mutants and coverage on the top level's configuration), and the lane's and the top level's
+flows at full size through detailed routing, with the early sign-off run on each placement, the
+routed checks at both levels, the floorplan and scan check of both levels and the equivalence of
+both levels' last netlists. The steps run in five groups side by side: release 1.0's layout,
+then its routed checks beside its other checks and release 1.1's ECO; the derivative's layout;
+and the bench and source runs of all three configurations. It ends with a line
+`N passed, N failed of N steps`. On a clean clone of 8c690e9 with an empty HOME it gave 39
+passed, 0 failed in 1,361 s (about 23 minutes), and rebuilt the final netlists and routed DEFs of
+both releases, the lane and the top level byte for byte as in the main build. `make signoff` builds both releases to GDS and runs the whole sign-off on
 all four configurations (both releases, the lane and the four-lane top level), one after the
 other, with the own checks on every final netlist and across the derivative's levels
 (`make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` also writes both configurations'
