@@ -282,3 +282,25 @@ all equal). No check failed in either. The power figure of the top level counts 
 drop analysis draws that power at each lane instance (its log's total, 153 mW), which the own IR
 check across the levels had misread from the power table (0 W at a hardened block). Timing,
 power and IR rest on the SRAMs' typical-only views and are estimates.
+
+Whole ``make signoff`` from a clean checkout (MS1)
+--------------------------------------------------
+
+Run MS1 is ``make signoff THREADS=8`` on a clean clone of 6d18452 with an empty build folder,
+beside the specification's lock: it builds both releases, the lane and the top level to GDS and
+runs the sign-off command on all four configurations one after the other, with the own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS hurley_sova: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hurley_sova-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sova_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS hurley_sova_x4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 gave setup +14.2 ps, hold +9.2 ps and 126.46 mW, release 1.1 setup +20.6 ps, hold
++10.2 ps and 126.79 mW, and the lane setup +14.0 ps, hold +8.9 ps and 25.35 mW, each run's
+``record`` check passing against ``runs/signoff.csv``. Release 1.0's own checks passed (scan
+shift through 64 chains, reset, SLVT 0.0%, views, equivalence, correlation with its row listed),
+and so did release 1.1's (scan shift, reset, SLVT, views, abstract pins, both equivalence
+proofs). The top level gave setup +42.7 ps, hold +11.6 ps and 153.33 mW, as XW4. The own checks across the levels (``make x4-checks``) were still running when this record was written, so their figures here are X5's, on the same layouts.
+

@@ -36,7 +36,9 @@ the lane L3 with its whole sign-off runs LW3 and LW4, the top level XR6 at commi
 whole sign-off run XW3, and the own checks across the levels, run X4. The commits after 920b67c
 change records, documents and the own IR check across the levels only: CI's clean build of
 a6b14e9 gave the same layouts, and on it the whole runs LW5 and XW4 and the own checks X5
-repeated every figure and added the IR sum across the levels. This is a first pass, not a release: the outline and the
+repeated every figure and added the IR sum across the levels. Run MS1, one `make signoff` from a clean
+checkout of 6d18452, signed off all four configurations (both releases, the lane and the top
+level) in one build; the own checks across the levels (`make x4-checks`) were still running when this record was written, so their figures here are X5's, on the same layouts. This is a first pass, not a release: the outline and the
 lane's port budgets are not yet in the locked limits, and nothing is tagged.
 
 | Target | Required | Measured | Run |
