@@ -302,5 +302,8 @@ Release 1.0 gave setup +14.2 ps, hold +9.2 ps and 126.46 mW, release 1.1 setup +
 ``record`` check passing against ``runs/signoff.csv``. Release 1.0's own checks passed (scan
 shift through 64 chains, reset, SLVT 0.0%, views, equivalence, correlation with its row listed),
 and so did release 1.1's (scan shift, reset, SLVT, views, abstract pins, both equivalence
-proofs). The top level gave setup +42.7 ps, hold +11.6 ps and 153.33 mW, as XW4. The own checks across the levels (``make x4-checks``) were still running when this record was written, so their figures here are X5's, on the same layouts.
+proofs). The top level gave setup +42.7 ps, hold +11.6 ps and 153.33 mW, as XW4. The own checks across the levels (``make x4-checks``) then gave X5's
+verdicts and figures: seven pass (IR across the levels at 1.01%), and flat timing (shift mode,
+``scan_en`` into lane 3, -61.8 and -30.5 ps) and budgets fail as listed in ``signoff/pending``.
+``make signoff`` therefore exits 1.
 

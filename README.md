@@ -38,7 +38,8 @@ change records, documents and the own IR check across the levels only: CI's clea
 a6b14e9 gave the same layouts, and on it the whole runs LW5 and XW4 and the own checks X5
 repeated every figure and added the IR sum across the levels. Run MS1, one `make signoff` from a clean
 checkout of 6d18452, signed off all four configurations (both releases, the lane and the top
-level) in one build; the own checks across the levels (`make x4-checks`) were still running when this record was written, so their figures here are X5's, on the same layouts. This is a first pass, not a release: the outline and the
+level) in one build; the own checks across the levels (`make x4-checks`) gave X5's figures, with flat
+timing and budgets failing as listed, so `make signoff` exits 1. This is a first pass, not a release: the outline and the
 lane's port budgets are not yet in the locked limits, and nothing is tagged.
 
 | Target | Required | Measured | Run |
