@@ -543,8 +543,9 @@ The outline follows the release's rule: every standard cell of both levels with 
 #. At 6:1 that is 304 rows by 9,127 sites, 492.858 x 82.080 um.
 #. With 2.16 um between core and die edge, the die is 497.178 x 86.400 um (42,956.18 um2).
 
-The die area becomes the die-area goal of the top level's configuration (at most 42,957 um2), and
-it joins the specification's locked limits after the first full sign-off pass.
+The die area is the top level's goal ``die_area_um2`` (at most 42,957 um2) in the specification's
+locked limits, which also hold the top level's cell ceiling of 31,000 (twice its own 15,424
+synthesized cells). The goal stands in the limits only, not again in the configuration.
 
 Strip and channel
 ~~~~~~~~~~~~~~~~~

@@ -65,7 +65,3 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 [power]
 workload = "test=workload"
-
-[[goal]]
-figure = "die_area_um2"         # frozen outline: 304 rows x 9127 sites (492.858 x 82.080 um) plus 2.16 um a side
-max = 42957
