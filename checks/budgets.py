@@ -2,6 +2,7 @@
 """The lane's port budgets against what the top level takes outside the lane, at every instance."""
 
 import argparse
+import fnmatch
 import json
 import math
 import os
@@ -18,33 +19,58 @@ class CannotRun(Exception):
 
 
 def lane_budgets(config, sdc, mode):
-    """(input min, input max, output min, output max) in ps, from the configuration and the SDC."""
+    """A function from a lane pin's name and direction to its (min, max) budget in ps, after checking
+    that the configuration and the SDC give every pin the same budgets."""
     try:
         ports = [entry for entry in tomllib.load(open(config, "rb")).get("timing", {}).get("port", [])
                  if mode in entry.get("modes", [mode])]
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise CannotRun(f"{config}: {error}")
-    if len(ports) != 1 or ports[0].get("name") != "*":
-        raise CannotRun(f"{config}: {len(ports)} [[timing.port]] entries for {mode}, one for '*' expected")
-    configured = [1000.0 * value for value in ports[0]["input_ns"] + ports[0]["output_ns"]]
+    if not ports or ports[0].get("name") != "*":
+        raise CannotRun(f"{config}: the first [[timing.port]] entry for {mode} must be '*'")
 
-    # The lane's SDC must give the same budget to every port of each direction.
+    def configured(pin, direction):
+        low, high = None, None
+        for entry in ports:
+            values = entry.get(f"{direction}_ns")
+            if values is None or not fnmatch.fnmatchcase(pin, entry["name"]):
+                continue
+            low = 1000.0 * values[0] if low is None else min(low, 1000.0 * values[0])
+            high = 1000.0 * values[1] if high is None else max(high, 1000.0 * values[1])
+        return low, high
+
+    # Each delay line of the lane's SDC names its ports by pattern; a later line overrides an
+    # earlier one for the ports that both name.
     try:
         text = open(sdc).read()
     except OSError as error:
         raise CannotRun(f"{sdc}: {error}")
-    found = {}
-    for kind, bound, value in re.findall(r"^set_(input|output)_delay\b.*?-(min|max)\s+([-0-9.]+)", text, re.M):
-        found.setdefault((kind, bound), set()).add(float(value))
-    written = []
-    for key in (("input", "min"), ("input", "max"), ("output", "min"), ("output", "max")):
-        values = found.get(key, set())
-        if len(values) != 1:
-            raise CannotRun(f"{sdc}: {key[0]} delays -{key[1]} {sorted(values) or 'none'}, one value expected")
-        written.append(values.pop())
-    if written != configured:
-        raise CannotRun(f"{sdc} gives {written} ps and {config} {configured} ps (input min, max, output min, max)")
-    return written
+    lines = []
+    for line in text.splitlines():
+        if not re.match(r"\s*set_(input|output)_delay\b", line):
+            continue
+        match = re.match(r"\s*set_(input|output)_delay \{\*\}\$clk_edge -(min|max) ([-0-9.]+) \[get_ports \{([^}]*)\}\]\s*$", line)
+        if not match:
+            raise CannotRun(f"{sdc}: unparsed delay line '{line.strip()}'")
+        lines.append((match.group(1), match.group(2), float(match.group(3)), match.group(4).split()))
+
+    def written(pin, direction, bound):
+        value = None
+        for kind, which, delay, patterns in lines:
+            if kind == direction and which == bound and any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns):
+                value = delay
+        return value
+
+    def budget(pin, direction):
+        want = configured(pin, direction)
+        have = (written(pin, direction, "min"), written(pin, direction, "max"))
+        if None in want or None in have:
+            raise CannotRun(f"{pin}: no {direction} budget in {config if None in want else sdc}")
+        if want != have:
+            raise CannotRun(f"{sdc} gives {pin} {have[0]:g} to {have[1]:g} ps and {config} {want[0]:g} to {want[1]:g} ps")
+        return want
+
+    return budget
 
 
 def uncertainty(sdc):
@@ -118,7 +144,7 @@ def main():
         for path in inputs:
             if not os.path.isfile(path):
                 raise CannotRun(f"missing {path}")
-        in_min, in_max, out_min, out_max = lane_budgets(args.lane_config, args.lane_sdc, mode)
+        budget = lane_budgets(args.lane_config, args.lane_sdc, mode)
         margins = uncertainty(args.top_sdc)
         internal = lane_arrival(args.lane_report, mode, args.corner)
         if os.path.exists(pins_path):
@@ -132,12 +158,17 @@ def main():
         if status != 0 or not os.path.isfile(pins_path):
             raise CannotRun(f"the timing session stopped (exit {status}, see {log_path})")
         period, pins = read_pins(pins_path)
+        budgets = {(pin, direction): budget(pin, direction) for _, pin, direction, _ in pins if pin != "clk"}
     except (CannotRun, subprocess.TimeoutExpired) as error:
         print(f"{name}: FAIL (can't run: {error})")
         sys.exit(2)
 
-    print(f"lane budgets (ps): input {in_min:g} to {in_max:g}, output {out_min:g} to {out_max:g}; "
-          f"lane registers' mean clock arrival {internal:.1f} ps behind its clock pin")
+    groups = {}
+    for (pin, direction), values in sorted(budgets.items()):
+        groups.setdefault((direction, values), []).append(pin)
+    print(f"lane budgets (ps), counted from the lane registers' mean clock arrival, {internal:.1f} ps behind its clock pin:")
+    for (direction, values), names in sorted(groups.items()):
+        print(f"  {direction} {values[0]:g} to {values[1]:g}: {len(names)} pins ({', '.join(sorted({name.split('[')[0] for name in names}))})")
     if args.top_spef == "none":
         print("parasitics: none read, so the figures below are estimates without wires")
 
@@ -145,6 +176,7 @@ def main():
     clock = {lane: values for lane, pin, _, values in pins if pin == "clk"}
     faults = []
     rows = []
+    by_group = {}
     untimed = []
     if args.top_spef == "none":
         faults.append("no parasitics read")
@@ -166,7 +198,8 @@ def main():
                     untimed.append(f"{lane}/{pin} (constant)")
                     continue
                 taken = (max(arrival_max) - mean, min(arrival_min) - mean)
-                checks = (("input max", taken[0], taken[0] <= in_max), ("input min", taken[1], taken[1] >= in_min))
+                low, high = budgets[(pin, direction)]
+                checks = (("input max", taken[0], taken[0] <= high), ("input min", taken[1], taken[1] >= low))
             else:
                 required_max = [values[2 + x] + slack_max[x] for x in (0, 1)
                                 if values[2 + x] is not None and slack_max[x] is not None]
@@ -176,7 +209,13 @@ def main():
                     faults.append(f"{lane}/{pin} is not timed at the top level")
                     continue
                 taken = (mean + period - margins["setup"] - min(required_max), mean + margins["hold"] - max(required_min))
-                checks = (("output max", taken[0], taken[0] <= out_max), ("output min", taken[1], taken[1] >= out_min))
+                low, high = budgets[(pin, direction)]
+                checks = (("output max", taken[0], taken[0] <= high), ("output min", taken[1], taken[1] >= low))
+            group = by_group.setdefault((direction, (low, high)), [None, None])
+            if group[0] is None or taken[0] > group[0][0]:
+                group[0] = (taken[0], f"{lane}/{pin}")
+            if group[1] is None or taken[1] < group[1][0]:
+                group[1] = (taken[1], f"{lane}/{pin}")
             for key, value, ok in checks:
                 if worst[key] is None or (value > worst[key][0] if key.endswith("max") else value < worst[key][0]):
                     worst[key] = (value, pin)
@@ -188,7 +227,9 @@ def main():
     for lane, mean, worst in rows:
         cells = [f"{worst[key][0]:10.1f}" if worst[key] else "      none" for key in worst]
         lines.append(f"{lane:18}  {mean:10.1f}  " + "  ".join(cells))
-    lines.append(f"budgets: input max {in_max:g}, input min {in_min:g}, output max {out_max:g}, output min {out_min:g} ps")
+    for (direction, (low, high)), (most, least) in sorted(by_group.items()):
+        lines.append(f"budget {direction} {low:g} to {high:g} ps: taken up to {most[0]:.1f} at {most[1]}, "
+                     f"down to {least[0]:.1f} at {least[1]}")
     for lane, _, worst in rows:
         for key, found in worst.items():
             if found:

@@ -27,8 +27,9 @@ sdc = ["constraints/sova_lane/func.sdc"]
 name = "shift"
 sdc = ["constraints/sova_lane/shift.sdc"]
 
-# Port budgets: the time that the top level takes outside the lane, set from the top level's
-# placement. A check of the project's own holds them to the top level's timing.
+# Port budgets: the time that the top level takes outside the lane, by pin group, derived from
+# the top level's routed layout in the specification (Timing across the levels). The lane's SDC
+# gives the same values, and a check of the project's own holds them to the top level's timing.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -36,6 +37,41 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "feed_data*"             # from the feed stages in the hub, over the neighbouring lane for lanes 0 and 3
+modes = ["func"]
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "feed_credit"            # to the feed stages, lane 3 the furthest
+modes = ["func"]
+output_ns = [-0.010, 0.490]
+
+[[timing.port]]
+name = "busy"
+modes = ["func"]
+output_ns = [-0.010, 0.490]
+
+[[timing.port]]
+name = "dec_*"                  # result stages clocked up to 14 ps after the lane's registers at FF
+modes = ["func"]
+output_ns = [-0.030, 0.400]
+
+[[timing.port]]
+name = "seg_*"
+modes = ["func"]
+output_ns = [-0.030, 0.400]
+
+[[timing.port]]
+name = "scan_in*"               # from the chain registers in the top level's west column
+modes = ["func"]
+input_ns = [0.0, 0.570]
+
+[[timing.port]]
+name = "scan_out*"              # to the chain registers in the west column
+modes = ["func"]
+output_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = "*"

@@ -1,7 +1,8 @@
 # sova_lane functional mode (ps, fF)
 # The lane's ports meet registers of the top level on both sides. Each budget is the time that
 # the top level takes outside the lane, counted from the mean clock arrival at the lane's
-# registers, and the top level's placement sets it.
+# registers. The budgets are derived by pin group from the top level's routed layout in the
+# specification (Timing across the levels), and signoff/sova_lane.toml holds the same values.
 
 # clock
 create_clock -name clk -period 892.8 [get_ports clk]
@@ -30,22 +31,26 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
 
-# feed from the top level's feed stage
-set feed_inputs [get_ports {feed_valid feed_kind* feed_index* feed_first feed_data*}]
-set_input_delay {*}$clk_edge -max 400 $feed_inputs
-set_input_delay {*}$clk_edge -min 0 $feed_inputs
+# feed from the top level's feed stages
+set_input_delay {*}$clk_edge -max 400 [get_ports {feed_valid feed_kind* feed_index* feed_first}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {feed_valid feed_kind* feed_index* feed_first}]
+set_input_delay {*}$clk_edge -max 430 [get_ports {feed_data*}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {feed_data*}]
 
-# decisions, segment marks and credits to the top level's result and feed stages
-set result_outputs [get_ports {feed_credit dec_* seg_* busy}]
-set_output_delay {*}$clk_edge -max 400 $result_outputs
-set_output_delay {*}$clk_edge -min 0 $result_outputs
+# credits to the feed stages
+set_output_delay {*}$clk_edge -max 490 [get_ports {feed_credit busy}]
+set_output_delay {*}$clk_edge -min -10 [get_ports {feed_credit busy}]
+
+# decisions and segment marks to the result stages
+set_output_delay {*}$clk_edge -max 400 [get_ports {dec_* seg_*}]
+set_output_delay {*}$clk_edge -min -30 [get_ports {dec_* seg_*}]
 
 # synchronized reset and scan enable from the top level
 set_input_delay {*}$clk_edge -max 400 [get_ports {rst_n scan_en}]
 set_input_delay {*}$clk_edge -min 0 [get_ports {rst_n scan_en}]
 
-# scan chains, which meet the top level's scan ports through the channel
-set_input_delay {*}$clk_edge -max 400 [get_ports scan_in*]
-set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
-set_output_delay {*}$clk_edge -max 400 [get_ports scan_out*]
-set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
+# scan chains from and to the top level's chain registers in its west column
+set_input_delay {*}$clk_edge -max 570 [get_ports {scan_in*}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {scan_in*}]
+set_output_delay {*}$clk_edge -max 610 [get_ports {scan_out*}]
+set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out*}]
