@@ -79,9 +79,13 @@ puts "eco: found [describe $found]"
 set electrical [expr {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout]}]
 set timing_misses [expr {[llength [dict get $found setup]] + [llength [dict get $found hold]] + [llength [dict get $found input]]}]
 
+# A block's own clock edits on the routed tree (eco_clock_plan and eco_clock_apply in its ECO
+# settings) come ahead of the repair, which then times the edited tree.
+set clock_plan [expr {[llength [info procs eco_clock_plan]] ? [eco_clock_plan] : {}}]
+
 # nothing to repair: the routed design goes on as it is
 # The copies take the current time, since a copy keeps its source's and make would find it stale.
-if {$electrical + $timing_misses == 0} {
+if {$electrical + $timing_misses + [llength $clock_plan] == 0} {
   foreach {from to} {7_route.odb 8_eco.odb 7_route.def 8_eco.def 7_route.spef 8_eco.spef 7_route.def final.def} {
     file copy -force [file join $flow_dir $from] [file join $flow_dir $to]
     file mtime [file join $flow_dir $to] [clock seconds]
@@ -124,6 +128,12 @@ set repair_args [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_
 set hold_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : {}}]
 global_route -start_incremental
 set delay_cells 0
+if {[llength $clock_plan]} {
+  eco_clock_apply $clock_plan
+  set found [misses]
+  puts "eco: after the clock edits found [describe $found]"
+  set electrical [expr {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout]}]
+}
 if {$electrical} {
   repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 }

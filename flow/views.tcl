@@ -22,6 +22,31 @@ read_sdc $::env(VIEW_SDC)
 
 write_timing_model -library_name ${top}_$corner -cell_name $top \
   [file join $view_dir ${top}_$corner.lib]
+
+# clock insertion at the registers on the data ports, from which the level above sets its lead
+if {[info exists views(port_patterns)]} {
+  set port_clocks [dict create]
+  foreach port [get_ports $views(port_patterns)] {
+    if {[get_property $port direction] eq "input"} {
+      set ends [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set ends [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach end $ends {
+      if {[catch {get_cells -of_objects $end} cell]} continue
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_register_clock]} {
+          dict set port_clocks [get_full_name $pin] $pin
+        }
+      }
+    }
+  }
+  set late [lsort -real [lmap pin [dict values $port_clocks] { get_property $pin arrival_max_rise }]]
+  set report [open [file join $view_dir ${top}_${corner}_clock.txt] w]
+  puts $report [format "port_registers %d late_min %.1f late_max %.1f late_mid %.1f" [llength $late] \
+    [lindex $late 0] [lindex $late end] [expr {([lindex $late 0] + [lindex $late end]) / 2.0}]]
+  close $report
+}
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers [file join $view_dir $top.lef]
   if {[info exists views(supply_layer)]} {

@@ -94,6 +94,7 @@ LANE_STANDIN := $(X4_BUILD)/lane/standin
 LANE_LEF = $(LANE_VIEW_DIR)/sova_lane.lef
 LANE_LIBS = $(wildcard $(LANE_VIEW_DIR)/sova_lane_*.lib)
 LANE_GDS = $(LANE_VIEW_DIR)/sova_lane.gds
+LANE_CLOCK = $(LANE_VIEW_DIR)/sova_lane_ss_clock.txt
 X4_TOP_MAKE = $(X4_MAKE) LANE_VIEW_DIR=$(LANE_VIEW_DIR)
 
 .PHONY: x4-standin x4-floorplan x4-place x4-timing x4-channel x4-final
@@ -106,10 +107,10 @@ $(LANE_STANDIN)/sova_lane.lef: flow/hurley_sova_x4/lane_standin.py $(X4_SRC)/rtl
 ifeq ($(BLOCK),hurley_sova_x4)
 STAMP_INPUTS_floorplan += $(LANE_LEF)
 STAMP_INPUTS_place += $(LANE_LIBS)
-STAMP_INPUTS_cts += $(LANE_LIBS)
+STAMP_INPUTS_cts += $(LANE_LIBS) $(LANE_CLOCK) flow/hurley_sova_x4/lanes.tcl
 STAMP_INPUTS_grt += $(LANE_LIBS)
 STAMP_INPUTS_route += $(LANE_LIBS)
-STAMP_INPUTS_eco += $(LANE_LIBS)
+STAMP_INPUTS_eco += $(LANE_LIBS) $(LANE_CLOCK) flow/hurley_sova_x4/lanes.tcl
 STAMP_INPUTS_gds += $(LANE_LEF) $(LANE_GDS)
 GDS_MERGE_ARGS = --macro-lef $(LANE_LEF) --macro-gds $(LANE_GDS)
 endif

@@ -21,10 +21,13 @@ proc register_latency {port} {
 }
 
 # Lanes
-# A lane's own registers sit its insertion delay (cts(lead,sova_lane)) behind its clock pin. The
-# lanes get a small tree of their own from the clock port, and the register tree is delayed at its
-# root until it trails the lanes' pins by that lead, so that the registers on both ends of a path
-# across the levels are clocked together. The SRAM taps below leave the lanes alone.
+# The lanes get a small tree of their own from the clock port, and the register tree is delayed
+# at its root until each lane's pin leads the registers at the far ends of its ports by about the
+# lane's insertion delay (lanes.tcl). Routing lengthened that lead by 19 to 38 ps a lane on the
+# first full pass, so the tree aims cts(lead_drift) short of the target, and the ECO stage
+# delays each lane's pin until its routed lead meets the target. The SRAM taps below leave the
+# lanes alone.
+source [file join $block_dir lanes.tcl]
 set lane_pins {}
 set kept {}
 foreach entry $srams {
@@ -60,35 +63,30 @@ clock_tree_synthesis -clk_nets lane_clock -root_buf $setup(clock_root_buffer) -b
   -apply_ndr $cts(ndr) {*}$cts_args
 estimate_parasitics -placement
 
-proc lane_arrival {pins} {
-  set latest 0.0
-  foreach pin $pins {
-    set latest [expr {max($latest, [late_arrival [pin_name $pin]])}]
+proc least_lead {far} {
+  set least 1e9
+  dict for {lane lead} [lane_leads $far] {
+    set least [expr {min($least, $lead)}]
   }
-  return $latest
+  return $least
 }
 
 # register tree delayed behind the lanes
+set lane_target [lane_lead_target]
+set tree_target [expr {$lane_target - $cts(lead_drift)}]
+set far_clocks [lane_far_clocks]
 set root_buffers 0
 set root_pins [lmap iterm $register_roots { pin_name $iterm }]
-while {[register_latency clk] - [lane_arrival $lane_pins] < $cts(lead,$lane(master)) \
-    && $root_buffers < $cts(max_root_buffers)} {
+while {[least_lead $far_clocks] < $tree_target && $root_buffers < $cts(max_root_buffers)} {
   incr root_buffers
   insert_buffer -buffer_cell $setup(clock_root_buffer) -load_pins $root_pins -buffer_name clk_delay -net_name clk_delay
   set delay_buffer [[driver_of [[lindex $register_roots 0] getNet]] getInst]
   set root_pins [list [pin_name [$delay_buffer findITerm A]]]
   estimate_parasitics -placement
 }
-set lane_report [open [file join $report_dir 5_cts_lanes.txt] w]
-puts $lane_report "lane\tpin (ps)\tregisters (ps)\tlead (ps)"
-set registers [register_latency clk]
-foreach pin $lane_pins {
-  set arrival [late_arrival [pin_name $pin]]
-  puts $lane_report [format "%s\t%.1f\t%.1f\t%.1f" [[$pin getInst] getName] $arrival $registers [expr {$registers - $arrival}]]
-}
-close $lane_report
-puts [format "cts: %d buffers ahead of the register tree, registers at %.1f ps, lanes' pins at %.1f ps at the latest" \
-  $root_buffers $registers [lane_arrival $lane_pins]]
+report_lane_leads [file join $report_dir 5_cts_lanes.txt] [lane_leads $far_clocks] $tree_target
+puts [format "cts: %d buffers ahead of the register tree, least lead %.1f ps, aimed at %.1f ps for a target of %.1f ps" \
+  $root_buffers [least_lead $far_clocks] $tree_target $lane_target]
 
 # aclk delayed to the registers' latency of clk
 # The two clocks are timed as one, so a shorter aclk tree costs every crossing and every

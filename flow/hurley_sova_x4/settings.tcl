@@ -101,12 +101,12 @@ set scan(plain) {^lane_scan_(in|out)_stage}
 
 # clock tree
 set cts(sram_lead) 50.0
-# The lane's Liberty gives its clock tree path at SS as 162 ps (min) to 221 ps (max) at a 20 ps
-# slew, so its pin should be clocked about the mean, 191 ps, ahead of the top's registers. A lead
-# of 213 ps at the tree stage became 252 ps in the routed layout, and one of 154 ps left the lanes'
-# port registers up to 52 ps late against the top's registers at the other end in flat timing, so
-# the lead is set between the two.
-set cts(lead,sova_lane) 181.0
+# The lanes' lead is taken from the lane's views (lanes.tcl). The tree aims 15 ps short of it,
+# below the least growth that routing gave a lane on the first full pass (19 ps), and the ECO
+# stage adds delay at each lane's pin until the routed lead is within cts(lead_tolerance).
+set cts(lead_drift) 15.0
+set cts(lead_tolerance) 4.0
+set cts(lane_data_pins) {^(feed_|dec_|seg_|busy)}
 set cts(max_root_buffers) 8
 # aclk's tree is delayed until its registers sit within half a root buffer of clk's
 set cts(balance_tolerance) 12.0

@@ -91,3 +91,6 @@ set route(cut_ohms) {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.
 set views(obstructed_layers) {M1 M2 M3 M4 M5 M6 M7}
 set views(supply_layer) M7
 set views(supply_spacing) 0.032
+# The top level clocks each lane's pin ahead of its own registers by the insertion delay at the
+# registers on the data ports, which the views report.
+set views(port_patterns) {feed_* dec_* seg_* busy}
