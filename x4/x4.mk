@@ -246,3 +246,4 @@ x4-checks:
 	done; \
 	echo "x4 checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+include x4/correlation.mk
