@@ -65,3 +65,10 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 [power]
 workload = "test=workload"
+
+[[extra_bench]]
+# the main cases' target and threshold inverted bit for bit, on all four lanes
+top = "target_tb"
+files = ["x4/tb/target_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=steady", "+test=gaps +seed=2"]

@@ -12,7 +12,7 @@ X4_CONFIG := signoff/hurley_sova_x4.toml
 LANE_MAKE = $(MAKE) --no-print-directory BLOCK=sova_lane BUILD=$(X4_BUILD)/lane SETUP_DIR=$(SETUP_DIR) THREADS=$(THREADS)
 X4_MAKE = $(MAKE) --no-print-directory BLOCK=hurley_sova_x4 BUILD=$(X4_BUILD)/top SETUP_DIR=$(SETUP_DIR) THREADS=$(THREADS)
 
-.PHONY: x4-src x4-bench lane-synth x4-synth
+.PHONY: x4-src x4-bench x4-target-bench lane-synth x4-synth
 
 # the derivative's sources, made again when a patch or release 1.1's copy changes
 x4-src: $(X4_SRC)/rtl/hurley_sova.sv
@@ -30,6 +30,12 @@ X4_BENCH_RUNS ?= $(BENCH_RUNS)
 x4-bench: $(X4_SRC)/rtl/hurley_sova.sv
 	$(MAKE) --no-print-directory bench BENCH_BUILD=$(X4_BUILD)/bench BENCH_RUNS="$(X4_BENCH_RUNS)" \
 	  BENCH_SOURCES="$$(echo $(X4_SRC)/rtl/*.sv $(X4_SRC)/tb/models/*.sv x4/models/*.sv $(X4_SRC)/tb/*.sv)"
+
+# the target testbench, a second bench of the top level beside release 1.1's
+X4_TARGET_RUNS ?= steady gaps.2
+x4-target-bench: $(X4_SRC)/rtl/hurley_sova.sv
+	$(MAKE) --no-print-directory bench BENCH_TOP=target_tb BENCH_BUILD=$(X4_BUILD)/target_bench BENCH_RUNS="$(X4_TARGET_RUNS)" \
+	  BENCH_SOURCES="$$(echo $(X4_SRC)/rtl/*.sv $(X4_SRC)/tb/models/*.sv x4/models/*.sv x4/tb/target_tb.sv)"
 
 # synthesis of each level
 lane-synth: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP)
@@ -55,7 +61,7 @@ lane-check-routed:
 x4-check-routed:
 	signoff run $(X4_CONFIG) --only macros,grid,routing,slack --out build/signoff/x4_routed
 
-X4_SOURCE_STEPS := x4-bench x4-function-ci lane-function-ci
+X4_SOURCE_STEPS := x4-bench x4-target-bench x4-function-ci lane-function-ci
 X4_LAYOUT_STEPS := lane-synth lane-place lane-early lane-final lane-check-routed lane-views \
                    x4-synth x4-place x4-early x4-final x4-check-routed x4-check-floorplan x4-check-equivalence
 
