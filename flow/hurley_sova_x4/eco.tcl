@@ -1,10 +1,12 @@
 # ECO settings of hurley_sova_x4 (ps, and percent of the limits)
 
 # margins
-# The repair times rerouted nets on estimates until the next extraction, so setup keeps 5 ps.
+# Setup keeps 20 ps. The port paths' budgets count from the mean clock arrival, which sign-off
+# takes over the top level's registers at each corner alone and flat timing over both levels
+# (3.4 ps later on XR7), and the sample inputs had come out of routing with 6 ps.
 # Input paths keep 15 ps beyond the hold margin, because sign-off picks the port budgets'
 # reference register at each corner alone.
-set eco(setup_margin) 5.0
+set eco(setup_margin) 20.0
 set eco(hold_margin) 5.0
 set eco(input_hold_margin) 20.0
 set eco(slew_margin) 0
