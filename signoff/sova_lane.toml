@@ -66,12 +66,12 @@ output_ns = [-0.030, 0.400]
 [[timing.port]]
 name = "scan_in*"               # from the chain registers in the top level's west column
 modes = ["func"]
-input_ns = [0.0, 0.570]
+input_ns = [0.0, 0.590]
 
 [[timing.port]]
 name = "scan_out*"              # to the chain registers in the west column
 modes = ["func"]
-output_ns = [0.0, 0.610]
+output_ns = [0.0, 0.660]
 
 [[timing.port]]
 name = "*"

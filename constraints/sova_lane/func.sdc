@@ -50,7 +50,7 @@ set_input_delay {*}$clk_edge -max 400 [get_ports {rst_n scan_en}]
 set_input_delay {*}$clk_edge -min 0 [get_ports {rst_n scan_en}]
 
 # scan chains from and to the top level's chain registers in its west column
-set_input_delay {*}$clk_edge -max 570 [get_ports {scan_in*}]
+set_input_delay {*}$clk_edge -max 590 [get_ports {scan_in*}]
 set_input_delay {*}$clk_edge -min 0 [get_ports {scan_in*}]
-set_output_delay {*}$clk_edge -max 610 [get_ports {scan_out*}]
+set_output_delay {*}$clk_edge -max 660 [get_ports {scan_out*}]
 set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out*}]
