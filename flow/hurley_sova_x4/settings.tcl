@@ -103,9 +103,11 @@ set scan(plain) {^lane_scan_(in|out)_stage}
 set cts(sram_lead) 50.0
 # The lanes' lead is taken from the lane's views (lanes.tcl). The tree aims 15 ps short of it,
 # below the least growth that routing gave a lane on the first full pass (19 ps), and the ECO
-# stage adds delay at each lane's pin until the routed lead is within cts(lead_tolerance).
+# stage adds delay at each lane's pin until the routed lead is within cts(lead_tolerance). The
+# smallest clock buffer at a lane's pin adds about 19 ps at SS, so a lane within half of that is
+# left as routed.
 set cts(lead_drift) 15.0
-set cts(lead_tolerance) 4.0
+set cts(lead_tolerance) 10.0
 set cts(lane_data_pins) {^(feed_|dec_|seg_|busy)}
 set cts(max_root_buffers) 8
 # aclk's tree is delayed until its registers sit within half a root buffer of clk's
