@@ -54,14 +54,14 @@ modes = ["func"]
 output_ns = [-0.010, 0.490]
 
 [[timing.port]]
-name = "dec_*"                  # result stages clocked up to 14 ps after the lane's registers at FF
+name = "dec_*"                  # result stages that need the outputs held up to 39 ps past the lane's clock (lane 0, SS)
 modes = ["func"]
-output_ns = [-0.030, 0.400]
+output_ns = [-0.050, 0.400]
 
 [[timing.port]]
 name = "seg_*"
 modes = ["func"]
-output_ns = [-0.030, 0.400]
+output_ns = [-0.050, 0.400]
 
 [[timing.port]]
 name = "scan_in*"               # from the chain registers in the top level's west column

@@ -43,7 +43,7 @@ set_output_delay {*}$clk_edge -min -10 [get_ports {feed_credit busy}]
 
 # decisions and segment marks to the result stages
 set_output_delay {*}$clk_edge -max 400 [get_ports {dec_* seg_*}]
-set_output_delay {*}$clk_edge -min -30 [get_ports {dec_* seg_*}]
+set_output_delay {*}$clk_edge -min -50 [get_ports {dec_* seg_*}]
 
 # synchronized reset and scan enable from the top level
 set_input_delay {*}$clk_edge -max 400 [get_ports {rst_n scan_en}]
