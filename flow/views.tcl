@@ -45,6 +45,15 @@ if {[info exists views(port_patterns)]} {
   set report [open [file join $view_dir ${top}_${corner}_clock.txt] w]
   puts $report [format "port_registers %d late_min %.1f late_max %.1f late_mid %.1f" [llength $late] \
     [lindex $late 0] [lindex $late end] [expr {([lindex $late 0] + [lindex $late end]) / 2.0}]]
+
+  # The port budgets count from the mean clock arrival at every register, with the clock port
+  # driven as in the block's own modes. The driving cell is set only after the model is written.
+  set_driving_cell -lib_cell $views(clock_driver) -pin Y [get_ports $views(clock_port)]
+  set arrivals [lmap pin [all_registers -clock_pins] {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+  }]
+  puts $report [format "registers %d mean %.1f" [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
   close $report
 }
 if {$corner eq "ss"} {

@@ -112,11 +112,17 @@ $(LANE_STANDIN)/sova_lane.lef: flow/hurley_sova_x4/lane_standin.py $(X4_SRC)/rtl
 # The lane's abstract shapes the floorplan, and its Liberty the timing of every later stage.
 ifeq ($(BLOCK),hurley_sova_x4)
 STAMP_INPUTS_floorplan += $(LANE_LEF)
-STAMP_INPUTS_place += $(LANE_LIBS)
-STAMP_INPUTS_cts += $(LANE_LIBS) $(LANE_CLOCK) flow/hurley_sova_x4/lanes.tcl
-STAMP_INPUTS_grt += $(LANE_LIBS)
-STAMP_INPUTS_route += $(LANE_LIBS)
-STAMP_INPUTS_eco += $(LANE_LIBS) $(LANE_CLOCK) flow/hurley_sova_x4/lanes.tcl
+STAMP_INPUTS_place += $(LANE_LIBS) $(LANE_BUDGET_LIB)
+STAMP_INPUTS_cts += $(LANE_LIBS) $(LANE_BUDGET_LIB) $(LANE_CLOCK) flow/hurley_sova_x4/lanes.tcl
+STAMP_INPUTS_grt += $(LANE_LIBS) $(LANE_BUDGET_LIB)
+STAMP_INPUTS_route += $(LANE_LIBS) $(LANE_BUDGET_LIB)
+STAMP_INPUTS_eco += $(LANE_LIBS) $(LANE_BUDGET_LIB) $(LANE_CLOCK) flow/hurley_sova_x4/lanes.tcl
+$(foreach stage,place cts grt route eco,$(call layout_stamp,$(stage))): $(LANE_BUDGET_LIB)
+$(LANE_BUDGET_LIB): $(LANE_VIEW_DIR)/sova_lane_ss.lib $(LANE_CLOCK) $(LANE_CONFIG) constraints/sova_lane/func.sdc \
+    flow/hurley_sova_x4/lane_budget_model.py
+	mkdir -p $(dir $@)
+	$(PYTHON) flow/hurley_sova_x4/lane_budget_model.py --lib $(LANE_VIEW_DIR)/sova_lane_ss.lib --config $(LANE_CONFIG) \
+	  --sdc constraints/sova_lane/func.sdc --clock $(LANE_CLOCK) --out $@
 STAMP_INPUTS_gds += $(LANE_LEF) $(LANE_GDS)
 GDS_MERGE_ARGS = --macro-lef $(LANE_LEF) --macro-gds $(LANE_GDS)
 endif

@@ -27,3 +27,7 @@ CELL_MODELS := $(sort $(wildcard tb/models/*.sv x4/models/*.sv))
 # The lane's views: its abstract, Liberty and GDS from the lane's own build
 LANE_VIEW_DIR ?= build/x4/lane/views
 export LANE_VIEW_DIR
+
+# the lane's SS model held to its port budgets, which the layout stages read in its place
+LANE_BUDGET_LIB ?= $(BUILD)/flow/lane_budget_ss.lib
+export LANE_BUDGET_LIB

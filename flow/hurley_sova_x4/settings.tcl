@@ -9,8 +9,14 @@ set timing(clocks) {clk aclk}
 set lane(master) sova_lane
 set lane(views) [expr {[info exists ::env(LANE_VIEW_DIR)] ? $::env(LANE_VIEW_DIR) : "build/x4/lane/views"}]
 lappend setup(macro_lefs) [file join $lane(views) sova_lane.lef]
+# The layout times the lanes at SS by a copy of their model whose arcs are held to the lane's
+# port budgets (lane_budget_model.py, LANE_BUDGET_LIB), so that repair keeps the paths to the
+# lanes within them. Sign-off and the checks read the lane's own model.
 foreach corner {ss tt ff} {
   set lane_lib [file join $lane(views) sova_lane_$corner.lib]
+  if {$corner eq "ss" && [info exists ::env(LANE_BUDGET_LIB)] && $::env(LANE_BUDGET_LIB) ne ""} {
+    set lane_lib $::env(LANE_BUDGET_LIB)
+  }
   if {[file exists $lane_lib]} {
     lappend setup(libs_$corner) $lane_lib
   }

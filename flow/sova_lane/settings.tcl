@@ -94,3 +94,5 @@ set views(supply_spacing) 0.032
 # The top level clocks each lane's pin ahead of its own registers by the insertion delay at the
 # registers on the data ports, which the views report.
 set views(port_patterns) {feed_* dec_* seg_* busy}
+set views(clock_port) clk
+set views(clock_driver) BUFx2_ASAP7_75t_R

@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+"""Lane timing model for the top level's layout, with each pin held to its port budget.
+
+The lane's own model gives its real setup and clock-to-output arcs, against which the top level's
+paths to the lanes kept 80 to 100 ps of slack, so repair left them to wander beyond the lane's
+budgets from one layout to the next. This copy raises each data input's setup arc and each
+output's late clock-to-output arc to what the budget leaves the lane, so that the layout meets the
+budgets. Sign-off keeps the lane's real model.
+"""
+
+import argparse
+import fnmatch
+import re
+import sys
+import tomllib
+
+TIMING = re.compile(r"timing\(\) \{.*?\n      \}", re.S)
+PIN = re.compile(r"\n    pin\(\"([^\"]+)\"\) \{")
+
+
+def fail(message):
+    print(f"lane_budget_model: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
+def budgets(config, mode):
+    entries = [entry for entry in tomllib.load(open(config, "rb")).get("timing", {}).get("port", [])
+               if mode in entry.get("modes", [mode])]
+    if not entries or entries[0].get("name") != "*":
+        fail(f"{config}: no default [[timing.port]] entry for {mode}")
+
+    # Named entries can only widen the default, as in the sign-off command.
+    def late(pin, direction):
+        values = [1000.0 * entry[f"{direction}_ns"][1] for entry in entries
+                  if f"{direction}_ns" in entry and fnmatch.fnmatchcase(pin, entry["name"])]
+        if not values:
+            fail(f"{config}: no {direction} budget for {pin}")
+        return max(values)
+    return late
+
+
+def clock(sdc):
+    text = open(sdc).read()
+    period = re.search(r"^create_clock -name clk -period ([0-9.]+)", text, re.M)
+    setup = re.search(r"^set_clock_uncertainty -setup ([0-9.]+) \[get_clocks clk\]", text, re.M)
+    if not period or not setup:
+        fail(f"{sdc}: no period or setup uncertainty of clk")
+    return float(period.group(1)), float(setup.group(1))
+
+
+def register_mean(report):
+    match = re.search(r"^registers \d+ mean ([-0-9.]+)", open(report).read(), re.M)
+    if not match:
+        fail(f"{report}: no mean clock arrival of the registers")
+    return float(match.group(1))
+
+
+def raise_values(group, floor, tables):
+    def lift(match):
+        numbers = re.sub(r"[-0-9.]+", lambda number: f"{max(float(number.group(0)), floor):.2f}", match.group(2))
+        return match.group(1) + numbers + ")"
+    return re.sub(r"((?:%s)\(\w+\) \{\s*values\()([^)]*)\)" % "|".join(tables), lift, group)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lib", required=True, help="the lane's model at SS")
+    parser.add_argument("--config", required=True, help="the lane's sign-off configuration, with its budgets")
+    parser.add_argument("--sdc", required=True, help="the lane's functional constraints")
+    parser.add_argument("--clock", required=True, help="the clock report of the lane's views at SS")
+    parser.add_argument("--held", nargs="*", default=["clk", "scan_en"], help="pins left as they are")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    late = budgets(args.config, "func")
+    period, uncertainty = clock(args.sdc)
+    mean = register_mean(args.clock)
+    text = open(args.lib).read()
+
+    starts = [(match.start(), match.group(1)) for match in PIN.finditer(text)] + [(len(text), None)]
+    if len(starts) < 2:
+        fail(f"{args.lib}: no pins")
+    pieces = [text[:starts[0][0]]]
+    changed = {"input": 0, "output": 0}
+    for (start, name), (end, _) in zip(starts, starts[1:]):
+        block = text[start:end]
+        direction = re.search(r"direction : (\w+);", block)
+        direction = direction.group(1) if direction else ""
+        if name not in args.held and direction in changed:
+            groups = list(TIMING.finditer(block))
+            if direction == "input":
+                # arrival within the budget after the lane's mean clock edge
+                floor = period - uncertainty - mean - late(name, "input")
+                targets = [group for group in groups if "setup_rising" in group.group(0)]
+                tables = ["rise_constraint", "fall_constraint"]
+            else:
+                # the output valid at the lane's mean clock edge plus what the budget leaves it;
+                # the last clock-to-output group is the late one
+                floor = mean + period - uncertainty - late(name, "output")
+                targets = [group for group in groups if "rising_edge" in group.group(0)][-1:]
+                tables = ["cell_rise", "cell_fall"]
+            if not targets:
+                fail(f"{args.lib}: pin {name} has no arc to hold to its budget")
+            for group in reversed(targets):
+                block = block[:group.start()] + raise_values(group.group(0), floor, tables) + block[group.end():]
+            changed[direction] += 1
+        pieces.append(block)
+
+    header = (f"/* Generated by flow/hurley_sova_x4/lane_budget_model.py from {args.lib}, {args.config} and "
+              f"{args.clock}: setup and late clock-to-output arcs raised to the port budgets. Do not edit. */\n")
+    open(args.out, "w").write(header + "".join(pieces))
+    print(f"lane budget model: {changed['input']} inputs and {changed['output']} outputs held to their budgets, "
+          f"counted from a mean register clock of {mean:.1f} ps")
+
+
+if __name__ == "__main__":
+    main()
