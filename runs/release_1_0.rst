@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Hurley-SOVA is commit 00aeea8 (tag ``v1.0``). We cloned it into an empty folder,
+Release 1.0 of Hurley-SOVA is commit 00aeea8. We cloned it into an empty folder,
 linked ``build/`` to an empty folder and ran, with an empty home folder:
 
 .. code-block:: text
