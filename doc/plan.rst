@@ -492,6 +492,13 @@ The derivative's RTL is release 1.1's with ``LANES`` = 4 and twelve scan ports e
 lane, made by a patch on a copy of release 1.1's sources (``make x4-src``). Release 1.1's
 testbench runs on it unchanged and reads the lane count from INFO. All its runs pass
 (``make x4-bench``), with a lane throughput of 94.70% and a verdict latency of 302 cycles.
+A second testbench of the top level (``x4/tb/target_tb.sv``, ``make x4-target-bench``) writes
+the bitwise complements of the main cases' target and threshold and checks every verdict on all
+four lanes against the reference model, so that each bit of both registers is seen at 0 and at 1.
+
+The derivative's RTL is frozen at commit a92d7f2, the sources of its first full pass. A later
+change to ``x4/1_lanes.patch`` or ``x4/models`` needs a reason from a report, a review finding or
+a failing test, written in its commit.
 
 Sizes
 ~~~~~
@@ -614,22 +621,135 @@ few gates. Every lane output comes from a register and goes to the top level's r
 Lanes 0 and 3 keep the two feed and two result stages that the RTL gives them, and the latency
 stays at 302 cycles.
 
-Every lane input and output has a budget of 400 ps in the functional mode, counted from the mean
-clock arrival at the lane's registers. It is the time that the top level takes outside the lane,
-and it leaves 892.8 - 400 - 27 = 465.8 ps inside the lane for each port path. In shift the budget
-is 5 ns, as at the block's ports. The budgets are set in the lane's own constraints and
-configuration rather than in the locked limits, because the top level's placement decides them
-and will confirm or change them. A script of the project holds the two levels to each other. The
-top level must deliver every lane input within 400 ps of the lane's clock edge, and its path from
-every lane output to the result stage must fit in 400 ps, setup included.
+Each lane port has a budget in the functional mode: the time that the top level takes outside
+the lane, counted from the mean clock arrival at the lane's registers. The lane is closed on the
+rest of the period (892.8 ps less 27 ps of uncertainty and the budget). In shift the budget is
+5 ns, as at the block's ports. The budgets are set in the lane's own constraints and
+configuration, since the locked limits leave a partition's budgets to the project, and a script
+of the project holds the two levels to each other at SS and FF.
 
-The top level's clock tree drives each lane's ``clk`` pin ahead of the top level's own registers
-by the lane's insertion delay, so the registers at both ends of a cross-level path are clocked
-within the skew of a flat tree. The lane's timing models give its insertion delay at SS as 162 to
-221 ps. The lanes get a small tree of their own from the clock port, and the top level's register
-tree is delayed at its root by whole root buffers until it trails the lanes' pins by the lead
-(``cts(lead,sova_lane)``, 181 ps; 182 ps at the tree stage of the first full pass, run XR6). aclk's tree is
-delayed to within 12 ps of clk's registers, because the two clocks are timed together.
+The budgets are derived by pin group from the top level's routed layouts, taking the worst of the
+four lanes. A setup budget is what the top level takes at SS plus at least 20 ps, rounded up to
+10 ps, and never under the 400 ps of the default entry. The scan pins get 40 ps, because their
+paths cross the whole strip in the channel. A hold budget is what the top level takes at SS or
+FF, whichever is less, less at least 15 ps, rounded down to 10 ps, and never above 0. The first
+derivation came from the first full pass (XW4, run X5). Two later layouts each went past one
+group (the scan outputs by 1.5 ps on XR8, the decision outputs' hold side by 0.9 ps on XR10),
+and those groups were derived again.
+
+.. list-table:: Lane port budgets (functional mode, ps)
+   :header-rows: 1
+
+   * - Pins
+     - Derived from, worst lane
+     - Setup budget
+     - Hold side, least
+     - Hold budget
+     - Left inside the lane
+   * - ``feed_valid``, ``feed_kind``, ``feed_index``, ``feed_first``
+     - 356.5 (XW4)
+     - 400
+     - 15.5 (XW4, FF)
+     - 0
+     - 465.8
+   * - ``feed_data``
+     - 405.6 (XW4)
+     - 430
+     - 17.6 (XW4, FF)
+     - 0
+     - 435.8
+   * - ``rst_n``
+     - 304.9 (XW4)
+     - 400
+     - 57.6 (XW4, FF)
+     - 0
+     - 465.8
+   * - ``scan_in``
+     - 541.2 (XW4)
+     - 590
+     - 83.9 (XW4, FF)
+     - 0
+     - 275.8
+   * - ``busy``, ``feed_credit``
+     - 469.1 (XW4)
+     - 490
+     - 11.8 (XW4, FF)
+     - -10
+     - 375.8
+   * - ``dec_*``, ``seg_*``
+     - 309.4 (XW4)
+     - 400
+     - -30.9 (XR10, SS)
+     - -50
+     - 465.8
+   * - ``scan_out``
+     - 611.5 (XR8)
+     - 660
+     - 20.4 (XW4, FF)
+     - 0
+     - 205.8
+
+``scan_en`` is held in the functional mode and keeps the default entry. The scan pins meet the
+chain registers in the west column, so lanes 2 and 3 take over 500 ps there. Each lane chain
+opens and closes on a flip-flop by its scan pins, so the lane needs little of the period inside.
+The decision and segment outputs go to result stages that needed them held up to 39 ps past the
+lane's mean clock (lane 0 at SS on XR10), so the lane holds them that much longer. On these
+budgets the lane closed at +14.8 ps of setup and +9.7 ps of hold (layout L6, run LW8).
+
+Budgets only hold if the top level's layout is made to them. The lane's own model gave the top
+level 80 to 100 ps of slack at most lane pins, so repair left those paths alone, and they moved by
+up to 50 ps from one layout to the next (the scan outputs took up to 581, 611, 639 and 692 ps on
+XW4, XR8, XR10 and XR11). The top level's layout stages therefore time the lanes at SS by a copy of the lane's
+model (``flow/hurley_sova_x4/lane_budget_model.py``) in which each data input's setup arc is at
+least 892.8 - 27 ps, less the lane's mean register clock (204.1 ps, from its views) and the
+budget, and each output's late clock-to-output arc at least that mean plus 892.8 - 27 ps less the
+budget. Repair then keeps every path within its budget. Sign-off, flat timing and the budget check
+read the lane's own model. On XR12 the top level takes at most 330.9 ps of the 430 on
+``feed_data``, 550.6 of 590 on ``scan_in``, 515.6 of 660 on ``scan_out`` and 315.5 of 490 on the
+credits, and -26.0 ps on the decision outputs' hold side.
+
+The lane's timing models are written with its on-chip variation (5%, and 10% on its SRAMs), as in
+its own modes. The timer writes a model's setup and hold arcs with the derates in force but its
+delay arcs without them, and the top level derates the delay arcs only. A model without derates
+therefore left 5% of the lane's inside path out of every check arc, which showed as 62 ps between
+flat timing and the top level on the scan enable tree (run X4).
+
+The top level's clock tree drives each lane's ``clk`` pin ahead of the top level's own registers,
+so that the registers at both ends of a cross-level path are clocked together. The lead is the
+middle of the clock insertion at the lane's port registers, the 1,259 registers on the paths from
+and to its data pins. The lane's views report it at SS by late arrival: 199.9 to 219.9 ps on L6,
+so the lead is 209.9 ps. A lane's lead in the top level is measured from the late clock arrival
+at its pin to the mean late arrival at the top level's registers at the far ends of its data
+pins. The lanes get a small tree of their own from the clock port. The tree stage delays the
+register tree at its root by whole root buffers until every lane's lead reaches the lead less
+15 ps, since routing lengthened the lead by 19 to 38 ps a lane on the first full pass. The ECO
+stage then delays the clock pin of each lane more than 10 ps over the lead (half the smallest
+clock buffer's delay) by a buffer, sized to land nearest the lead. aclk's tree is delayed to
+within 12 ps of clk's registers, because the two clocks are timed together.
+
+.. list-table:: Lanes' clock lead at SS, late arrival, target 209.9 ps (XR12, ps)
+   :header-rows: 1
+
+   * - Lane
+     - Routed
+     - After the ECO stage
+   * - 0
+     - 230.4
+     - 209.2
+   * - 1
+     - 227.6
+     - 208.4
+   * - 2
+     - 230.4
+     - 210.4
+   * - 3
+     - 230.2
+     - 210.2
+
+The skew at the port registers across the levels is then bounded by half the spread of the lane's
+port registers (10.0 ps), the error of each lane's lead (at most 1.5 ps on XR12) and the spread of
+the top level's far-end registers. Flat timing measures 12.7 ps at SS and 10.3 ps at FF
+(run X8 on MS2's layouts), which leaves 31.9 ps of the 44.6 ps.
 
 Flat timing is a script of the project. It links the final netlists of both levels with their
 parasitics and times both modes at SS and FF. Its worst cross-level paths, setup and hold must

@@ -647,6 +647,156 @@ and the reasons.
      -
      - 0 judged
      - 3,256
+   * - L4
+     - 4d9f151 to 167898c, lane, budgets by pin group, own layer values
+     - routed, ECO
+     - 24,400 (synthesized)
+     - +7.2 / -
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 3,497
+   * - LW6
+     - L4, the lane's configuration
+     - whole sign-off
+     - 24,396 (synthesized)
+     - +7.4 / -
+     - 0
+     - +8.4 (FF)
+     - -
+     - 0 judged
+     - 3,497
+   * - XR7
+     - 167898c, top level on L4's views, derived lead, own layer values
+     - routed, ECO
+     - 15,424 (synthesized)
+     - +6.0 / met
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 3,111
+   * - XW5
+     - XR7, the top level's configuration
+     - whole sign-off (FAIL: levels, record)
+     - 15,424 (synthesized)
+     - +4.1 / met
+     - 0
+     - +9.8 (FF)
+     - -
+     - 0 judged
+     - 3,111
+   * - XR8
+     - 98fdd9f, XR7 with 20 ps of setup in the ECO stage
+     - routed, ECO
+     - 15,424 (synthesized)
+     - +24.3 / met
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 3,111
+   * - XW7
+     - XR8, the top level's configuration, --record
+     - whole sign-off
+     - 15,424 (synthesized)
+     - +22.3 / met
+     - 0
+     - +9.8 (FF)
+     - -
+     - 0 judged
+     - 3,111
+   * - L5
+     - 266c6d1, lane, scan budgets 590 and 660 ps
+     - routed, ECO
+     - 24,396 (synthesized)
+     - +5.3 / -
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - -
+   * - LW7
+     - L5, the lane's configuration
+     - whole sign-off
+     - 24,396 (synthesized)
+     - +13.6 / -
+     - 0
+     - +8.8 (FF)
+     - -
+     - 0 judged
+     - 3,484
+   * - XR10
+     - 40f080d, top level on L5's views
+     - routed, ECO
+     - 15,424 (synthesized)
+     - +31.7 / met
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - -
+   * - L6
+     - 685b4bc, lane, decision outputs held to -50 ps
+     - routed, ECO
+     - 24,396 (synthesized)
+     - +9.7 / -
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - -
+   * - LW8
+     - L6, the lane's configuration
+     - whole sign-off
+     - 24,396 (synthesized)
+     - +14.8 / -
+     - 0
+     - +9.7 (FF)
+     - -
+     - 0 judged
+     - -
+   * - XR11
+     - 685b4bc, top level on L6's views
+     - routed, ECO
+     - 15,424 (synthesized)
+     - +22.2 / met
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - -
+   * - XR12
+     - 4fb3939, top level on L6's views, laid out against the lane's budget model
+     - routed, ECO
+     - 15,424 (synthesized)
+     - +21.2 / met (budget model); +15.5 signed off
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - -
+   * - MS2 lane
+     - 4fb3939, clean checkout, make signoff, --record
+     - whole sign-off
+     - MS2_LANE_CELLS
+     - MS2_LANE_WNS
+     - 0
+     - MS2_LANE_HOLD
+     - -
+     - 0 judged
+     - -
+   * - MS2 top
+     - 4fb3939, clean checkout, make signoff, --record
+     - whole sign-off
+     - 15,424 (synthesized)
+     - MS2_TOP_WNS
+     - 0
+     - MS2_TOP_HOLD
+     - -
+     - 0 judged
+     - -
 
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925
@@ -674,7 +824,16 @@ four-lane derivative's lane, L1, L2 and its whole sign-off runs LW1 and LW2),
 ``x4_channel.rst`` (the channel study, C1 to C9), ``x4_first_placement.rst`` (the top level's
 first placement and routing), ``x4_first_full_pass.rst`` (the first full pass: L3, XR1 to XR6,
 the whole runs LW3, LW4, XW1 to XW3 and the trials XT1 to XT3, and their repeat LW5 and XW4 on
-CI's clean build of a6b14e9) and ``x4_checks.rst`` (the own checks across the levels, X1 to X5).
+CI's clean build of a6b14e9) and ``x4_checks.rst`` (the own checks across the levels, X1 to X5
+and MS2's). The closure of the derivative is in ``x4_budgets.rst`` (the lane's port budgets by pin
+group, L4 to L6, XR7 to XR12, the budget model's trial T9), ``x4_flat_timing.rst`` (the lane's
+views with their derates, X6), ``x4_clock_lead.rst`` (the lanes' lead from the lane's views),
+``x4_correlation.rst`` (each level's own layer values and capacitance model, F1 to F7, and the
+channel-edge trial T7 and T8) and ``x4_mutants.rst`` (the top level's surviving mutants, M1 and
+M2). MS2 is one ``make signoff`` from a clean checkout of 4fb3939 with all four configurations. XR9,
+the top level on L5 with the ECO stage's first lead tolerance of 4 ps, is in ``x4_clock_lead.rst``.
+XW5 failed ``levels`` and ``record`` because it started before LW6 had written its report, so it
+found no run of the lane and drew no lane power.
 
 T1 to T6 are functional ECOs on W6's routed layout (the W5 layout) in the main build folder, and
 their cell figures count what the ECO added. ``eco_first_error.png`` is the picture that

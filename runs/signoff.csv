@@ -31,30 +31,30 @@ hurley_sova-eco,timed_endpoints,76682
 hurley_sova-eco,wire_length_um,541633
 hurley_sova_x4,bench_lane_throughput_pct,94.7
 hurley_sova_x4,bench_verdict_latency_cycles,302
-hurley_sova_x4,cell_area_um2,3255.52
+hurley_sova_x4,cell_area_um2,3080.1
 hurley_sova_x4,core_area_um2,40453.8
 hurley_sova_x4,die_area_um2,42956.2
 hurley_sova_x4,excepted_endpoints,12
 hurley_sova_x4,exceptions,5
-hurley_sova_x4,hold_slack_ns,0.011608
+hurley_sova_x4,hold_slack_ns,0.009855
 hurley_sova_x4,max_delays_ns,0.8928
 hurley_sova_x4,period_ns,0.8928
-hurley_sova_x4,power_mw,153.334
-hurley_sova_x4,setup_slack_ns,0.0427
+hurley_sova_x4,power_mw,153.031
+hurley_sova_x4,setup_slack_ns,0.0155
 hurley_sova_x4,synth_cells,15424
 hurley_sova_x4,timed_endpoints,24775
-hurley_sova_x4,wire_length_um,257692
+hurley_sova_x4,wire_length_um,257362
 sova_lane,bench_lane_throughput_pct,94.7
 sova_lane,bench_verdict_latency_cycles,302
-sova_lane,cell_area_um2,3477.11
+sova_lane,cell_area_um2,3483.29
 sova_lane,core_area_um2,6617.86
 sova_lane,die_area_um2,6698.81
 sova_lane,excepted_endpoints,0
 sova_lane,exceptions,1
-sova_lane,hold_slack_ns,0.008866
+sova_lane,hold_slack_ns,0.009652
 sova_lane,period_ns,0.8928
-sova_lane,power_mw,25.3545
-sova_lane,setup_slack_ns,0.013971
-sova_lane,synth_cells,24464
+sova_lane,power_mw,25.3182
+sova_lane,setup_slack_ns,0.014774
+sova_lane,synth_cells,24396
 sova_lane,timed_endpoints,18834
-sova_lane,wire_length_um,107848
+sova_lane,wire_length_um,106804

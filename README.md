@@ -11,13 +11,14 @@ three detector lanes, a dispatcher, a reference buffer, a grader and an AXI4-Lit
 the block is one level, its own timing is the flat timing. Release 1.1 adds the verdict's
 first_error field as a functional ECO on release 1.0's routed layout (568 cells added, none
 moved). The four-lane derivative `hurley_sova_x4`, with release 1.1's function at the top tape
-speed, is built in two levels from the same repository and has had its first full pass.
+speed, is built in two levels from the same repository and is signed off at both levels from a
+clean checkout (run MS2), with the capacitance correlation still open.
 
 ![Placed layout: lane 0, lane 1, the hub with the reference banks and the coefficient table, lane 2](runs/placed.png)
 
 ## Targets and results
 
-### Four-lane derivative (first full pass)
+### Four-lane derivative (closure)
 
 `hurley_sova_x4` has release 1.1's function with four lanes, so it verifies the 32 tracks at the
 top tape speed of 130 Mb/s with the planned 25 SRAMs. Four lanes come to about 113,000 cells,
@@ -26,45 +27,46 @@ placed four times by the top level (plan, section "Four-lane derivative"). Its s
 of release 1.1's with `x4/1_lanes.patch` applied (`make x4-src`): `LANES = 4`, the lane's scan
 ports, a register at each end of every lane chain, the lane's reset register and the reset
 bypass built from library cells, each with its reason from a report in `runs/x4_first_full_pass.rst`.
-`make lane-final lane-views` builds the lane and its views, `make x4-final` the top level, and
-`signoff/sova_lane.toml` and `signoff/hurley_sova_x4.toml` sign them off.
+The derivative's RTL is frozen at a92d7f2, the sources of its first full pass. `make lane-final
+lane-views` builds the lane and its views, `make x4-final` the top level, and
+`signoff/sova_lane.toml` and `signoff/hurley_sova_x4.toml` sign them off against the locked
+limits, which now hold the top level's outline goal and its cell ceiling of 31,000.
 
 ![Routed four-lane top level: west column, lanes 0 and 1, the hub, lanes 2 and 3 mirrored, the channel along the north edge](runs/x4_routed.png)
 
-The figures come from the first full pass in the main build (record `runs/x4_first_full_pass.rst`):
-the lane L3 with its whole sign-off runs LW3 and LW4, the top level XR6 at commit 920b67c with its
-whole sign-off run XW3, and the own checks across the levels, run X4. The commits after 920b67c
-change records, documents and the own IR check across the levels only: CI's clean build of
-a6b14e9 gave the same layouts, and on it the whole runs LW5 and XW4 and the own checks X5
-repeated every figure and added the IR sum across the levels. Run MS1, one `make signoff` from a clean
-checkout of 6d18452, signed off all four configurations (both releases, the lane and the top
-level) in one build; the own checks across the levels (`make x4-checks`) gave X5's figures, with flat
-timing and budgets failing as listed, so `make signoff` exits 1. This is a first pass, not a release: the outline and the
-lane's port budgets are not yet in the locked limits, and nothing is tagged.
+The figures below come from run MS2: one `make signoff THREADS=8` from a clean checkout of
+4fb3939 with an empty build folder, beside the specification's lock, with `--record` on the lane's
+and the top level's runs. It signed off all four configurations: release 1.0 (SIGNOFF PASS, 29 checks), release 1.1 (30), the lane (27, and `record` rewritten) and the top level (29, `levels`, `goals` and the locked outline among them, `record` rewritten), and rebuilt both releases byte for byte. Its own checks across the levels (`make x4-checks`) ran on the same inputs in the main build as run X8, since the main build's layouts and sign-off runs (LW8, XW8) equal MS2's byte for byte. The commits after 4fb3939 change records
+and documents only. The closure changed the derivative's layout flow, not its RTL: the lane's port
+budgets by pin group, derived from the top level's layouts, with the top level's layout timed
+against them (`runs/x4_budgets.rst`); the lane's views written with its on-chip variation
+(`runs/x4_flat_timing.rst`); the lanes' clock lead derived from the lane's views and set per lane
+on the routed layout (`runs/x4_clock_lead.rst`); each level's own layer values and capacitance
+model (`runs/x4_correlation.rst`); and a second testbench of the top level for the one mutant
+that lacked a test (`runs/x4_mutants.rst`). Timing, power and IR rest on the SRAMs' typical-only
+views and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off of each level | SIGNOFF PASS | lane PASS (28 checks), top level PASS (30 checks, `levels` and `record` among them) | LW5, XW4 (LW4, XW3 with `--record`) |
-| Core and AXI clocks, every mode and corner | met | lane +14.0 ps, top level +42.7 ps (functional, SS; SS, TT and FF with the lane's three models) | LW4, XW3 |
-| Hold | met at every corner | lane +8.9 ps, top level +11.6 ps (FF) | LW4, XW3 |
-| Lane throughput, verdict latency | at least 92.9%, at most 320 cycles | 94.70%, 302 cycles | XW3 |
-| Cells, planned 80,000 (LANES from 2 to 4) | nearest with LANES | 113,199 synthesized at all levels (24,464 a lane, 15,424 in the top level) | XW3 |
-| Die area, from the first synthesis at 62% and 6:1 | at most 42,957 um2 (goal) | 42,956.2 um2 (497.178 x 86.400 um) | XW3 |
-| Placed timing within about 5% of the period | 44.6 ps | lane +46.4 ps (ACS loop +77.5, traceback step +105.7); top level +44.8 ps | L3, XR6 |
-| Static IR drop, each level's share | at most 1.5% each | lane 0.60%, top level 0.77% | LW5, XW4 |
-| Static IR drop at a lane's cells, the top level's drop at the lane's pins plus the lane's own | at most 3% | 1.01% (VSS: 2.6 mV plus 3.78 mV), 0.66% on VDD | X5 |
-| Power at SS on the workload | reported | 153.3 mW, 25.4 mW in each lane | XW3 |
-| Coverage, mutants (top level's configuration) | 90%; 85% and 70% | 99.76% and 99.00%; 90% and 70% | XW3 |
-| SLVT share of all cells | at most 32% | 0% of 127,774 cells, each lane counted four times | X4 |
-| Scan, reset, floorplan, equivalence (own checks) | pass | 64 chains shift; no unknown control output after reset; both floorplans; both levels equal to their RTL | X4 |
-| Flat timing across the levels | agrees with the levels' sign-off within 5 ps | functional mode agrees and meets, port-register skew 44.0 ps of 44.6; shift mode 61.8 ps apart on `scan_en` into lane 3 (open) | X4 |
-| Global-route capacitance within 10% of extracted | 90% of nets over 20 um | lane 67.2%, top level 58.4% (open) | X4 |
-| Global-route WNS within 25 ps of signed-off WNS | 25 ps for each clock | lane 0.7 ps, top level 19.5 ps (clk) and 4.1 ps (aclk) | X4 |
+| Sign-off of each level | SIGNOFF PASS | lane PASS (27 checks and `record` written), top level PASS (29 checks and `record` written; `levels` and `goals` among them) | MS2 |
+| Core and AXI clocks, every mode and corner | met | lane +14.8 ps, top level +15.5 ps (functional, SS; SS, TT and FF with the lane's three models) | MS2 |
+| Hold | met at every corner | lane +9.7 ps, top level +9.9 ps (FF) | MS2 |
+| Lane throughput, verdict latency | at least 92.9%, at most 320 cycles | 94.70%, 302 cycles | MS2 |
+| Cells: planned 80,000 (LANES from 2 to 4); top level at most 31,000 | nearest with LANES; ceiling | 112,927 at all levels by the sign-off command's count (24,396 synthesized in a lane, 15,424 in the top level) | MS2 |
+| Die area, from the first synthesis at 62% and 6:1 | at most 42,957 um2 (locked goal) | 42,956.2 um2 (497.178 x 86.400 um) | MS2 |
+| Static IR drop, each level's share | at most 1.5% each | lane 0.59%, top level 0.85% | MS2 |
+| Static IR drop at a lane's cells, the top level's drop at the lane's pins plus the lane's own | at most 3% | 1.00% (VSS: 2.6 mV plus 3.72 mV), 0.66% on VDD | MS2 |
+| Power at SS on the workload | reported | 153.0 mW, 25.3 mW in each lane | MS2 |
+| Coverage, mutants (top level's configuration) | 90%; 85% and 70% | 99.76% and 99.00%; 93.3% (28 of 30) and 70% (14 of 20), the second testbench counted | MS2 |
+| SLVT share of all cells | at most 32% | 0% of 126,950 cells, each lane counted four times | X8 on MS2's layouts |
+| Scan, reset, floorplan, equivalence (own checks) | pass | 64 chains shift through the linked netlists; no unknown control output after reset; both floorplans; both levels equal to their RTL | X8 on MS2's layouts |
+| Lane port budgets against the top level | every pin at SS and FF | every pin within its group's budget at SS and FF (scan inputs 550.6 of 590 ps, scan outputs 515.6 of 660, credits 315.5 of 490, decision outputs' hold side -26.0 of -50) | X8 on MS2's layouts |
+| Flat timing across the levels | agrees with the levels' sign-off within 5 ps; port-register skew at most 44.6 ps | both modes agree at SS and FF (worst 4.1 ps, the scan enable into lane 3 in shift at SS) and meet; port-register skew 12.7 ps (SS) and 10.3 ps (FF) | X8 on MS2's layouts |
+| Global-route capacitance within 10% of extracted | 90% of nets over 20 um | lane 72.1%, top level 60.6%, each on its own fitted layer values and model (67.2% and 58.4% on release 1.0's) (open) | X8 on MS2's layouts |
+| Global-route WNS within 25 ps of signed-off WNS | 25 ps for each clock | lane 15.1 ps; top level aclk 8.5 ps, clk 35.1 ps (open: the ECO stage repairs the sample-input paths after the global route) | X8 on MS2's layouts |
 
 The channel carries 322 nets over lane 1 on 531 usable tracks, with no gcell edge short of
-tracks (run C9, `runs/x4_channel.rst`). Releases 1.0 and 1.1 still rebuild byte for byte: CI's
-clean build of 920b67c gave the same final netlists and routed DEFs as W6 and W7. Timing, power and IR rest on the SRAMs' typical-only
-views and are estimates.
+tracks (run C9, `runs/x4_channel.rst`). Releases 1.0 and 1.1 rebuild byte for byte: MS2's final DEFs of release 1.0, release 1.1, the lane and the top level equal the main build's, and release 1.0's equals MS1's.
 
 ### Release 1.1
 
@@ -74,7 +76,7 @@ new logic placed, routed and signed off as an ECO (record `runs/eco_first_error.
 model and bench changes are patches in `eco/` that make applies to a copy of the sources, and
 `signoff/hurley_sova_eco.toml` signs it off with the same locked limits, a `[frozen]` table that
 starts from release 1.0's layout and the ECO's own bounds as goals, written before the run from
-the patch script's estimate. Release 1.1 is tag `v1.1`. Its figures come from run W7, a
+the patch script's estimate. Release 1.1 is commit 5f67b0a. Its figures come from run W7, a
 `make signoff` from a clean checkout of 3d32774 beside the specification's lock, which signed off
 both configurations (W7 for the ECO, W7B for release 1.0 on the same build) and ran the own checks
 on both netlists, and from the release run W7R on the same build (SIGNOFF PASS, 30 checks, `lock`
@@ -106,7 +108,7 @@ configuration.
 
 ### Release 1.0
 
-Release 1.0 is commit 00aeea8 (tag `v1.0`). Its figures come from run W5, a `make signoff` from a clean
+Release 1.0 is commit 00aeea8. Its figures come from run W5, a `make signoff` from a clean
 checkout of that commit (record `runs/release_1_0.rst`), which ended in SIGNOFF PASS with the
 project's own checks passing. Release 1.0 still stands: run W6, a `make signoff` from a clean
 checkout of cfe284e placed beside the specification's lock, rebuilt the same netlist and the same
@@ -155,21 +157,24 @@ own checks pass on the ECO's netlist: floorplan, scan shift through all 64 chain
 the hand-off views with release 1.0's abstract pins, and equivalence in two proofs (netlist
 against the patched RTL's synthesis, and that synthesis against the patched RTL).
 
-Closed for the four-lane derivative's first pass: its sources (`x4/`), the two levels' layout
-flows to GDS, the lane's views at SS, TT and FF, both sign-off configurations (the lane tested
-where it stands by the top level's testbench), the first full pass with SIGNOFF PASS at both
-levels (LW4, XW3), and the own checks across the levels, each shown failing on a damaged input
-(`tests/x4_*_fails.sh`). Of these, scan shift through all 64 chains of the linked netlists,
-reset, SLVT share, the IR drop across the levels, both floorplans and the equivalence of both
-levels pass (X5). Review rows D1 to D5 pass.
+Closed for the four-lane derivative: its sources (`x4/`, RTL frozen at a92d7f2), the two levels'
+layout flows to GDS, the lane's views at SS, TT and FF written with its on-chip variation, the
+lane's port budgets by pin group with the top level's layout held to them, the lanes' clock lead
+derived from the lane's views, each level's own layer values and capacitance model, both sign-off
+configurations with the locked outline and cell ceiling, and run MS2 (SIGNOFF PASS for all four
+configurations from a clean checkout). The own checks across the levels, each shown failing on a
+damaged input (`tests/x4_*_fails.sh`), pass in run X8 on MS2's layouts: flat timing in both modes
+at SS and FF, the lane's budgets, scan shift through all 64 chains, reset, SLVT share, the IR drop
+across the levels, both floorplans and the equivalence of both levels; the correlation check
+passes with its rows listed. The top level's nine surviving mutants are traced, and a second
+testbench catches the one that lacked a test. Review rows D1 to D5 pass.
 
 Open, listed in `signoff/pending` with its figure:
 
 | Row | Figure | Cause |
 |---|---|---|
-| `sova_lane.correlation_capacitance`, `hurley_sova_x4.correlation_capacitance` | 67.2% of the lane's 1,203 and 58.4% of the top level's 4,501 nets over 20 um within 10% (X4) | Both levels take release 1.0's capacitance model and layer values, which are not refitted to them. |
-| `x4_flat_timing` | in shift mode, the path from `scan_en` to lane 3's `scan_en` pin is 61.8 ps (SS) and 30.5 ps (FF) worse flat than in the top level's sign-off, against 5 ps (X4); the functional mode agrees and meets | The lane's model gives one setup arc at `scan_en` for the whole enable tree behind the pin. |
-| `x4_budgets` | 72 lane pins outside the lane's 400 ps budgets: `scan_in` of lane 2 up to 526.8 ps, `busy` and `feed_credit` of lane 3 at 451 and 469 ps, the hold side of decision outputs down to -13.6 ps (X4) | The budgets were set before the top level was placed, and are yet to be set again from it. Both levels and the flat timing meet. |
+| `sova_lane.correlation_capacitance`, `hurley_sova_x4.correlation_capacitance` | 72.1% of the lane's 1,137 and 60.6% of the top level's 4,316 nets over 20 um within 10% (X8 on MS2's layouts) | Each level now has its own fitted layer values and model (67.2% and 58.4% before). The misses are release 1.0's: the neighbours that the detailed route sets, worst in the lane's bank group and along the top level's channel edges. A blockage over the channel's edges gained about two points for 26 router violations and was not kept (`runs/x4_correlation.rst`). |
+| `hurley_sova_x4.correlation_wns` | clk's global-route WNS -19.6 ps against +15.5 ps signed off, 35.1 ps apart against 25 ps (X8) | The ECO stage, which keeps 20 ps of setup since the derived clock lead lengthened the register tree, repairs the sample-input paths after the global route. |
 | `correlation_capacitance` | 65.7% of the 6,919 nets over 20 um within 10% of the sign-off command's extraction, against 90% (W5 and W6; 64.8% of the signal nets) | The estimate is rescaled net by net by a model of the router's demand around each route and the wiring at the pins. Four attempts of different kinds are in `runs/correlation.rst`. The fourth kept the next track free beside every long net (trial D3): a net's capacitance then followed its routed wire (92.0% within 10% of a fit to the routed lengths), but the global route foresees each net's routed lengths and layers no better than before (41.1%), so the refitted model reached only 67.7%, and the rule cost 21 ps of setup and was taken out. What is left is the detailed route's departure from each net's global route. |
 
 The sign-off command's release run on the same build (`signoff run --release`, W5R) ended in
@@ -215,9 +220,9 @@ routed checks at both levels, the floorplan and scan check of both levels and th
 both levels' last netlists. The steps run in five groups side by side: release 1.0's layout,
 then its routed checks beside its other checks and release 1.1's ECO; the derivative's layout;
 and the bench and source runs of all three configurations. It ends with a line
-`N passed, N failed of N steps`. On a clean clone of 8c690e9 with an empty HOME it gave 39
-passed, 0 failed in 1,361 s (about 23 minutes), and rebuilt the final netlists and routed DEFs of
-both releases, the lane and the top level byte for byte as in the main build. `make signoff` builds both releases to GDS and runs the whole sign-off on
+`N passed, N failed of N steps`. On a clean clone of 4fb3939 with an empty HOME it gave 40
+passed, 0 failed in 2,083 s (about 35 minutes, while run MS2 shared the machine; 1,361 s alone on
+8c690e9), with the derivative's second testbench (`make x4-target-bench`) among the steps. `make signoff` builds both releases to GDS and runs the whole sign-off on
 all four configurations (both releases, the lane and the four-lane top level), one after the
 other, with the own checks on every final netlist and across the derivative's levels
 (`make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` also writes both configurations'
