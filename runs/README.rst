@@ -780,10 +780,10 @@ and the reasons.
    * - MS2 lane
      - 4fb3939, clean checkout, make signoff, --record
      - whole sign-off
-     - MS2_LANE_CELLS
-     - MS2_LANE_WNS
+     - 24,396 (synthesized)
+     - +14.8 / -
      - 0
-     - MS2_LANE_HOLD
+     - +9.7 (FF)
      - -
      - 0 judged
      - -
@@ -791,9 +791,9 @@ and the reasons.
      - 4fb3939, clean checkout, make signoff, --record
      - whole sign-off
      - 15,424 (synthesized)
-     - MS2_TOP_WNS
+     - +15.5 / met
      - 0
-     - MS2_TOP_HOLD
+     - +9.9 (FF)
      - -
      - 0 judged
      - -
