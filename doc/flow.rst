@@ -157,6 +157,13 @@ moved and removed, nets routed again) and what is left, with the worst setup and
 each corner and the router's violation count. On the release layout (W5) it read setup +20.7 ps at
 SS and +232.0 ps at FF, hold +29.1 ps at SS and +9.2 ps at FF, and found nothing.
 
+A block's ``eco.tcl`` may also plan edits of its own clock tree (``eco_clock_plan`` and
+``eco_clock_apply``), which come before the repair and count as something to do. The four-lane top
+level uses them to delay each lane's clock pin until its lead over the top level's registers
+meets the lane's views, and keeps 20 ps of setup instead of 5 (see the specification, Timing
+across the levels). Its layout stages also time the lanes at SS by a copy of the lane's model
+held to the lane's port budgets, while sign-off reads the lane's own model.
+
 Two hazards are handled in the script. If the detailed router stops on a pin of an untouched net
 that it cannot reach (DRT-1231), every wire is taken up and the whole design is routed again on
 its guides. Rerouted long nets can break the antenna rules again, so the router is run up to two
