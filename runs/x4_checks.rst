@@ -252,7 +252,8 @@ Run X8 on the closure
 
 Run X8 is ``make x4-checks`` on the main build after the closure, with the whole runs LW8 and XW8.
 Its layouts and the sign-off runs' inputs are byte for byte those of MS2, the ``make signoff``
-from a clean checkout of 4fb3939. Eight checks pass. The correlation check first failed on the top
+from a clean checkout of 4fb3939, whose own ``make x4-checks`` gave the same figures and verdicts.
+Eight checks pass. The correlation check first failed on the top
 level's WNS target, which no row listed (clk 35.1 ps apart); with that row added to
 ``signoff/pending`` it passes, with the capacitance rows of both levels listed.
 

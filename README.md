@@ -38,7 +38,7 @@ The figures below come from run MS2: one `make signoff THREADS=8` from a clean c
 4fb3939 with an empty build folder, beside the specification's lock, with `--record` on the lane's
 and the top level's runs. It signed off all four configurations: release 1.0 (SIGNOFF PASS, 29 checks), release 1.1 (30), the lane (27, and `record` rewritten) and the top level (29, `levels`, `goals` and the locked outline among them, `record` rewritten), and rebuilt both releases byte for byte. Its own checks across the levels (`make x4-checks`) are quoted from run X8 in the
 main build, whose layouts equal MS2's byte for byte and whose whole runs LW8 and XW8 gave MS2's
-figures. MS2_X4_README The commits after 4fb3939 change records, documents and the pending list only. The closure changed the derivative's layout flow, not its RTL: the lane's port
+figures. MS2's own checks gave the same figures: eight pass, and the correlation check failed on the top level's WNS target, whose row was listed only after 4fb3939, so that `make signoff` exited with 2. The commits after 4fb3939 change records, documents and the pending list only. The closure changed the derivative's layout flow, not its RTL: the lane's port
 budgets by pin group, derived from the top level's layouts, with the top level's layout timed
 against them (`runs/x4_budgets.rst`); the lane's views written with its on-chip variation
 (`runs/x4_flat_timing.rst`); the lanes' clock lead derived from the lane's views and set per lane
