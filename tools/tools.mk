@@ -141,8 +141,8 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/picture.tcl
 
 # Hand-off views: abstract LEF and a timing model a corner, each corner in a session of its own,
 # beside copies of the routed netlist, GDS, parasitics and constraints.
-# VIEW_CORNERS are the corners with a timing model, and VIEW_SCRIPTS the block's own scripts that
-# views.tcl runs.
+# VIEW_CORNERS are the corners with a timing model, VIEW_SCRIPTS the block's own scripts that
+# views.tcl runs, and VIEW_ENV the block's own environment for those sessions.
 VIEW_DIR ?= $(BUILD)/views
 VIEW_CORNERS ?= ss ff
 VIEW_SCRIPTS ?=
@@ -153,7 +153,7 @@ STAMP_INPUTS_views = $(FLOW_DIR)/final.def flow/views.tcl $(VIEW_SDC) $(FLOW_COM
 $(call layout_stamp,views): $(FLOW_DIR)/8_eco.odb
 $(VIEW_DIR)/$(TOP)_%.lib: $(call layout_stamp,views)
 	mkdir -p $(VIEW_DIR)
-	$(call run_logged,$(FLOW_ENV) CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_SDC) $(LAYPNR) flow/views.tcl,$(VIEW_DIR)/views_$*.log)
+	$(call run_logged,$(FLOW_ENV) $(VIEW_ENV) CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_SDC) $(LAYPNR) flow/views.tcl,$(VIEW_DIR)/views_$*.log)
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/$(TOP)_ss.lib
 $(VIEW_DIR)/$(TOP).v: $(FLOW_DIR)/final.v
 	mkdir -p $(VIEW_DIR) && cp $< $@
