@@ -36,6 +36,7 @@ include tools/checks.mk
 include eco/eco.mk
 include tools/eco.mk
 include x4/x4.mk
+include x4/views.mk
 
 # The global-route stage rescales its estimate by the capacitance model.
 STAMP_INPUTS_grt += flow/capacitance_model.py $(BLOCK_DIR)/capacitance_model.txt

@@ -15,7 +15,7 @@ SYNTH_DONT_TOUCH := *u_bypass*
 # constraints: those of release 1.0, which name only the block's ports and library cells
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-VIEW_SDC ?= constraints/views.sdc
+VIEW_SDC ?= constraints/hurley_sova_x4/views.sdc
 NETLIST_TRACE := constraints/netlist_trace.tcl
 VIEW_CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(NETLIST_TRACE)
 
@@ -31,3 +31,8 @@ export LANE_VIEW_DIR
 # the lane's SS model held to its port budgets, which the layout stages read in its place
 LANE_BUDGET_LIB ?= $(BUILD)/flow/lane_budget_ss.lib
 export LANE_BUDGET_LIB
+
+# views (make x4-views): a timing model at each corner, written with the lanes' own SS model in
+# place of the budget model that the layout stages read
+VIEW_CORNERS := ss tt ff
+VIEW_ENV := LANE_BUDGET_LIB=
