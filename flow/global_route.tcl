@@ -38,6 +38,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -global_routing
 }
 set_dont_use [lsearch -all -inline $setup(hold_cells) HB*]
+
+# setup again after the hold cells
+# Hold repair and the delay cells at the inputs lengthen some setup paths that the setup repair
+# above had left met. A block that sets route(setup_margin) repairs those again, keeping the
+# delay cells in place.
+if {[info exists route(setup_margin)]} {
+  repair_timing -setup -setup_margin $route(setup_margin) -skip_pin_swap -skip_buffer_removal
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir 6_grt_congestion.rpt]
 check_placement -verbose

@@ -129,5 +129,9 @@ set route(adjustment) 0.2
 set route(design_repair) 0
 set route(hold_margin) 5.0
 set route(port_hold_margin) 30.0
+# The hold cells of the global route's repair left clk 19.6 ps short on the sample input paths,
+# which the ECO stage then repaired after detailed routing; repaired here, with the ECO stage's
+# margin, the routed design starts nearer to sign-off.
+set route(setup_margin) 20.0
 # cut resistances in ohms that sign-off sets before its extraction
 set route(cut_ohms) {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
