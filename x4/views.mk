@@ -24,7 +24,9 @@ x4-top-views: $(X4_SRC)/rtl/hurley_sova.sv $(SETUP) $(LANE_LEF) $(LANE_LIBS) $(L
 
 # The hand-off folder: the top level's views, the lane's views that a flat run or a level above
 # needs, and each level's signed-off netlist, parasitics at each corner and constraints of each
-# mode. A missing sign-off file stops the rule.
+# mode: the project's SDC, and for each corner the constraints as the sign-off run read them, with
+# the port budgets counted from that corner's reference register (effective.sdc, which needs no
+# helper script). A missing sign-off file stops the rule.
 x4-views: x4-top-views
 	@rm -rf $(X4_VIEW_DIR) && mkdir -p $(X4_VIEW_DIR)/lane $(X4_VIEW_DIR)/parasitics $(X4_VIEW_DIR)/constraints
 	@set -e; \
@@ -43,7 +45,13 @@ x4-views: x4-top-views
 	    upper=$$(echo $$corner | tr a-z A-Z); \
 	    cp $$signoff/parasitics/$$upper.spef $(X4_VIEW_DIR)/parasitics/$${name}_$$corner.spef; \
 	  done; \
-	  for mode in $(X4_VIEW_MODES); do cp $$sdc/$$mode.sdc $(X4_VIEW_DIR)/constraints/$${name}_$$mode.sdc; done; \
+	  for mode in $(X4_VIEW_MODES); do \
+	    cp $$sdc/$$mode.sdc $(X4_VIEW_DIR)/constraints/$${name}_$$mode.sdc; \
+	    for corner in $(X4_VIEW_CORNERS); do \
+	      upper=$$(echo $$corner | tr a-z A-Z); \
+	      cp $$signoff/timing/$$mode/$$upper/effective.sdc $(X4_VIEW_DIR)/constraints/$${name}_$${mode}_$$corner.sdc; \
+	    done; \
+	  done; \
 	done
 	@cd $(X4_VIEW_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "x4-views: $$(wc -l < $(X4_VIEW_DIR)/SHA256SUMS) files in $(X4_VIEW_DIR)"
