@@ -105,6 +105,16 @@ Synthesis names every register as an elaboration of the RTL by Yosys with slang 
 (``register_names.py`` writes the list, and bits of unpacked arrays are named as slang counts
 them). The sign-off command's rtl check reads the RTL that way and pairs registers by name.
 
+The global-route stage repairs on the first route's estimates: the electrical limits (unless the
+block sets ``route(design_repair)`` to 0), setup, then hold with the HB delay cells allowed, and
+then each input path still short of ``route(port_hold_margin)`` gets a delay cell at its end. A
+block that sets ``route(setup_margin)`` repairs setup once more after that, keeping every hold
+and delay cell in place. The four-lane top level sets it to the ECO stage's 20 ps: its hold cells
+on the sample-input paths had left clk 19.6 ps short at global route, which only the ECO stage
+repaired after detailed routing, so that the global route's WNS stood 35.1 ps from sign-off's
+(record "Capacitance correlation of the four-lane derivative", section "The top level's WNS at
+global route"). Releases 1.0 and 1.1 and the lane set no such margin.
+
 The route stage routes on the guides that the global-route stage saved, from which the estimates
 were made, and has OpenROAD extract the routed DEF with the commands and cut resistances that
 sign-off uses (``extract.tcl``). The layout tool's own extraction read 10% more wire capacitance from the
@@ -225,7 +235,8 @@ The block's own files
      - by stage: the clocks of the reports, the frozen outline, regions, halos and channels, the
        pin sides, tap distance, the grid's widths and pitches, placement density and seed, the
        scan chains, domains, ports and synchronizers, the SRAM clock lead, the hold margins of the
-       clock tree and global route, and the global-route layer adjustment
+       clock tree and global route, the global route's own setup margin where a block sets one, and
+       the global-route layer adjustment
    * - ``floorplan.tcl``
      - region widths in proportion to their cell area, each lane's four banks as a 2 x 2 group
        facing its channel, the hub's two reference groups with the coefficient table between

@@ -189,7 +189,10 @@ Keep-outs and halos
 -------------------
 
 The LEF view blocks every layer that the block uses (M1 to M9) over the whole die, so the chip
-routes around the block and reaches its pins at the edge. The pins are on M4 and M5 at the die edge.
+routes around the block and reaches its pins at the edge. The blockage on M9 also covers the 44
+M9 supply pin shapes of each rail: a chip router that keeps vias out of a blockage must be told
+to land on those pins through it. The derivative's abstract leaves a gap around each supply
+strap instead (see "Four-lane derivative, release 2.0"). The pins are on M4 and M5 at the die edge.
 Keep a placement halo of 2 um around the block, so that the chip's cells and fill do not crowd
 the pin access. The block's own rows stop 2.16 um inside the die edge, and its tap cells lie
 within its core, so the chip needs no taps of its own along the block.
@@ -333,22 +336,217 @@ picoseconds. The mean clock arrival at the port registers is 280.5 ps at SS and 
 draws 126.8 mW on the workload run at SS (an estimate).
 
 
-Four-lane derivative
---------------------
+Four-lane derivative, release 2.0
+---------------------------------
 
 The four-lane derivative ``hurley_sova_x4`` (see the specification, section "Four-lane
-derivative") has had its first full pass, but it is not released, and no hand-off views of its top
-level are built yet. What differs for the chip from release 1.1:
+derivative") has release 1.1's function with four lanes, so it verifies the 32 tracks at the top
+tape speed of 130 Mb/s, and INFO reads four lanes. It is built in two levels: the lane
+``sova_lane`` is hardened once and placed four times by the top level. For the chip it is one
+block like release 1.1, with the same ports, the same clocks, modes and port budgets, and the
+same edges for its pins. Its views come from ``make x4-views`` (see "Hand-off views of the
+derivative" below). The figures in this section come from run MS4, one ``make signoff`` from a
+clean checkout of d8f599d, unless another run is named.
 
-* The outline is 497.178 x 86.400 um (42,956.2 um2) against release 1.0's 444.9 x 77.5 um, with
-  the ports on the same edges and in the same order.
-* INFO reads four lanes, and the block verifies the 32 tracks at the top tape speed of 130 Mb/s.
-* The block draws 153.3 mW on the workload run at SS (run XW3, an estimate from the SRAMs' typical
-  views), with 25.4 mW in each lane.
-* The static IR limit of 3% per rail is shared between the levels, 1.5% each. The top level drops
-  0.77% from its M9 pins and each lane 0.60% from its M7 pins (runs XW4 and LW5, on VSS). The
-  top level's drop at each lane's pins, with each lane's 25.35 mW drawn at it, is 0.8 to 0.9 mV
-  on VDD and 2.6 mV on VSS, so the sum at a lane's cells is at most 0.66% on VDD and 1.01%
-  (6.38 mV) on VSS (run X5). That leaves 1.99% (12.5 mV) of the 3% for the chip's grid, bumps
-  and package, with the block fed at the 49 M9 pin shapes of each rail. These figures rest on
-  the SRAMs' typical-only views and are estimates.
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 497.178 x 86.400 um (42,956.2 um2), set at the first synthesis of both levels at
+62% and 6:1, against release 1.0's 444.9 x 77.5 um. The 454 signal pins stand on three edges,
+7 M4 tracks apart on the west edge (M4) and on M5 on the north and south edges. The east edge
+has no pins. The abstract LEF carries every pin shape as placed, and the views check holds them
+to the top level's DEF. Distances are from the die's south-west corner, in um.
+
+.. list-table:: Pins of the derivative by interface
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins (distance)
+     - Neighbour
+   * - samples
+     - north
+     - ``smp_track``, ``smp_seq``, ``smp_first``, ``smp_ready`` and ``smp_valid`` (213.4 to
+       216.4), ``smp_data[63:0]`` (216.8 to 237.9)
+     - read-channel front end
+   * - core clock and reset
+     - north
+     - ``rst_n`` (200.3), ``clk`` (254.1)
+     - clock and reset controller
+   * - reference
+     - south
+     - ``ref_track`` (207.4 to 207.7 and 230.9 to 231.6), ``ref_data[63:0]`` (208.0 to 229.2),
+       ``ref_first``, ``ref_ready``, ``ref_seq`` and ``ref_valid`` (229.5 to 231.9)
+     - data-set buffer manager
+   * - verdicts
+     - south
+     - ``vrd_data`` bits 53 to 63 (194.9 to 198.3), ``vrd_valid`` (276.3), ``vrd_ready``
+       (276.6), ``vrd_data`` bits 0 to 52 (276.9 to 294.4)
+     - data-set buffer manager
+   * - AXI4-Lite, its clock and reset
+     - west
+     - ``aresetn`` (12.5), ``aclk`` (12.8), ``s_axi_*`` (13.2 to 51.5)
+     - AXI interconnect
+   * - test
+     - west
+     - ``test_mode`` (11.8), ``scan_en`` (12.2); ``scan_in[63:0]`` and ``scan_out[63:0]`` in
+       groups from 0.7 to 11.5 and from 53.5 to 85.4, each bit beside the chain registers that
+       it meets
+     - test controller
+
+Clocks
+~~~~~~
+
+``clk`` and ``aclk`` are those of release 1.0: 892.8 ps and 1,785.6 ps, with ``aclk`` a
+phase-aligned divide by two of ``clk`` made outside the block, and every path between them timed
+in one core period. Inside the block, each lane's registers are clocked by the lane's own tree
+behind its clock pin, whose late insertion at the lane's port registers is 199.9 to 219.9 ps at
+SS. The top level's tree therefore reaches each lane's clock pin earlier than its own registers
+by the lane's lead, the middle of that range (209.9 ps at SS), so that the registers at both ends
+of every path between the levels are clocked together (the derivation is in the specification,
+section "Four-lane derivative"). The chip sees none of this: it clocks the block at its two clock
+pins as it would release 1.1, balanced to the block's insertion delay in the table below.
+
+.. list-table:: Clock insertion delay of the derivative from the clock pin to its registers (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS, least to most
+     - TT, least to most
+     - FF, least to most
+   * - ``clk``
+     - 276 to 372
+     - 209 to 286
+     - 171 to 240
+   * - ``aclk``
+     - 356 to 375
+     - 276 to 291
+     - 232 to 245
+
+The ranges are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising) at
+the smallest input transition, written with the block's derates in force. They are longer than
+release 1.0's (187 to 284 ps for ``clk`` at SS) because the top level's register tree is delayed
+at its root until each lane's clock pin leads it by the lane's lead, and ``aclk``'s tree is
+delayed to match. The registers inside the lanes are not among them, since the lanes
+are timed by their own models, which hold the lanes' trees in their arcs. The port budgets count,
+as in release 1.0, from the mean clock arrival at the block's registers (the sign-off command's
+reference register for each corner).
+
+Port budgets
+~~~~~~~~~~~~
+
+The derivative keeps release 1.0's constraints and budgets at every port: samples 330 ps,
+reference 360 ps, verdicts 400 ps and AXI4-Lite 890 ps outside the block, with the same driver,
+load and uncertainty (see "Port budgets" above). The lanes' own port budgets inside the block are
+the project's and do not reach the chip: the project's budget check holds both levels to them at
+SS and FF (specification, section "Four-lane derivative"). On its port budgets the block signed
+off with +33.1 ps of setup at SS and +10.6 ps of hold at FF in the functional mode, and +2.59 ns
+of setup in shift (run MS4, at SS, TT and FF with the lane's three models).
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+The block draws 153.1 mW on the workload run at SS, 25.3 mW of it in each lane (run
+MS4). Its supply pins are the straps of its top grid: VDD and VSS on M9 upright, 1.6 um wide
+at a 10 um pitch (49 pin shapes each), and on M8 across, 1.6 um wide at a 6 um pitch (13 for VDD,
+14 for VSS). The chip may land its vias on either layer. The abstract blocks M1 to M9 over the
+whole die except for a gap of 0.04 um (the layers' least spacing) around each supply strap, so
+the chip routes no signal over the block.
+
+The static IR limit of 3% per rail is shared between the chip and the block's two levels, and
+the levels' drops add at each lane's cells: the top level drops at most 1.5% from its M9 pins to
+its cells and to each lane's M7 supply pins, and each lane at most 1.5% from its pins to its
+cells. In run MS4 the top level drops at most 0.86% (5.42 mV on VDD, 0.68% on VSS) and each lane at most 0.59% (3.72 mV on VSS, 0.51% on VDD), and the sum at a lane's
+cells, the top level's drop at that lane's pins with the lane's power drawn at them plus the
+lane's own, is at most 1.00% (6.32 mV on VSS, 0.66% on VDD). That leaves 2.00% (12.6 mV) of the 3% for the chip's grid, bumps and
+package, with the block fed at the 49 M9 pin shapes of each rail. The chip's bump pitch is not
+fixed yet, and no run with the bumps as sources has been made.
+
+Scan and test
+~~~~~~~~~~~~~
+
+The block keeps 64 scan chains and release 1.0's test controls, with the same modes at the
+ports (see "Scan and test" above). Chains 0 to 15 are the top level's own, and lane k has chains
+16 + 12k to 27 + 12k, each opened and closed by a register beside the lane's scan pins. Each
+chain lies in one clock domain. The longest chain holds 318 flip-flops, so a shift takes
+that many ``clk`` cycles at the 100 MHz shift clock. The scan shift check simulates all 64
+chains through the linked netlists of both levels.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core on ``clk`` and ``aresetn`` the AXI slave and registers on ``aclk``, as
+in release 1.0, each through its synchronizer with ``test_mode`` bypassing it. Each lane takes
+the core reset into a register beside its reset pin, so a lane enters and leaves reset one
+``clk`` cycle after the hub. Release 1.1's testbench, with its reset runs, passes on the
+derivative (the sign-off command's bench check in run MS4). Hold each reset low for at least four
+``aclk`` cycles, as for release 1.0.
+
+Hand-off views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make x4-views`` writes, from the top level's final database, the lane's views and both sign-off
+runs, every view of the derivative into ``build/x4/views/``, with a list of their SHA-256 sums
+(``SHA256SUMS``). ``make x4-check-views`` holds them to the top level's layout and netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``hurley_sova.gds``
+     - the top level's layout with the four lanes' layouts merged; the SRAMs stay abstract cells
+   * - LEF
+     - ``hurley_sova.lef``
+     - outline, the 454 signal pins as placed, VDD and VSS pins on M8 and M9, M1 to M9 blocked
+       elsewhere
+   * - Liberty
+     - ``hurley_sova_ss.lib``, ``hurley_sova_tt.lib``, ``hurley_sova_ff.lib``
+     - timing model of the whole block at SS, TT and FF, each written in a session with that
+       corner alone, with the lanes timed by their own models
+   * - netlists
+     - ``hurley_sova.v``, ``sova_lane.v``
+     - each level's routed netlist as its sign-off run read it; the top level instantiates
+       ``sova_lane`` four times
+   * - SPEF
+     - ``parasitics/hurley_sova_{ss,tt,ff}.spef``, ``parasitics/sova_lane_{ss,tt,ff}.spef``
+     - each level's extraction at each corner, as its sign-off run read it; a flat run reads the
+       lane's once for each instance
+   * - SDC
+     - ``constraints/hurley_sova_{func,shift}.sdc``, ``constraints/sova_lane_{func,shift}.sdc``
+     - both modes of both levels as the project writes them; the top level's are release 1.0's,
+       and they source the sign-off command's helper for the mean clock arrival
+   * - SDC at each corner
+     - ``constraints/hurley_sova_{func,shift}_{ss,tt,ff}.sdc``, and the same for ``sova_lane``
+     - each mode and corner as the sign-off run read it, with every port delay counted from that
+       corner's reference register, so that no helper script is needed
+   * - lane views
+     - ``lane/sova_lane.lef``, ``lane/sova_lane.gds``, ``lane/sova_lane_{ss,tt,ff}.lib``
+     - the lane's abstract, layout and models, which the top level's sign-off read
+
+The models are written with ``constraints/hurley_sova_x4/views.sdc``: the two clocks on the built
+tree, the functional mode and the block's on-chip variation as in its functional constraints,
+without port budgets, drivers, loads or uncertainty, and with the lane's own SS model in place of
+the budget model that the top level's layout stages read. The block's derates are in the file
+because the timer writes setup and hold arcs with the derates in force and delay arcs without
+them. The views check fails when a port is missing from the LEF or any model or has another
+direction there, when a LEF pin's layer or rectangle differs from the DEF's, when the LEF's
+outline is not the die, when a supply pin lacks a shape on M8 or M9 or lies under the blockage,
+when a model lacks the clock pins or the setup, hold and clock-to-output arcs of either clock,
+or when the clock-to-output arcs do not fall from SS through TT to FF. ``tests/x4_views_fails.sh``
+shows it failing on an abstract with ``vrd_valid`` one M4 track off, on one whose power pin lost
+its M9 shapes, and on a typical model without ``vrd_valid``. In run MS4 the check passed:
+454 ports in the LEF and the three models, 161 clock-to-output arcs faster at FF than at SS, 454 LEF pins with the DEF's shapes, and supply pins on M8 and M9.
+
+Estimates
+~~~~~~~~~
+
+The SRAMs of both levels (fakeram7_128x64 in the lanes and the hub, fakeram_256x64 for the
+coefficient table) have only a typical timing view, derated by 10% for the slow and fast
+corners. As in release 1.0, everything that passes through them is an estimate: the traceback
+step in each lane, the reads of the reference buffer and the coefficient table, the hold margins
+at the SRAM inputs, the SRAMs' share of the power and so the IR drop, and the parts of the
+block's models that carry these paths. When real SRAM views arrive, both levels must be signed
+off again, the lane first, before the chip relies on the block's models.

@@ -797,6 +797,116 @@ and the reasons.
      - -
      - 0 judged
      - -
+   * - XR12R
+     - 9c6fc2b, top level on L6's views, four threads, a build of its own
+     - routed, ECO
+     - 15,424 (synthesized)
+     - +21.2 / met (global route -19.6)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - -
+   * - MS3
+     - 9c6fc2b, clean checkout, make signoff
+     - layouts of all four configurations; stopped in release 1.0's sign-off for MS4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - T10
+     - d8f599d's change on 9c6fc2b, top level, second setup repair at global route, four threads
+     - routed, ECO
+     - 15,424 (synthesized)
+     - +38.7 / met (global route +44.0)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - -
+   * - T10W
+     - T10, the top level's configuration, no lane run beside it
+     - whole sign-off (levels and record fail for want of the lane's run)
+     - 15,424 (synthesized)
+     - +33.1 / met
+     - 0
+     - +10.6 (FF)
+     - -
+     - 0 judged
+     - 3,131
+   * - XR13
+     - d8f599d, top level in MS4, eight threads (DEF and netlist equal to T10's)
+     - routed, ECO
+     - 15,424 (synthesized)
+     - +38.7 / met (global route +44.0)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - -
+   * - MS4 lane
+     - d8f599d, clean checkout, make signoff, --record
+     - whole sign-off
+     - 24,396 (synthesized)
+     - +14.8 / -
+     - 0
+     - +9.7 (FF)
+     - -
+     - 0 judged
+     - 3,483
+   * - MS4 top
+     - d8f599d, clean checkout, make signoff, --record
+     - whole sign-off
+     - 15,424 (synthesized)
+     - +33.1 / met
+     - 0
+     - +10.6 (FF)
+     - -
+     - 0 judged
+     - 3,131
+   * - X9
+     - 13c5559, make x4-correlate on MS4's build
+     - own check
+     - -
+     - global route +44.0 / +172.7 against +33.1 / +170.4
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - MS4R lane
+     - MS4's build, the lane's configuration, --release
+     - whole sign-off, release bars
+     - 24,396 (synthesized)
+     - +14.8 / -
+     - 0
+     - +9.7 (FF)
+     - -
+     - 0 judged
+     - 3,483
+   * - MS4R top
+     - MS4's build, the top level's configuration, --release
+     - whole sign-off, release bars
+     - 15,424 (synthesized)
+     - +33.1 / met
+     - 0
+     - +10.6 (FF)
+     - -
+     - 0 judged
+     - 3,131
+   * - V1
+     - 13c5559, make x4-views x4-check-views on MS4's build
+     - hand-off views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925
@@ -830,7 +940,15 @@ group, L4 to L6, XR7 to XR12, the budget model's trial T9), ``x4_flat_timing.rst
 views with their derates, X6), ``x4_clock_lead.rst`` (the lanes' lead from the lane's views),
 ``x4_correlation.rst`` (each level's own layer values and capacitance model, F1 to F7, and the
 channel-edge trial T7 and T8) and ``x4_mutants.rst`` (the top level's surviving mutants, M1 and
-M2). MS2 is one ``make signoff`` from a clean checkout of 4fb3939 with all four configurations. XR9,
+M2). MS2 is one ``make signoff`` from a clean checkout of 4fb3939 with all four configurations.
+XR12R (XR12 built again on another machine), the second setup repair at the top level's global
+route (T10, T10W) and the layout XR13 that it gave in MS4 are in ``x4_correlation.rst``, section
+"The top level's WNS at global route". MS3, a ``make signoff`` from a clean checkout of 9c6fc2b,
+was stopped in release 1.0's sign-off once T10 had shown the change, and its layouts of releases
+1.0 and 1.1 and of the lane served to show that MS4 built them again byte for byte. MS4 is one
+``make signoff`` from a clean checkout of d8f599d, its own checks and X9 are in ``x4_checks.rst``,
+and MS4R, V1 and the release are in ``release_2_0.rst``. The picture ``x4_routed.png`` is XR13,
+drawn by ``flow/picture.tcl`` from MS4's final DEF at 1,400 pixels wide. XR9,
 the top level on L5 with the ECO stage's first lead tolerance of 4 ps, is in ``x4_clock_lead.rst``.
 XW5 failed ``levels`` and ``record`` because it started before LW6 had written its report, so it
 found no run of the lane and drew no lane power.

@@ -31,19 +31,19 @@ hurley_sova-eco,timed_endpoints,76682
 hurley_sova-eco,wire_length_um,541633
 hurley_sova_x4,bench_lane_throughput_pct,94.7
 hurley_sova_x4,bench_verdict_latency_cycles,302
-hurley_sova_x4,cell_area_um2,3080.1
+hurley_sova_x4,cell_area_um2,3130.68
 hurley_sova_x4,core_area_um2,40453.8
 hurley_sova_x4,die_area_um2,42956.2
 hurley_sova_x4,excepted_endpoints,12
 hurley_sova_x4,exceptions,5
-hurley_sova_x4,hold_slack_ns,0.009855
+hurley_sova_x4,hold_slack_ns,0.010626
 hurley_sova_x4,max_delays_ns,0.8928
 hurley_sova_x4,period_ns,0.8928
-hurley_sova_x4,power_mw,153.031
-hurley_sova_x4,setup_slack_ns,0.0155
+hurley_sova_x4,power_mw,153.097
+hurley_sova_x4,setup_slack_ns,0.033129
 hurley_sova_x4,synth_cells,15424
 hurley_sova_x4,timed_endpoints,24775
-hurley_sova_x4,wire_length_um,257362
+hurley_sova_x4,wire_length_um,257593
 sova_lane,bench_lane_throughput_pct,94.7
 sova_lane,bench_verdict_latency_cycles,302
 sova_lane,cell_area_um2,3483.29

@@ -295,3 +295,73 @@ level's WNS target, which no row listed (clk 35.1 ps apart); with that row added
      - pass, rows listed
      - capacitance 72.1% (lane) and 60.6% (top level); WNS 15.1 ps (lane), 8.5 ps (aclk) and
        35.1 ps (clk, listed) apart
+
+
+Run MS4 and X9
+--------------
+
+Run MS4 is ``make signoff`` from a clean checkout of d8f599d, whose top level (XR13) repairs setup
+a second time at its global route (record "Capacitance correlation of the four-lane derivative",
+section "The top level's WNS at global route"). Its own ``make x4-checks`` ran ten checks, the
+hand-off views' check now among them, on the netlists, parasitics and reports of its sign-off
+runs of the lane and the top level. Nine passed. The correlation check met both WNS targets and
+failed because the top level's WNS row was still listed:
+
+.. code-block:: text
+
+   FAIL: hurley_sova_x4.correlation_wns is met, so its row must leave signoff/pending
+   correlate: FAIL
+   x4 checks: 9 passed, 1 failed
+
+13c5559 takes the row off the list, and ``make x4-correlate`` on MS4's build at that commit (X9)
+passes with the capacitance rows of both levels listed.
+
+.. list-table:: Runs MS4 and X9
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - flat timing
+     - pass
+     - both modes at SS and FF meet and agree with both levels' sign-off, the worst by 1.3 ps
+       (the top level at FF, in both modes); port-register skew 14.3 ps (SS) and 9.4 ps (FF) of
+       44.6 ps
+   * - budgets
+     - pass
+     - every lane pin within its group's budget at SS and FF; at SS the scan inputs take 460.9 of
+       590 ps (lane 2), the scan outputs 508.1 of 660 (lane 2), the credits 319.4 of 490 (lane 3),
+       the feed data 308.1 of 430 (lane 0), and the decision outputs' hold side -26.4 of -50
+       (lane 2)
+   * - scan shift
+     - pass
+     - 64 chains of 272 to 318 flops, 700 shift cycles
+   * - reset
+     - pass
+     - no unknown control output after either reset
+   * - SLVT
+     - pass
+     - 0.0% of 126,956 cells, each lane counted four times
+   * - IR across the levels
+     - pass
+     - at most 1.00% of 3% (VSS: 2.6 mV at the lane's pins plus 3.72 mV inside), 2.00% left to
+       the chip; the top level 0.86% (VDD) and the lane 0.59% (VSS) of their 1.5%
+   * - floorplan and scan
+     - pass
+     - both levels, every item
+   * - equivalence
+     - pass
+     - both levels
+   * - correlation
+     - fail in MS4 (met row listed), pass in X9, rows listed
+     - capacitance 72.1% (lane) and 60.3% (top level); WNS 15.1 ps (lane), 2.3 ps (aclk) and
+       10.9 ps (clk) apart
+   * - hand-off views
+     - pass
+     - 454 ports in the abstract and the models at SS, TT and FF; the abstract's pins have the
+       DEF's shapes; supply pins on M8 and M9; 161 clock-to-output arcs faster at FF than at SS
+
+The scan inputs' and outputs' figures are lower than X8's (550.6 and 515.6 ps). XR13 differs from
+XR12 only from the second repair at the global route on, which resized 1,707 cells; which of
+them lie on the scan paths was not traced. The timing and IR
+figures rest on the SRAMs' typical-only views and are estimates.

@@ -649,3 +649,117 @@ and do not reproduce F5's counts on XW4. Only one draw of the route was made, so
 between routes was judged from the hub alone. The rows under the strips are left without filler
 cells, which sign-off's placement checks were not asked about. The lane was not touched. The
 timing figures rest on the SRAMs' typical-only views and are estimates.
+
+The top level's WNS at global route
+-----------------------------------
+
+After the closure, run X8 found clk's global-route WNS on XR12 at -19.6 ps against +15.5 ps
+signed off (MS2), 35.1 ps apart against the target of 25 ps, and the row
+``hurley_sova_x4.correlation_wns`` was listed. XR12 was built again at 9c6fc2b in a build of its
+own, at four threads (XR12R), and its stage reports equal XR12's. They show where the gap comes from:
+
+.. list-table:: XR12 (XR12R) by stage, clk at SS and hold at FF (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+   * - clock tree
+     - +27.2
+     - +10.1
+   * - first global route
+     - -5.9
+     - -19.3 (168 ends)
+   * - global route after repair (the correlation's figure)
+     - -19.6
+     - +10.5
+   * - detailed route
+     - -26.5
+     - +9.9
+   * - after the ECO stage
+     - +21.2
+     - +9.9
+   * - signed off (MS2)
+     - +15.5
+     - +9.9
+
+The global-route figure follows the detailed route (6.9 ps apart). What it cannot foresee is the
+ECO stage, which found 23 setup ends short of its 20 ps margin on the routed layout and resized
+24 cells on them. The global route's repair ran setup first, on the first route's -5.9 ps, then
+hold, which inserted 450 hold cells and resized 290 cells at both corners, then the delay cells
+at the input paths short of 30 ps. Nothing repaired setup after those cells. The worst path at
+global route, ``smp_valid`` to ``u_dispatcher.buffer_data[0][39]``, runs through the input delay
+cell ``input6751`` (HB3, 77.1 ps) and four cells that hold repair and the input loop put there:
+``hold10242`` (36.2 ps), ``hold9124`` (46.5 ps), ``hold10227`` (32.9 ps) and ``buf10555``
+(HB2, 40.7 ps).
+
+Fix
+~~~
+
+The global-route stage repairs setup once more after the hold and delay cells, for a block that
+sets ``route(setup_margin)``, with the ECO stage's margin of 20 ps and the delay cells kept
+(``-skip_buffer_removal``). Only the top level sets it. Releases 1.0 and 1.1 and the lane run the
+stage's commands as before (d8f599d). The trial T10 built the top level with the change in a
+worktree of 9c6fc2b, at four threads, on XR12R's lane, and T10W is the top level's sign-off run on it
+(no lane run beside it, so ``levels`` and ``record`` could not pass there). The second repair found
+60 ends short of the margin, resized 1,707 cells (1,139 up, 53 down, 515 to another threshold
+voltage) and added 4 hold cells, and left the rest of the stage as it was.
+
+.. list-table:: The top level before and after the second setup repair (ps)
+   :header-rows: 1
+
+   * - Figure
+     - XR12 (XR12R, MS2)
+     - T10 (T10W)
+     - XR13 (MS4)
+   * - global route, setup WNS clk / aclk
+     - -19.6 / +94.2
+     - +44.0 / +172.7
+     - +44.0 / +172.7
+   * - detailed route, setup WNS clk
+     - -26.5
+     - +38.7
+     - +38.7
+   * - ECO stage: setup ends found, cells added, cells resized
+     - 23, 4, 24
+     - 0, 6, 0
+     - 0, 6, 0
+   * - signed off, setup / hold
+     - +15.5 / +9.9
+     - +33.1 / +10.6
+     - +33.1 / +10.6
+   * - global-route WNS against signed-off, clk
+     - 35.1
+     - 10.9
+     - 10.9 (aclk 2.3)
+   * - the top level's cell area, signed off (um2)
+     - 3,080.1
+     - 3,130.7
+     - 3,130.7
+
+The cells that the ECO stage adds on T10 are the four lanes' clock buffers of the lead and two
+delay cells at input paths. The second repair moves the setup margin that the top level keeps
+from the ECO stage to the global route, where the correlation measures it, and the signed-off
+setup of the top level rises by 17.6 ps (T10W against MS2). Run MS4 (``make signoff`` from a clean
+checkout of d8f599d) built the same change at eight threads as XR13 and measured both targets
+with the own checks: clk +44.0 ps at global route against +33.1 ps signed off (10.9 ps apart)
+and aclk +172.7 against +170.4 ps (2.3 ps), so the top level's WNS target is met, as the lane's
+is (15.1 ps). The capacitance measure moves little with the new repair: 60.3% of the top level's
+4,310 nets over 20 um within 10% (60.6% of 4,316 on XR12), and the lane's 72.1% is unchanged,
+since the lane's layout is. The correlation check failed in MS4 only because the met WNS row was
+still listed. With the row taken off the list (13c5559) it passed on MS4's build (X9):
+
+.. code-block:: text
+
+   Setup WNS at SS by clock
+   clock  global route (ps)  signed off (ps)  difference (ps)
+   aclk               172.7            170.4             -2.3
+   clk                 44.0             33.1            -10.9
+   target: within 25 ps for every clock; met
+
+   open: hurley_sova_x4.correlation_capacitance (60.3% of nets over 20 um within 10%), listed in signoff/pending
+   correlate: PASS
+
+Not checked: the lane was not built with the second repair, since it sets no margin and its
+target is met. T10 was built at four threads and XR13 at eight; their DEFs and netlists are equal
+byte for byte. The timing figures rest on the SRAMs' typical-only views and are estimates.

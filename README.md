@@ -11,63 +11,84 @@ three detector lanes, a dispatcher, a reference buffer, a grader and an AXI4-Lit
 the block is one level, its own timing is the flat timing. Release 1.1 adds the verdict's
 first_error field as a functional ECO on release 1.0's routed layout (568 cells added, none
 moved). The four-lane derivative `hurley_sova_x4`, with release 1.1's function at the top tape
-speed, is built in two levels from the same repository and is signed off at both levels from a
-clean checkout (run MS2), with the capacitance correlation still open.
+speed, is built in two levels from the same repository, signed off at both levels from a clean
+checkout (run MS4) and released as 2.0 with hand-off views of the whole block; its capacitance
+correlation is still open.
 
 ![Placed layout: lane 0, lane 1, the hub with the reference banks and the coefficient table, lane 2](runs/placed.png)
 
 ## Targets and results
 
-### Four-lane derivative (closure)
+### Release 2.0: the four-lane derivative
 
-`hurley_sova_x4` has release 1.1's function with four lanes, so it verifies the 32 tracks at the
-top tape speed of 130 Mb/s with the planned 25 SRAMs. Four lanes come to about 113,000 cells,
-more than the sign-off command takes in one level, so the lane `sova_lane` is hardened once and
-placed four times by the top level (plan, section "Four-lane derivative"). Its sources are a copy
-of release 1.1's with `x4/1_lanes.patch` applied (`make x4-src`): `LANES = 4`, the lane's scan
-ports, a register at each end of every lane chain, the lane's reset register and the reset
-bypass built from library cells, each with its reason from a report in `runs/x4_first_full_pass.rst`.
-The derivative's RTL is frozen at a92d7f2, the sources of its first full pass. `make lane-final
-lane-views` builds the lane and its views, `make x4-final` the top level, and
+Release 2.0 is the four-lane derivative `hurley_sova_x4` at commit 13c5559. It has
+release 1.1's function with four lanes, so it verifies the 32 tracks at the top tape speed of
+130 Mb/s with the planned 25 SRAMs. Four lanes come to about 113,000 cells, more than the sign-off
+command takes in one level, so the lane `sova_lane` is hardened once and placed four times by the
+top level (plan, section "Four-lane derivative"). Its sources are a copy of release 1.1's with
+`x4/1_lanes.patch` applied (`make x4-src`): `LANES = 4`, the lane's scan ports, a register at each
+end of every lane chain, the lane's reset register and the reset bypass built from library cells,
+each with its reason from a report in `runs/x4_first_full_pass.rst`. The derivative's RTL is
+frozen at a92d7f2, the sources of its first full pass. `make lane-final lane-views` builds the
+lane and its views, `make x4-final` the top level, `make x4-views` the hand-off views of the
+whole block (`doc/integration.rst`, section "Four-lane derivative, release 2.0"), and
 `signoff/sova_lane.toml` and `signoff/hurley_sova_x4.toml` sign them off against the locked
-limits, which now hold the top level's outline goal and its cell ceiling of 31,000.
+limits, which hold the top level's outline goal and its cell ceiling of 31,000.
 
 ![Routed four-lane top level: west column, lanes 0 and 1, the hub, lanes 2 and 3 mirrored, the channel along the north edge](runs/x4_routed.png)
 
-The figures below come from run MS2: one `make signoff THREADS=8` from a clean checkout of
-4fb3939 with an empty build folder, beside the specification's lock, with `--record` on the lane's
-and the top level's runs. It signed off all four configurations: release 1.0 (SIGNOFF PASS, 29 checks), release 1.1 (30), the lane (27, and `record` rewritten) and the top level (29, `levels`, `goals` and the locked outline among them, `record` rewritten), and rebuilt both releases byte for byte. Its own checks across the levels (`make x4-checks`) are quoted from run X8 in the
-main build, whose layouts equal MS2's byte for byte and whose whole runs LW8 and XW8 gave MS2's
-figures. MS2's own checks gave the same figures: eight pass, and the correlation check failed on the top level's WNS target, whose row was listed only after 4fb3939, so that `make signoff` exited with 2. The commits after 4fb3939 change records, documents and the pending list only. The closure changed the derivative's layout flow, not its RTL: the lane's port
-budgets by pin group, derived from the top level's layouts, with the top level's layout timed
-against them (`runs/x4_budgets.rst`); the lane's views written with its on-chip variation
+The figures below come from run MS4: one `make signoff THREADS=8` from a clean checkout of
+d8f599d with an empty build folder and an empty HOME, beside the specification's lock, with
+`--record` on the lane's and the top level's runs (9,082 s). It signed off all four configurations: release 1.0 (SIGNOFF PASS, 29 checks, `lock`
+and `record` among them), release 1.1 (30), the lane (27, `record` written) and the top level
+(29, `record` written), and every own check on both releases passed. Of the own checks across
+the derivative's levels nine passed, the hand-off views' check among them; the correlation check
+failed only because the top level's WNS row, now met, was still listed in `signoff/pending`, so
+`make signoff` exited with 2. The row left the list in 13c5559, and the correlation check on
+MS4's build then passed (X9). Run MS5, a repeat of `make signoff` from a clean checkout of 13c5559, had not ended when this
+was written, and none of its figures is quoted. The release
+runs MS4R on MS4's build (`signoff run --release` on the lane's and then the top level's
+configuration) ended in SIGNOFF PASS with 28 and 30 checks, `lock` and `record` judged in
+both, and `make x4-views x4-check-views` on the same build at 13c5559 wrote the 34 hand-off files
+from those runs and passed the views check (V1). After d8f599d, ecfdc4b adds each level's constraints as
+sign-off read them at each corner to the hand-off folder and 13c5559 takes the met WNS row off
+the pending list; the other commits change records and documents only, and no layout input.
+Timing, power and IR rest on the SRAMs' typical-only views and are estimates.
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| Sign-off of each level | SIGNOFF PASS | lane PASS (27 checks, `record` written), top level PASS (29 checks, `record` written; `lock`, `levels` and `goals` among them) | MS4, d8f599d |
+| Release bars of each level | SIGNOFF PASS with `--release`, `lock` and `record` judged | lane SIGNOFF PASS (28 checks, `lock` and `record` among them), top level SIGNOFF PASS (30, `lock`, `record`, `levels` and `goals` among them) | MS4R, d8f599d |
+| Core and AXI clocks, every mode and corner | met | lane +14.8 ps, top level +33.1 ps (functional, SS; SS, TT and FF with the lane's three models); shift +3.89 ns and +2.59 ns | MS4, d8f599d |
+| Hold | met at every corner | lane +9.7 ps, top level +10.6 ps (FF) | MS4, d8f599d |
+| Lane throughput, verdict latency | at least 92.9%, at most 320 cycles | 94.70%, 302 cycles | MS4, d8f599d |
+| Cells: planned 80,000 (LANES from 2 to 4); top level at most 31,000 | nearest with LANES; ceiling | 112,927 at all levels by the sign-off command's count (24,396 synthesized in a lane, 15,424 in the top level, 15,395 of them logic) | MS4, d8f599d |
+| Die area, from the first synthesis at 62% and 6:1 | at most 42,957 um2 (locked goal) | 42,956.2 um2 (497.178 x 86.400 um) | MS4, d8f599d |
+| Static IR drop, each level's share | at most 1.5% each | lane 0.59%, top level 0.86% | MS4, d8f599d |
+| Static IR drop at a lane's cells, the top level's drop at the lane's pins plus the lane's own | at most 3% | 1.00% (VSS: 2.6 mV plus 3.72 mV), 0.66% on VDD; 2.00% of the 3% left to the chip | MS4 (own check), d8f599d |
+| Power at SS on the workload | reported | 153.1 mW, 25.3 mW in each lane | MS4, d8f599d |
+| Coverage, mutants (top level's configuration) | 90%; 85% and 70% | 99.76% and 99.00%; 93.3% (28 of 30) and 70% (14 of 20), the second testbench counted | MS4, d8f599d |
+| SLVT share of all cells | at most 32% | 0% of 126,956 cells, each lane counted four times | MS4 (own check), d8f599d |
+| Scan, reset, floorplan, equivalence (own checks) | pass | 64 chains of 272 to 318 flip-flops shift through the linked netlists; no unknown control output after reset; both floorplans; both levels equal to their RTL | MS4 (own checks), d8f599d |
+| Lane port budgets against the top level | every pin at SS and FF | every pin within its group's budget at SS and FF (at SS: scan inputs 460.9 of 590 ps, scan outputs 508.1 of 660, credits 319.4 of 490, decision outputs' hold side -26.4 of -50) | MS4 (own check), d8f599d |
+| Flat timing across the levels | agrees with the levels' sign-off within 5 ps; port-register skew at most 44.6 ps | both modes agree at SS and FF (worst 1.3 ps) and meet; port-register skew 14.3 ps (SS) and 9.4 ps (FF) | MS4 (own check), d8f599d |
+| Hand-off views of the whole block | pins as the top level's DEF, size the die, every model's ports the top level's | pass: 454 pins with the DEF's shapes, supply pins on M8 and M9, models at SS, TT and FF | MS4 (own check), d8f599d; V1, 13c5559 |
+| Global-route capacitance within 10% of extracted | 90% of nets over 20 um | lane 72.1% of 1,137 nets, top level 60.3% of 4,310, each on its own fitted layer values and model (open) | MS4 (own check), d8f599d |
+| Global-route WNS within 25 ps of signed-off WNS | 25 ps for each clock | lane `clk` 15.1 ps; top level `clk` 10.9 ps (+44.0 against +33.1 ps), `aclk` 2.3 ps | MS4 (own check), d8f599d; X9, 13c5559 |
+
+The closure changed the derivative's layout flow, not its RTL: the lane's port budgets by pin
+group, derived from the top level's layouts, with the top level's layout timed against them
+(`runs/x4_budgets.rst`); the lane's views written with its on-chip variation
 (`runs/x4_flat_timing.rst`); the lanes' clock lead derived from the lane's views and set per lane
 on the routed layout (`runs/x4_clock_lead.rst`); each level's own layer values and capacitance
-model (`runs/x4_correlation.rst`); and a second testbench of the top level for the one mutant
-that lacked a test (`runs/x4_mutants.rst`). Timing, power and IR rest on the SRAMs' typical-only
-views and are estimates.
+model, and a second setup repair at the top level's global route after its hold cells
+(`runs/x4_correlation.rst`); and a second testbench of the top level for the one mutant that
+lacked a test (`runs/x4_mutants.rst`). The release record is `runs/release_2_0.rst`.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Sign-off of each level | SIGNOFF PASS | lane PASS (27 checks and `record` written), top level PASS (29 checks and `record` written; `levels` and `goals` among them) | MS2 |
-| Core and AXI clocks, every mode and corner | met | lane +14.8 ps, top level +15.5 ps (functional, SS; SS, TT and FF with the lane's three models) | MS2 |
-| Hold | met at every corner | lane +9.7 ps, top level +9.9 ps (FF) | MS2 |
-| Lane throughput, verdict latency | at least 92.9%, at most 320 cycles | 94.70%, 302 cycles | MS2 |
-| Cells: planned 80,000 (LANES from 2 to 4); top level at most 31,000 | nearest with LANES; ceiling | 112,927 at all levels by the sign-off command's count (24,396 synthesized in a lane, 15,424 in the top level) | MS2 |
-| Die area, from the first synthesis at 62% and 6:1 | at most 42,957 um2 (locked goal) | 42,956.2 um2 (497.178 x 86.400 um) | MS2 |
-| Static IR drop, each level's share | at most 1.5% each | lane 0.59%, top level 0.85% | MS2 |
-| Static IR drop at a lane's cells, the top level's drop at the lane's pins plus the lane's own | at most 3% | 1.00% (VSS: 2.6 mV plus 3.72 mV), 0.66% on VDD | MS2 |
-| Power at SS on the workload | reported | 153.0 mW, 25.3 mW in each lane | MS2 |
-| Coverage, mutants (top level's configuration) | 90%; 85% and 70% | 99.76% and 99.00%; 93.3% (28 of 30) and 70% (14 of 20), the second testbench counted | MS2 |
-| SLVT share of all cells | at most 32% | 0% of 126,950 cells, each lane counted four times | X8 on MS2's layouts |
-| Scan, reset, floorplan, equivalence (own checks) | pass | 64 chains shift through the linked netlists; no unknown control output after reset; both floorplans; both levels equal to their RTL | X8 on MS2's layouts |
-| Lane port budgets against the top level | every pin at SS and FF | every pin within its group's budget at SS and FF (scan inputs 550.6 of 590 ps, scan outputs 515.6 of 660, credits 315.5 of 490, decision outputs' hold side -26.0 of -50) | X8 on MS2's layouts |
-| Flat timing across the levels | agrees with the levels' sign-off within 5 ps; port-register skew at most 44.6 ps | both modes agree at SS and FF (worst 4.1 ps, the scan enable into lane 3 in shift at SS) and meet; port-register skew 12.7 ps (SS) and 10.3 ps (FF) | X8 on MS2's layouts |
-| Global-route capacitance within 10% of extracted | 90% of nets over 20 um | lane 72.1%, top level 60.6%, each on its own fitted layer values and model (67.2% and 58.4% on release 1.0's) (open) | X8 on MS2's layouts |
-| Global-route WNS within 25 ps of signed-off WNS | 25 ps for each clock | lane 15.1 ps; top level aclk 8.5 ps, clk 35.1 ps (open: the ECO stage repairs the sample-input paths after the global route) | X8 on MS2's layouts |
-
-The channel carries 322 nets over lane 1 on 531 usable tracks, with no gcell edge short of
-tracks (run C9, `runs/x4_channel.rst`). Releases 1.0 and 1.1 rebuild byte for byte: MS2's final DEFs of release 1.0, release 1.1, the lane and the top level equal the main build's, and release 1.0's equals MS1's.
+Open for release 2.0: the global-route capacitance correlation at both levels (lane 72.1%, top
+level 60.3%, target 90%; both listed in `signoff/pending`). Both WNS targets are met. The
+requirements' hand-over condition, both correlation targets met in one signed-off run, is
+therefore unmet for release 2.0, as for releases 1.0 and 1.1.
 
 ### Release 1.1
 
@@ -158,24 +179,28 @@ own checks pass on the ECO's netlist: floorplan, scan shift through all 64 chain
 the hand-off views with release 1.0's abstract pins, and equivalence in two proofs (netlist
 against the patched RTL's synthesis, and that synthesis against the patched RTL).
 
-Closed for the four-lane derivative: its sources (`x4/`, RTL frozen at a92d7f2), the two levels'
-layout flows to GDS, the lane's views at SS, TT and FF written with its on-chip variation, the
-lane's port budgets by pin group with the top level's layout held to them, the lanes' clock lead
-derived from the lane's views, each level's own layer values and capacitance model, both sign-off
-configurations with the locked outline and cell ceiling, and run MS2 (SIGNOFF PASS for all four
-configurations from a clean checkout). The own checks across the levels, each shown failing on a
-damaged input (`tests/x4_*_fails.sh`), pass in run X8 on MS2's layouts: flat timing in both modes
-at SS and FF, the lane's budgets, scan shift through all 64 chains, reset, SLVT share, the IR drop
-across the levels, both floorplans and the equivalence of both levels; the correlation check
-passes with its rows listed. The top level's nine surviving mutants are traced, and a second
-testbench catches the one that lacked a test. Review rows D1 to D5 pass.
+Closed for the four-lane derivative (release 2.0): its sources (`x4/`, RTL frozen at a92d7f2),
+the two levels' layout flows to GDS, the lane's views at SS, TT and FF written with its on-chip
+variation, the lane's port budgets by pin group with the top level's layout held to them, the
+lanes' clock lead derived from the lane's views, each level's own layer values and capacitance
+model, the second setup repair at the top level's global route, both sign-off configurations
+with the locked outline and cell ceiling, the hand-off views of the whole block (`make x4-views`:
+GDS with the lanes merged, abstract with supply pins on M8 and M9, Liberty at SS, TT and FF,
+both levels' netlists, parasitics and constraints) and the derivative's integration notes, and
+run MS4 (SIGNOFF PASS for all four configurations from a clean checkout) with its release runs
+MS4R. The own checks across the levels, each shown failing on a damaged input
+(`tests/x4_*_fails.sh`), pass on MS4's layouts: flat timing in both modes at SS and FF, the
+lane's budgets, scan shift through all 64 chains, reset, SLVT share, the IR drop across the
+levels, both floorplans, the equivalence of both levels, the hand-off views and, with the WNS row
+off the list (X9), the correlation check, which passes with the capacitance rows listed. The top
+level's nine surviving mutants are traced, and a second testbench catches the one that lacked a
+test. Review rows D1 to D5 pass.
 
 Open, listed in `signoff/pending` with its figure:
 
 | Row | Figure | Cause |
 |---|---|---|
-| `sova_lane.correlation_capacitance`, `hurley_sova_x4.correlation_capacitance` | 72.1% of the lane's 1,137 and 60.6% of the top level's 4,316 nets over 20 um within 10% (X8 on MS2's layouts) | Each level now has its own fitted layer values and model (67.2% and 58.4% before). The misses are release 1.0's: the neighbours that the detailed route sets, worst in the lane's bank group and along the top level's channel edges. A blockage over the channel's edges gained about two points for 26 router violations and was not kept (`runs/x4_correlation.rst`). |
-| `hurley_sova_x4.correlation_wns` | clk's global-route WNS -19.6 ps against +15.5 ps signed off, 35.1 ps apart against 25 ps (X8) | The ECO stage, which keeps 20 ps of setup since the derived clock lead lengthened the register tree, repairs the sample-input paths after the global route. |
+| `sova_lane.correlation_capacitance`, `hurley_sova_x4.correlation_capacitance` | 72.1% of the lane's 1,137 and 60.3% of the top level's 4,310 nets over 20 um within 10% (MS4) | Each level has its own fitted layer values and model (67.2% and 58.4% on release 1.0's). The misses are release 1.0's: the neighbours that the detailed route sets, worst in the lane's bank group and along the top level's channel edges. A blockage over the channel's edges gained about two points for 26 router violations and was not kept (`runs/x4_correlation.rst`). Both WNS targets are met (lane 15.1 ps, top level 10.9 ps apart). The hand-over condition, both correlation targets met in one signed-off run, is therefore unmet for release 2.0, as for release 1.0. |
 | `correlation_capacitance` | 65.7% of the 6,919 nets over 20 um within 10% of the sign-off command's extraction, against 90% (W5 and W6; 64.8% of the signal nets) | The estimate is rescaled net by net by a model of the router's demand around each route and the wiring at the pins. Four attempts of different kinds are in `runs/correlation.rst`. The fourth kept the next track free beside every long net (trial D3): a net's capacitance then followed its routed wire (92.0% within 10% of a fit to the routed lengths), but the global route foresees each net's routed lengths and layers no better than before (41.1%), so the refitted model reached only 67.7%, and the rule cost 21 ps of setup and was taken out. What is left is the detailed route's departure from each net's global route. |
 
 The sign-off command's release run on the same build (`signoff run --release`, W5R) ended in
@@ -194,7 +219,11 @@ route and the new one +9.9 to +36.9 ps, so the fall is a draw of synthesis and p
 cost of the names. A setup repair aimed 30 ps past the clock gained on three seeds but lost 40 ps
 on the fourth, and was not adopted.
 
-Also open, and not a pending row: the IR figure feeds each rail at its 44 M9 pin shapes, which is
+Also open, and not a pending row: the abstract LEF of releases 1.0 and 1.1 blocks M9 over the
+whole die, its 44 M9 pin shapes of each rail included (the views check with its supply-layer
+test, run by hand on MS4's release build, finds all 88 under the blockage). Both releases keep
+building byte for byte, so the abstract stays as it is and the integration notes say so; the
+derivative's abstract leaves a gap around each supply strap. The IR figure feeds each rail at its 44 M9 pin shapes, which is
 the block's own share of the drop. The chip's bump pitch is not fixed yet, so no run with the bumps
 as sources has been made. The seven mutants that survived in W3 are traced in
 `runs/signoff_third_whole.rst`, with the testbench's known gaps; W5 leaves the same counts.
@@ -217,19 +246,22 @@ layout, and the scan shift and equivalence checks on the ECO's netlist. For the 
 derivative it runs its testbench and the sign-off command's source checks at both levels
 (mutants and coverage on the top level's configuration), and the lane's and the top level's
 flows at full size through detailed routing, with the early sign-off run on each placement, the
-routed checks at both levels, the floorplan and scan check of both levels and the equivalence of
-both levels' last netlists. The steps run in five groups side by side: release 1.0's layout,
+routed checks at both levels, the floorplan and scan check of both levels, the equivalence of
+both levels' last netlists and the views check on the top level's own views. The steps run in five groups side by side: release 1.0's layout,
 then its routed checks beside its other checks and release 1.1's ECO; the derivative's layout;
 and the bench and source runs of all three configurations. It ends with a line
-`N passed, N failed of N steps`. On a clean clone of 4fb3939 with an empty HOME it gave 40
-passed, 0 failed in 2,083 s (about 35 minutes, while run MS2 shared the machine; 1,361 s alone on
-8c690e9), with the derivative's second testbench (`make x4-target-bench`) among the steps. `make signoff` builds both releases to GDS and runs the whole sign-off on
+`N passed, N failed of N steps`. On a clean clone of ecfdc4b with an empty HOME it gave 41
+passed, 0 failed in 1,370 s (about 23 minutes, while run MS4 shared the machine), with the
+derivative's second testbench (`make x4-target-bench`) and the top level's views check on its own
+views (`make x4-views-ci`) among the steps. `make signoff` builds both releases to GDS and runs the whole sign-off on
 all four configurations (both releases, the lane and the four-lane top level), one after the
 other, with the own checks on every final netlist and across the derivative's levels
 (`make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` also writes both configurations'
 rows of `runs/signoff.csv`). `make views` writes the hand-off views (GDS, abstract LEF, Liberty at
 SS and FF, netlist, SPEF and SDC) of release 1.0 into `build/views/` and of release 1.1 into
-`build/eco/views/`. Single steps: `make bench`, `make sim`, `make synth`, `make place`,
+`build/eco/views/`; `make x4-views` writes the derivative's (GDS, abstract LEF, Liberty at SS, TT
+and FF, both levels' netlists, SPEF at each corner and SDC of both modes) into `build/x4/views/`
+from both levels' sign-off runs, and `make x4-check-views` checks them. Single steps: `make bench`, `make sim`, `make synth`, `make place`,
 `make route`, `make eco`, `make final`, `make check-floorplan`, `make early`, `make correlate`,
 and for release 1.1 `make eco-src`, `make eco-bench`, `make eco-synth`, `make eco-final`,
 `make eco-timing` and `make eco-checks`. Results go under `build/`.
