@@ -161,8 +161,13 @@ track off, on one whose power pin lost its M9 shapes and on a typical model with
 Repeat, MS5
 -----------
 
-MS5 repeats ``make signoff`` from a clean checkout of 13c5559, the release commit. It had not
-ended when this record was written, and none of its figures is quoted here.
+MS5 repeats ``make signoff`` from a clean checkout of 13c5559, the release commit, in the same
+way as MS4. Its layouts were built again, and release 1.0's sign-off run had passed 18 checks, the last
+of them power at 1,974 s, when the kernel killed it for want of memory. A CI run of 0767f7d had
+been started beside it and held about 15 GB in the timing sessions of its routed checks; that CI run was stopped
+at once, unfinished, and is not counted. ``make signoff`` went on with the other runs, so MS5
+cannot pass as a whole. Its final DEFs of release 1.0, release 1.1, the lane and the top level
+equal MS4's byte for byte. The rest of MS5 was still running when this record was written.
 
 What failed or went unchecked
 -----------------------------

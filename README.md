@@ -45,8 +45,9 @@ and `record` among them), release 1.1 (30), the lane (27, `record` written) and 
 the derivative's levels nine passed, the hand-off views' check among them; the correlation check
 failed only because the top level's WNS row, now met, was still listed in `signoff/pending`, so
 `make signoff` exited with 2. The row left the list in 13c5559, and the correlation check on
-MS4's build then passed (X9). Run MS5, a repeat of `make signoff` from a clean checkout of 13c5559, had not ended when this
-was written, and none of its figures is quoted. The release
+MS4's build then passed (X9). Run MS5, a repeat of `make signoff` from a clean checkout of 13c5559, lost release 1.0's
+sign-off run, which the kernel killed when memory ran out while a CI run shared the machine
+(that CI run was then stopped); what MS5 gave after that is in `runs/release_2_0.rst`. The release
 runs MS4R on MS4's build (`signoff run --release` on the lane's and then the top level's
 configuration) ended in SIGNOFF PASS with 28 and 30 checks, `lock` and `record` judged in
 both, and `make x4-views x4-check-views` on the same build at 13c5559 wrote the 34 hand-off files
