@@ -167,7 +167,12 @@ of them power at 1,974 s, when the kernel killed it for want of memory. A CI run
 been started beside it and held about 15 GB in the timing sessions of its routed checks; that CI run was stopped
 at once, unfinished, and is not counted. ``make signoff`` went on with the other runs, so MS5
 cannot pass as a whole. Its final DEFs of release 1.0, release 1.1, the lane and the top level
-equal MS4's byte for byte. The rest of MS5 was still running when this record was written.
+equal MS4's byte for byte. After the killed run, the own checks of release 1.0 passed except
+its correlation check, which could not run without the sign-off report and failed; release
+1.1's sign-off passed (SIGNOFF PASS, 30 checks) with all its own checks, and the lane's passed
+(SIGNOFF PASS, 27 checks, its ``--record`` rows equal to MS4's). The top level's run and the
+checks across the levels were still running when this record was written, and their results are
+not quoted.
 
 What failed or went unchecked
 -----------------------------
