@@ -907,6 +907,16 @@ and the reasons.
      - -
      - -
      - -
+   * - MS5
+     - 13c5559, clean checkout, make signoff, --record
+     - layouts equal to MS4's; release 1.0's sign-off killed out of memory; release 1.1 PASS, lane PASS; the rest not ended at this record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925
