@@ -909,7 +909,7 @@ and the reasons.
      - -
    * - MS5
      - 13c5559, clean checkout, make signoff, --record
-     - layouts equal to MS4's; release 1.0's sign-off killed out of memory; release 1.1 PASS, lane PASS; the rest not ended at this record
+     - layouts equal to MS4's; release 1.0's sign-off killed out of memory; release 1.1, lane and top level PASS with MS4's figures; the checks across the levels not ended at this record
      - -
      - -
      - -

@@ -170,9 +170,9 @@ cannot pass as a whole. Its final DEFs of release 1.0, release 1.1, the lane and
 equal MS4's byte for byte. After the killed run, the own checks of release 1.0 passed except
 its correlation check, which could not run without the sign-off report and failed; release
 1.1's sign-off passed (SIGNOFF PASS, 30 checks) with all its own checks, and the lane's passed
-(SIGNOFF PASS, 27 checks, its ``--record`` rows equal to MS4's). The top level's run and the
-checks across the levels were still running when this record was written, and their results are
-not quoted.
+(SIGNOFF PASS, 27 checks) and so did the top level's (SIGNOFF PASS, 29 checks); the rows that
+their ``--record`` wrote equal MS4's in ``runs/signoff.csv``. The checks across the levels were
+still running when this record was written, and their results are not quoted.
 
 What failed or went unchecked
 -----------------------------
