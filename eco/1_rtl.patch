@@ -82,7 +82,7 @@
      for (int lane = 0; lane < LANES; lane++) begin
 --- a/rtl/grading_unit.sv
 +++ b/rtl/grading_unit.sv
-@@ -44,6 +44,7 @@
+@@ -45,6 +45,7 @@
    logic [63:0]         fetch_data;
    logic [LANES-1:0]    verdict_valid;
    logic [43*LANES-1:0] verdict_data;
@@ -90,7 +90,7 @@
    logic [LANES-1:0]    verdict_taken;
  
    ref_buffer #(
-@@ -103,6 +104,7 @@
+@@ -104,6 +105,7 @@
      .fetch_data      (fetch_data),
      .verdict_valid   (verdict_valid),
      .verdict_data    (verdict_data),
@@ -98,7 +98,7 @@
      .verdict_taken   (verdict_taken)
    );
  
-@@ -113,6 +115,7 @@
+@@ -114,6 +116,7 @@
      .rst_n         (rst_n),
      .verdict_valid (verdict_valid),
      .verdict_data  (verdict_data),

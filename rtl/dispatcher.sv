@@ -38,8 +38,8 @@ module dispatcher #(
   output logic               reserve,
   output logic [LANES-1:0]   open_lane,
   output logic               drop_valid,
-  output logic [4:0]         drop_track,
-  output logic [1:0]         drop_seq,
+  output logic [4:0]         opening_track,
+  output logic [1:0]         opening_seq,
 
   input  logic [LANES-1:0]   lane_busy,
   output logic [LANES-1:0]   lane_status
@@ -347,10 +347,11 @@ module dispatcher #(
     end
   end
 
+  // tag of the last opening beat, opened or dropped
   always_ff @(posedge clk) begin
-    if (drop_disabled) begin
-      drop_track <= hold_track;
-      drop_seq   <= hold_seq;
+    if (drop_disabled | open_segment) begin
+      opening_track <= hold_track;
+      opening_seq   <= hold_seq;
     end
   end
 

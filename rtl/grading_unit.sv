@@ -23,11 +23,12 @@ module grading_unit #(
   input  logic [2*LANES-1:0]   seg_seq,
   input  logic [LANES-1:0]     seg_done,
   input  logic                 drop_valid,
-  input  logic [4:0]           drop_track,
-  input  logic [1:0]           drop_seq,
+  input  logic [4:0]           opening_track,
+  input  logic [1:0]           opening_seq,
   input  logic                 reserve,
   input  logic [LANES-1:0]     open_lane,
-  output logic                 can_reserve
+  output logic                 can_reserve,
+  output logic [LANES-1:0]     lane_pending
 );
 
   logic [LANES-1:0]    lookup_request;
@@ -58,8 +59,8 @@ module grading_unit #(
     .ref_seq         (ref_seq),
     .ref_first       (ref_first),
     .drop_valid      (drop_valid),
-    .drop_track      (drop_track),
-    .drop_seq        (drop_seq),
+    .opening_track   (opening_track),
+    .opening_seq     (opening_seq),
     .open_lane       (open_lane),
     .lookup_request  (lookup_request),
     .release_request (release_request),
@@ -120,5 +121,34 @@ module grading_unit #(
     .vrd_ready     (vrd_ready),
     .vrd_data      (vrd_data)
   );
+
+  // segments per lane whose verdict has not left the port
+  localparam int PENDING_BITS = $clog2(2 * LANES + 1);
+
+  logic [PENDING_BITS-1:0] pending [LANES];
+  logic                    verdict_left;
+  logic [1:0]              verdict_lane;
+
+  assign verdict_left = vrd_valid & vrd_ready;
+  assign verdict_lane = vrd_data[8:7];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        pending[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        pending[lane] <= pending[lane] + PENDING_BITS'(open_lane[lane])
+                       - PENDING_BITS'(verdict_left & (verdict_lane == 2'(lane)));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_pending[lane] = pending[lane] != '0;
+    end
+  end
 
 endmodule

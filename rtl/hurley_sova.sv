@@ -162,44 +162,45 @@ module hurley_sova #(
   logic             reserve;
   logic [LANES-1:0] open_lane;
   logic             drop_valid;
-  logic [4:0]       drop_track;
-  logic [1:0]       drop_seq;
+  logic [4:0]       opening_track;
+  logic [1:0]       opening_seq;
   logic [LANES-1:0] lane_busy;
+  logic [LANES-1:0] lane_pending;
 
   dispatcher #(
     .LANES (LANES)
   ) u_dispatcher (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .axi_rst_n    (axi_rst_n),
-    .smp_valid    (smp_valid),
-    .smp_ready    (smp_ready),
-    .smp_data     (smp_data),
-    .smp_track    (smp_track),
-    .smp_seq      (smp_seq),
-    .smp_first    (smp_first),
-    .enable       (enable),
-    .target_g0    (target_g0),
-    .target_g1    (target_g1),
-    .threshold    (threshold),
-    .table_ready  (table_ready),
-    .load_start   (load_start),
-    .load_track   (load_track),
-    .load_valid   (load_valid),
-    .load_index   (load_index),
-    .load_data    (load_data),
-    .feed_valid   (feed_valid),
-    .west_word    (west_word),
-    .east_word    (east_word),
-    .feed_credit  (credit_return),
-    .can_reserve  (can_reserve),
-    .reserve      (reserve),
-    .open_lane    (open_lane),
-    .drop_valid   (drop_valid),
-    .drop_track   (drop_track),
-    .drop_seq     (drop_seq),
-    .lane_busy    (lane_busy),
-    .lane_status  (lane_status)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .smp_valid     (smp_valid),
+    .smp_ready     (smp_ready),
+    .smp_data      (smp_data),
+    .smp_track     (smp_track),
+    .smp_seq       (smp_seq),
+    .smp_first     (smp_first),
+    .enable        (enable),
+    .target_g0     (target_g0),
+    .target_g1     (target_g1),
+    .threshold     (threshold),
+    .table_ready   (table_ready),
+    .load_start    (load_start),
+    .load_track    (load_track),
+    .load_valid    (load_valid),
+    .load_index    (load_index),
+    .load_data     (load_data),
+    .feed_valid    (feed_valid),
+    .west_word     (west_word),
+    .east_word     (east_word),
+    .feed_credit   (credit_return),
+    .can_reserve   (can_reserve),
+    .reserve       (reserve),
+    .open_lane     (open_lane),
+    .drop_valid    (drop_valid),
+    .opening_track (opening_track),
+    .opening_seq   (opening_seq),
+    .lane_busy     (lane_busy | lane_pending),
+    .lane_status   (lane_status)
   );
 
   // feed bus stages
@@ -369,32 +370,33 @@ module hurley_sova #(
   grading_unit #(
     .LANES (LANES)
   ) u_grading (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .ref_valid   (ref_valid),
-    .ref_ready   (ref_ready),
-    .ref_data    (ref_data),
-    .ref_track   (ref_track),
-    .ref_seq     (ref_seq),
-    .ref_first   (ref_first),
-    .vrd_valid   (vrd_valid),
-    .vrd_ready   (vrd_ready),
-    .vrd_data    (vrd_data),
-    .dec_valid   (dec_valid),
-    .dec_bit     (dec_bit),
-    .dec_low     (dec_low),
-    .dec_pos_d   (dec_pos_d),
-    .dec_pos_t   (dec_pos_t),
-    .seg_start   (seg_start),
-    .seg_track   (seg_track),
-    .seg_seq     (seg_seq),
-    .seg_done    (seg_done),
-    .drop_valid  (drop_valid),
-    .drop_track  (drop_track),
-    .drop_seq    (drop_seq),
-    .reserve     (reserve),
-    .open_lane   (open_lane),
-    .can_reserve (can_reserve)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .ref_valid     (ref_valid),
+    .ref_ready     (ref_ready),
+    .ref_data      (ref_data),
+    .ref_track     (ref_track),
+    .ref_seq       (ref_seq),
+    .ref_first     (ref_first),
+    .vrd_valid     (vrd_valid),
+    .vrd_ready     (vrd_ready),
+    .vrd_data      (vrd_data),
+    .dec_valid     (dec_valid),
+    .dec_bit       (dec_bit),
+    .dec_low       (dec_low),
+    .dec_pos_d     (dec_pos_d),
+    .dec_pos_t     (dec_pos_t),
+    .seg_start     (seg_start),
+    .seg_track     (seg_track),
+    .seg_seq       (seg_seq),
+    .seg_done      (seg_done),
+    .drop_valid    (drop_valid),
+    .opening_track (opening_track),
+    .opening_seq   (opening_seq),
+    .reserve       (reserve),
+    .open_lane     (open_lane),
+    .can_reserve   (can_reserve),
+    .lane_pending  (lane_pending)
   );
 
   // scan is inserted in the layout

@@ -1,9 +1,11 @@
 // Reference buffer: holds the written bits of up to two segments per track in eight banks, with
 // one slot per track and seq parity. A beat from the port sits in a one-beat holding register
-// while the slot rules decide to write, drop or wait. The grader's lookups, releases and the
-// dispatcher's drops are serialized through one control register, which takes the track state
-// ahead of the port for that cycle. The grader's word fetches always win a bank over a port
-// write, so a fetch returns a fixed three cycles later.
+// while the slot rules decide to write, drop or wait. The grader's lookups and releases and the
+// dispatcher's dropped openings are serialized through one control register, which takes the track
+// state ahead of the port for that cycle. Each track keeps a discard mark per seq for references
+// that missed their lookup, and a lookup or drop releases an unread older reference whose segment
+// is not waiting for its lookup. The grader's word fetches always win a bank over a port write, so
+// a fetch returns a fixed three cycles later.
 module ref_buffer #(
   parameter int LANES = 4
 ) (
@@ -16,8 +18,8 @@ module ref_buffer #(
   input  logic [1:0]         ref_seq,
   input  logic               ref_first,
   input  logic               drop_valid,
-  input  logic [4:0]         drop_track,
-  input  logic [1:0]         drop_seq,
+  input  logic [4:0]         opening_track,
+  input  logic [1:0]         opening_seq,
   input  logic [LANES-1:0]   open_lane,
   input  logic [LANES-1:0]   lookup_request,
   input  logic [LANES-1:0]   release_request,
@@ -48,8 +50,7 @@ module ref_buffer #(
   logic [1:0] slot_state [32][2];
   logic       slot_high  [32][2];
   logic [3:0] beat_count [32];
-  logic       discard_valid [32];
-  logic [1:0] discard_seq   [32];
+  logic [3:0] discard    [32];
 
   // holding register
   logic        hold_valid;
@@ -67,6 +68,8 @@ module ref_buffer #(
   logic [LANE_BITS-1:0] control_lane;
   logic [4:0]           control_track;
   logic [1:0]           control_seq;
+  logic                 control_previous_waits;
+  logic                 control_before_waits;
 
   // bank interface
   logic        bank_enable  [8];
@@ -80,34 +83,44 @@ module ref_buffer #(
 
   assign accept = ref_valid & ref_ready;
 
-  // lookup order
-  // Lookups are taken in the order in which their segments opened. Two segments of a track that
-  // are two apart share a slot and a tag, so a lookup that overtook the older one could not tell
-  // its reference from the younger one's.
+  // segments opened and not yet looked up
   logic [LANES-1:0] awaiting;
-  logic [LANES-1:0] opened_before [LANES];
-  logic [LANES-1:0] lookup_ready;
+  logic [4:0]       awaiting_track [LANES];
+  logic [1:0]       awaiting_seq   [LANES];
   logic [LANES-1:0] lookup_grant;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lookup_ready[lane] = lookup_request[lane] & ~|opened_before[lane];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awaiting <= '0;
+    end else begin
+      awaiting <= (awaiting & ~lookup_grant) | open_lane;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (open_lane[lane]) begin
+        awaiting_track[lane] <= opening_track;
+        awaiting_seq[lane] <= opening_seq;
+      end
+    end
+  end
+
+  // segments in grading, and which lanes' segments opened before each lane's
+  logic [LANES-1:0] graded;
+  logic [LANES-1:0] opened_before [LANES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       for (int lane = 0; lane < LANES; lane++) begin
         opened_before[lane] <= '0;
       end
     end else begin
-      awaiting <= (awaiting & ~lookup_grant) | open_lane;
       for (int lane = 0; lane < LANES; lane++) begin
         if (open_lane[lane]) begin
-          opened_before[lane] <= awaiting & ~lookup_grant & ~(LANES'(1) << lane);
+          opened_before[lane] <= ~(LANES'(1) << lane);
         end else begin
-          opened_before[lane] <= opened_before[lane] & ~lookup_grant;
+          opened_before[lane] <= opened_before[lane] & ~open_lane;
         end
       end
     end
@@ -119,6 +132,10 @@ module ref_buffer #(
   logic [LANE_BITS-1:0] pick_lane;
   logic [4:0]           pick_track;
   logic [1:0]           pick_seq;
+  logic [1:0]           pick_previous;
+  logic [1:0]           pick_before;
+  logic                 pick_previous_waits;
+  logic                 pick_before_waits;
 
   always_comb begin
     pick_valid = 1'b0;
@@ -131,7 +148,7 @@ module ref_buffer #(
       pick_valid = 1'b1;
     end else begin
       for (int lane = LANES - 1; lane >= 0; lane--) begin
-        if (lookup_ready[lane]) begin
+        if (lookup_request[lane]) begin
           pick_valid = 1'b1;
           pick_kind = KIND_LOOKUP;
           pick_lane = LANE_BITS'(lane);
@@ -150,6 +167,21 @@ module ref_buffer #(
     end
   end
 
+  // open segments of seq - 1 and seq - 2 of the track that still wait for their lookup
+  assign pick_previous = pick_seq - 2'd1;
+  assign pick_before = pick_seq - 2'd2;
+
+  always_comb begin
+    pick_previous_waits = 1'b0;
+    pick_before_waits = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (awaiting[lane] & (awaiting_track[lane] == pick_track)) begin
+        pick_previous_waits |= awaiting_seq[lane] == pick_previous;
+        pick_before_waits |= awaiting_seq[lane] == pick_before;
+      end
+    end
+  end
+
   assign lookup_grant = (pick_kind == KIND_LOOKUP) ? request_grant : '0;
 
   always_ff @(posedge clk) begin
@@ -163,12 +195,14 @@ module ref_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    drop_pending_track <= drop_track;
-    drop_pending_seq <= drop_seq;
+    drop_pending_track <= opening_track;
+    drop_pending_seq <= opening_seq;
     control_kind <= pick_kind;
     control_lane <= pick_lane;
     control_track <= pick_track;
     control_seq <= pick_seq;
+    control_previous_waits <= pick_previous_waits;
+    control_before_waits <= pick_before_waits;
   end
 
   // the track under access: the control action if any, else the held beat
@@ -180,10 +214,14 @@ module ref_buffer #(
   logic       high;
   logic       other_high;
   logic [3:0] count;
-  logic       discarding;
-  logic       holds_seq;
-  logic       complete_seq;
+  logic [3:0] marks;
+  logic       own_unread;
+  logic       other_unread;
+  logic       same_seq;
   logic       filling_seq;
+  logic [1:0] seq_previous;
+  logic [1:0] seq_before;
+  logic [1:0] seq_next;
 
   assign track = control_valid ? control_track : hold_track;
   assign seq = control_valid ? control_seq : hold_seq;
@@ -193,12 +231,17 @@ module ref_buffer #(
   assign high = slot_high[track][slot];
   assign other_high = slot_high[track][~slot];
   assign count = beat_count[track];
-  assign discarding = discard_valid[track] & (discard_seq[track] == seq);
-  assign holds_seq = (state != EMPTY) & (high == seq[1]);
-  assign complete_seq = (state == COMPLETE) & (high == seq[1]);
-  assign filling_seq = (state == FILLING) & (high == seq[1]);
+  assign marks = discard[track];
+  assign own_unread = (state == FILLING) | (state == COMPLETE);
+  assign other_unread = (other_state == FILLING) | (other_state == COMPLETE);
+  assign same_seq = high == seq[1];
+  assign filling_seq = (state == FILLING) & same_seq;
+  assign seq_previous = seq - 2'd1;
+  assign seq_before = seq - 2'd2;
+  assign seq_next = seq + 2'd1;
 
   // port beat rules
+  logic       marked;
   logic       hold_opens;
   logic       hold_waits;
   logic       hold_go;
@@ -206,13 +249,16 @@ module ref_buffer #(
   logic       port_write;
   logic [3:0] port_beat;
 
-  assign hold_opens = hold_first & (state == EMPTY);
-  assign hold_waits = ~discarding & ~filling_seq & hold_first & (state != EMPTY);
+  // A complete slot of the same seq was never looked up. Its segment lies four back, so nothing
+  // will read it and the new reference takes the slot.
+  assign marked = hold_first & marks[hold_seq];
+  assign hold_opens = hold_first & ~marked & ((state == EMPTY) | ((state == COMPLETE) & same_seq));
+  assign hold_waits = hold_first & ~marked & ~filling_seq & ~hold_opens;
 
   // a control action or a fetch from the same bank goes first
   assign hold_go = hold_valid & ~control_valid & ~(fetch_valid & (fetch_track[4:2] == hold_track[4:2]));
   assign hold_done = hold_go & ~hold_waits;
-  assign port_write = hold_go & ~discarding & (filling_seq | hold_opens);
+  assign port_write = hold_go & ~marked & (filling_seq | hold_opens);
   assign port_beat = filling_seq ? count : 4'd0;
 
   // Ready stays low while the holding register is full, which also keeps its data stable for
@@ -237,23 +283,65 @@ module ref_buffer #(
   end
 
   // control action
-  logic later_begun;
+  logic control_release;
   logic control_hit;
-  logic control_free;
-  logic control_discard;
+  logic held_same;
+  logic own_stale;
+  logic own_free;
+  logic other_free;
+  logic later_begun;
+  logic control_mark;
 
-  // A later reference has begun when a slot that has not been looked up holds seq + 1 or
-  // seq + 2. A slot in grading holds an earlier seq (seq - 3 or seq - 2) with the same tag bits.
-  logic slot_unread;
-  logic other_unread;
+  // A lane that opened after this lookup's segment and graded seq + 1 of the track shows that
+  // the reference of seq + 1 has come. The same tag in grading for a lane that opened before
+  // belongs to seq - 3.
+  logic younger_graded;
 
-  assign slot_unread = (state == FILLING) | (state == COMPLETE);
-  assign other_unread = (other_state == FILLING) | (other_state == COMPLETE);
-  assign later_begun = (other_unread & (other_high == (seq[1] ^ seq[0]))) | (slot_unread & (high != seq[1]));
+  always_comb begin
+    younger_graded = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (graded[lane] & ~opened_before[control_lane][lane] & (LANE_BITS'(lane) != control_lane)
+          & (request_track[5*lane +: 5] == control_track) & (request_seq[2*lane +: 2] == seq_next)) begin
+        younger_graded = control_kind == KIND_LOOKUP;
+      end
+    end
+  end
 
-  assign control_hit = control_valid & (control_kind == KIND_LOOKUP) & complete_seq;
-  assign control_free = control_valid & holds_seq & ~control_hit;
-  assign control_discard = control_valid & (control_kind != KIND_RELEASE) & ~holds_seq & ~later_begun;
+  assign control_release = control_valid & (control_kind == KIND_RELEASE);
+  assign control_hit = control_valid & (control_kind == KIND_LOOKUP) & (state == COMPLETE) & same_seq;
+
+  // An unread reference of seq - 1 belongs to a segment that opened earlier. Unless that segment
+  // still waits for its lookup, it was lost (to a core reset, say) and is released. The other seq
+  // in this slot is normally seq + 2, begun early, but with this seq's first beat held behind it
+  // it is seq - 2 and is released in the same way.
+  assign held_same = hold_valid & hold_first & (hold_track == track) & (hold_seq == seq);
+  assign own_stale = own_unread & ~same_seq & held_same & ~control_before_waits;
+  assign own_free = control_release ? ((state == GRADING) & same_seq)
+                  : control_valid & ((own_unread & same_seq & ~control_hit) | own_stale);
+  assign other_free = control_valid & ~control_release & other_unread & (other_high == seq_previous[1])
+                    & ~control_previous_waits;
+
+  // no mark once a later reference of the track has begun, because this one will never come
+  assign later_begun = (other_unread & (other_high == seq_next[1])) | (own_unread & ~same_seq & ~own_stale)
+                     | younger_graded;
+  assign control_mark = control_valid & ~control_release & ~(own_unread & same_seq) & ~later_begun;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      graded <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (control_valid & (control_lane == LANE_BITS'(lane))) begin
+          if (control_hit) begin
+            graded[lane] <= 1'b1;
+          end
+          if (control_release) begin
+            graded[lane] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -272,33 +360,42 @@ module ref_buffer #(
   // next state of the track under access
   logic [1:0] state_next;
   logic [1:0] other_state_next;
-  logic       discard_next;
+  logic [3:0] marks_next;
 
   always_comb begin
     state_next = state;
     other_state_next = other_state;
-    discard_next = discard_valid[track];
+    marks_next = marks;
     if (control_valid) begin
       if (control_hit) begin
         state_next = GRADING;
       end
-      if (control_free) begin
+      if (own_free) begin
         state_next = EMPTY;
       end
-      if (control_discard) begin
-        discard_next = 1'b1;
+      if (other_free) begin
+        other_state_next = EMPTY;
+      end
+      // A late reference is recognised for two segments. After that its mark would drop the
+      // reference four segments on.
+      if (~control_release) begin
+        marks_next[seq_before] = 1'b0;
+      end
+      if (control_mark) begin
+        marks_next[seq] = 1'b1;
       end
     end else begin
-      // Any first beat ends a discard. One of the discarded seq is dropped, and one of another
-      // seq cancels it.
-      if (hold_go & hold_first) begin
-        discard_next = 1'b0;
+      if (hold_go & marked) begin
+        marks_next[seq] = 1'b0;
       end
       if (port_write & filling_seq & (count == 4'd15)) begin
         state_next = COMPLETE;
       end
+      // references of a track come in order, so the two before a new one will never come
       if (port_write & hold_opens) begin
         state_next = FILLING;
+        marks_next[seq_previous] = 1'b0;
+        marks_next[seq_before] = 1'b0;
       end
       // only one reference of a track fills at a time, so a new one abandons the other slot
       if (port_write & hold_opens & (other_state == FILLING)) begin
@@ -312,12 +409,12 @@ module ref_buffer #(
       for (int index = 0; index < 32; index++) begin
         slot_state[index][0] <= EMPTY;
         slot_state[index][1] <= EMPTY;
-        discard_valid[index] <= 1'b0;
+        discard[index] <= '0;
       end
     end else if (control_valid | hold_go) begin
       slot_state[track][slot] <= state_next;
       slot_state[track][~slot] <= other_state_next;
-      discard_valid[track] <= discard_next;
+      discard[track] <= marks_next;
     end
   end
 
@@ -327,9 +424,6 @@ module ref_buffer #(
     end
     if (port_write & hold_opens) begin
       slot_high[track][slot] <= seq[1];
-    end
-    if (control_discard) begin
-      discard_seq[track] <= seq;
     end
   end
 
