@@ -318,7 +318,8 @@ Stopping
 --------
 
 To stop the block, clear enable in CTRL and poll STATUS (0x008) until lane_busy reads 0. Open
-segments run to their end and deliver their verdicts. Opening beats that arrive meanwhile are
+segments run to their end and deliver their verdicts, and lane_busy clears once the last of them
+has left the verdict port, so a core reset after that loses no verdict. Opening beats that arrive meanwhile are
 dropped, and their segments get no verdict. Note that lane_busy only clears if the front end
 keeps sending the remaining beats of the open segments and the buffer manager keeps taking
 verdicts.

@@ -118,9 +118,10 @@ high. The AXI ports carry 106 pins.
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Writes honour ``s_axi_wstrb``. An address that
-is not listed, and a write to a read-only register, is answered with SLVERR (2'b10) and changes
-nothing. A read of such an address returns zero.
+Addresses are byte addresses of 32-bit registers, and address bits 1:0 are ignored. Writes honour
+``s_axi_wstrb``. An address that is not listed, and a write to a read-only register, is answered
+with SLVERR (2'b10) and changes nothing. A read of such an address returns zero. Bits without a
+field read zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +154,9 @@ nothing. A read of such an address returns zero.
      - COMMIT
      - RW
      - track (4:0): a write with byte 0 enabled copies the staging buffer into the table for this
-       track, and its write response is sent when the copy is done. A read gives the last
-       committed track.
+       track, and its write response is sent when the copy is done. A read gives the track of
+       the last COMMIT write with byte 0 that the slave carried out, even if an AXI reset then
+       stopped its copy.
    * - 0x400 .. 0x43C
      - STAGING
      - RW
@@ -167,7 +169,10 @@ nothing. A read of such an address returns zero.
 
 All registers but STAGING and COMMIT are reset by ``aresetn`` to zero. COMMIT holds the commit
 track, which is kept through ``aresetn`` so that a copy under way finishes for the right track.
-lane_busy is set while a lane has a segment open, in detection or waiting for its verdict.
+lane_busy is set from the opening of a segment on the lane until the segment's verdict has left
+the verdict port, so it stays set while a verdict waits in the queue. The slave takes no access
+while the core is in reset or a commit copy runs, so commit_busy always reads 0 and core_reset
+reads 1 only in a read taken just as a core reset begins.
 
 Sample port
 -----------
@@ -239,8 +244,10 @@ Reference port
 --------------
 
 A reference beat transfers like a sample beat. While no beat waits, the port takes a beat at
-least every second cycle, which is far more than the references need. A reference is 16 beats
-in order, the first with ``ref_first`` set, and references of different tracks may be
+least every second cycle, except that it pauses while the reference buffer serves a lookup,
+release or dropped opening or the grader reads the bank of the held beat, for at most
+12 ``LANES`` cycles in a row. The rate stays far above what the references need. A reference is
+16 beats in order, the first with ``ref_first`` set, and references of different tracks may be
 interleaved beat by beat. Each track's references come in the order of its segments. A reference
 may begin only when it is at most two segments ahead of the oldest segment of its track that has
 not been sent in full, because the 2-bit seq cannot tell it from the reference of the segment four
@@ -248,15 +255,23 @@ before it.
 
 The grader looks up a segment's reference when the lane starts to write the segment's block 2.
 That happens after the segment's 32nd sample beat has transferred, so a reference whose 16th
-beat has transferred by then is always in time. A reference that is not complete at the lookup
-gives a verdict with no_reference set, and the rest of it is dropped as it arrives (with the
-exceptions given in the Hurley-SOVA specification, Reference buffer).
+beat has transferred by then is always in time. One that completes later may or may not be. A
+reference that is not complete at the lookup gives a verdict with no_reference set, and the rest
+of it is dropped as it arrives if it begins at most two segments late (Hurley-SOVA specification,
+Reference buffer).
 
 Each track has two slots, one for even and one for odd seq. A first beat whose slot still holds
 the reference of the segment two before it waits in the holding register, and ``ref_ready`` is
 low from the next cycle. Every reference beat behind it waits as well, whatever its track.
 ``ref_ready`` rises again once the slot is freed, which is when the older segment's verdict is
-formed or its reference is released.
+formed or its reference is released. A segment is therefore graded only if its reference can
+enter after the verdict of the segment two before it in its track is formed and still be complete
+at its lookup. A segment that opens right after the last beat of the segment two before it in its
+track, as with two open segments of one track in turn, gets no_reference.
+
+The buffer manager may also send the references of segments that the block lost to a core reset.
+Such a reference is released when the next segment of its track is looked up, and until then a
+first beat that needs its slot waits.
 
 Verdict port
 ------------

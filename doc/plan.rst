@@ -59,12 +59,14 @@ Sample interface and dispatcher
 
 A sample beat carries eight 8-bit two's-complement samples. Sample 0 (bits 7:0) is the earliest.
 The tag is ``smp_track``, ``smp_seq`` and ``smp_first``. A segment is exactly 128 beats of one
-(track, seq) pair, the first of which has ``smp_first`` set.
+(track, seq) pair, and only the first of them has ``smp_first`` set. A track's segments open in
+the order of their seq.
 
 The source sends one beat of each open segment in turn and keeps at most ``LANES`` segments open.
-Because a lane takes one beat every eight cycles, only this order gives full rate. Two open
+Because a lane takes one beat every eight cycles, only this order gives full rate. Two or more open
 segments of one track are allowed when their segment numbers differ, and they are handled
-independently.
+independently. The segments that follow them in the track are not graded, however, because their
+references cannot enter in time (interface specification, Reference port).
 
 The dispatcher keeps one entry per lane with the (track, seq) that it is feeding and a beat count.
 An accepted beat is handled as follows.
@@ -78,6 +80,7 @@ An accepted beat is handled as follows.
    that segment's reference (see below), so the rest of the segment is dropped by rule 2. Otherwise
    the beat waits in the holding register until a lane is free, a verdict queue entry can be
    reserved and the coefficient table is not busy. It then takes the lowest-numbered free lane.
+   An opening beat that waits is dropped in the same way if opening becomes disabled meanwhile.
 
 Opening a segment sends nine words down the feed bus to the lane's idle coefficient set: eight
 coefficient words read from the table (one per cycle) and one snapshot word with the tag, the
@@ -139,8 +142,8 @@ Add-compare-select
 
 Path metrics are 12-bit numbers compared modulo 4096. With metrics of at most 255 the spread of
 the eight metrics stays below 1,020, so the difference of two candidates read as a signed 12-bit
-number always has the right sign and no normalization is needed. At the first step of a segment
-all eight metrics are zero.
+number always has the right sign and no normalization is needed. The eight path metrics that
+enter the first step of a segment are zero.
 
 For state s, the candidates are c_j = PM[2 (s mod 4) + j] + bm[2s + j] (mod 4096), j = 0, 1. The
 decision d_s is 1 when c_1 - c_0, read as a signed 12-bit number, is negative, and 0 otherwise, so
@@ -254,36 +257,56 @@ Each track has two slots of 16 words, slot = seq mod 2, in bank track / 4 at wor
 32 (track mod 4) + 16 slot + beat. So 32 tracks x 2 slots x 16 words fill the eight banks.
 
 A slot is empty, filling (with its seq and beat count), complete, or in grading once its segment
-has looked it up. An accepted reference beat is handled as follows.
+has looked it up. Each track also has a discard mark for each of the four seq values, set for a
+reference that missed its lookup and may still arrive. An accepted reference beat is handled as
+follows.
 
-#. If the track is discarding this seq, the beat is dropped. The discard ends after the 16th beat.
+#. If it is a first beat and its seq is marked, the beat and the rest of that reference are
+   dropped, and the mark is cleared.
 #. If a slot of the track is filling this seq, the beat is written there.
-#. If it is a first beat and the slot for its seq is empty, the slot starts filling.
-#. If it is a first beat and that slot is occupied, the beat waits in the holding register until
-   the slot is freed, and ``ref_ready`` falls.
+#. If it is a first beat and the slot for its seq is empty, or holds a complete reference of the
+   same seq that was never looked up, the slot starts filling. That older reference belongs to a
+   segment four back and nothing will read it. The marks of seq - 1 and seq - 2 are cleared,
+   because references of a track come in order and those will never come, and a filling other
+   slot of the track is abandoned.
+#. If it is a first beat and that slot is otherwise occupied, the beat waits in the holding
+   register until the slot is freed, and ``ref_ready`` falls.
 #. Otherwise the beat is dropped.
 
 When a segment's decoding starts (see below), the grader looks up its reference. If the slot is
-complete for that seq, the segment is graded against it and the slot is freed when the verdict is
-formed. Otherwise the verdict says no reference, counts only low-margin bits, and the slot is freed
-at once. If the slot was filling, the rest of that reference is discarded. If nothing of it has
-arrived, the track is marked to discard that seq when its first beat arrives. No discard is set if
-a later reference of the track has already begun, and a pending discard is cancelled when a first
-beat of another seq of that track arrives, because references of a track come in order and a
-reference that was lost to a core reset will never come. A later reference is one that has not been
-looked up yet, in the other slot with seq + 1 or in this slot with seq + 2. A slot in grading holds
-an older segment's reference (seq - 2 or seq - 3 has the same tag bits), so it never counts.
+complete for that seq, the segment is graded against it, and the slot is freed by that segment's
+release when its verdict is formed. Otherwise the verdict says no reference and counts only
+low-margin bits. A slot filling that seq is freed at once, so the rest of the reference is dropped
+by rule 5. If nothing of it has arrived, its seq is marked, unless a later reference of the track
+has already begun, in which case it will never come. A later reference is one in the other slot
+with seq + 1 that has not been looked up, one in this slot with the other tag (seq + 2), or seq + 1
+in grading for a segment that opened after this one. A slot in grading for a segment that opened
+earlier holds seq - 3 or seq - 2, so it never counts.
 
-Lookups are taken in the order in which their segments opened. A lane whose segment is ready for
-its lookup waits while a segment that opened earlier, in any lane, has not been looked up. Lanes
-reach block 2 a cycle or two apart, depending on their credits and periods, so seq s + 1 can be
-ready just before seq s. Its slot would then already be in grading when s is looked up, and a
-missing reference of s would set a discard that drops the reference four segments on. The same
-order keeps an unread reference of seq s - 2 from passing for seq s + 2. The wait is at most a few
-cycles (two in the testbench runs), far less than the period before D decodes block 0.
+The same happens for a segment whose opening beat was dropped because opening was disabled. Its
+reference is freed if it has begun, and its seq is marked otherwise. A slot in grading is only
+ever freed by its own segment's release, so a drop or lookup with the same tag never touches it.
 
-The same release happens for a segment whose opening beat was dropped because opening was
-disabled, so no slot stays occupied by a reference that nothing will read.
+A mark lapses at the lookup or drop of seq + 2 of the track, so a late reference is recognised
+while it is at most two segments late. One that comes later takes a slot like a new reference and
+is released as described next.
+
+References of segments that the block lost, for example to a core reset, are still sent by the
+buffer manager. At each lookup or drop of seq s, an unread reference of seq s - 1 in the other
+slot is released unless a segment of that track and seq has opened and still waits for its lookup.
+Segments of a track open in order, so such a reference belongs to a segment that will never look it
+up. The reference in this slot with the other tag is released in the same way when the first beat
+of seq s waits behind it, because it must then be seq s - 2. After a core reset the port can
+therefore wait for a lost reference only until the next segment of its track is looked up.
+
+The held beat of the port goes in any cycle without a control action or a fetch from its bank.
+In a window of W cycles there are at most 3 ``LANES`` control actions (a lookup and a release per
+lane, and at most ``LANES`` dropped openings) and at most 3 + W / 32 fetches per stream, so the
+beat waits at most 12 ``LANES`` cycles in a row.
+
+Lookups are taken as they come. A lookup waits only for dropped openings, releases and the
+lookups of lower lanes, which takes a few cycles (at most two in the testbench runs). That is far
+less than the period before D decodes block 0, whatever order the source sends its segments in.
 
 A segment's decoding starts when its lane begins the period that writes its block 2 (after 256
 samples), one period before D decodes block 0. The reference must be complete by then.
