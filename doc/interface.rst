@@ -255,7 +255,11 @@ before it.
 
 The grader looks up a segment's reference when the lane starts to write the segment's block 2.
 That happens after the segment's 32nd sample beat has transferred, so a reference whose 16th
-beat has transferred by then is always in time. One that completes later may or may not be. A
+beat has transferred by then is always in time, unless the references of the two segments
+before it in its track were both left out and the segment four before it missed its own. That
+segment's discard mark then takes the reference for its own late one and drops it, until the
+segment two after the marked one is looked up or its opening dropped. A reference that completes
+after the 32nd sample beat may or may not be in time. A
 reference that is not complete at the lookup gives a verdict with no_reference set, and the rest
 of it is dropped as it arrives if it begins at most two segments late (Hurley-SOVA specification,
 Reference buffer).

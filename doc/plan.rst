@@ -262,16 +262,17 @@ reference that missed its lookup and may still arrive. An accepted reference bea
 follows.
 
 #. If it is a first beat and its seq is marked, the beat and the rest of that reference are
-   dropped, and the mark is cleared.
+   dropped.
 #. If a slot of the track is filling this seq, the beat is written there.
 #. If it is a first beat and the slot for its seq is empty, or holds a complete reference of the
    same seq that was never looked up, the slot starts filling. That older reference belongs to a
-   segment four back and nothing will read it. The marks of seq - 1 and seq - 2 are cleared,
-   because references of a track come in order and those will never come, and a filling other
-   slot of the track is abandoned.
+   segment four back and nothing will read it. A filling other slot of the track is abandoned.
 #. If it is a first beat and that slot is otherwise occupied, the beat waits in the holding
    register until the slot is freed, and ``ref_ready`` falls.
 #. Otherwise the beat is dropped.
+
+A first beat that is dropped by rule 1 or starts filling clears the marks of its seq and of the
+two seqs before it, because references of a track come in order and those will never come.
 
 When a segment's decoding starts (see below), the grader looks up its reference. If the slot is
 complete for that seq, the segment is graded against it, and the slot is freed by that segment's

@@ -385,17 +385,17 @@ module ref_buffer #(
         marks_next[seq] = 1'b1;
       end
     end else begin
-      if (hold_go & marked) begin
+      // references of a track come in order, so the two before a new one will never come
+      if (hold_done & hold_first) begin
         marks_next[seq] = 1'b0;
+        marks_next[seq_previous] = 1'b0;
+        marks_next[seq_before] = 1'b0;
       end
       if (port_write & filling_seq & (count == 4'd15)) begin
         state_next = COMPLETE;
       end
-      // references of a track come in order, so the two before a new one will never come
       if (port_write & hold_opens) begin
         state_next = FILLING;
-        marks_next[seq_previous] = 1'b0;
-        marks_next[seq_before] = 1'b0;
       end
       // only one reference of a track fills at a time, so a new one abandons the other slot
       if (port_write & hold_opens & (other_state == FILLING)) begin
