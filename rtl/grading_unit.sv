@@ -129,8 +129,18 @@ module grading_unit #(
   logic                    verdict_left;
   logic [1:0]              verdict_lane;
 
-  assign verdict_left = vrd_valid & vrd_ready;
-  assign verdict_lane = vrd_data[8:7];
+  // The departure is registered first, which keeps vrd_ready's load to one flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_left <= 1'b0;
+    end else begin
+      verdict_left <= vrd_valid & vrd_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    verdict_lane <= vrd_data[8:7];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
