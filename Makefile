@@ -26,6 +26,11 @@ model-test:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
+# the listed mutants that the sign-off command leaves undecided, proved to change no output
+.PHONY: check-mutant-equivalence
+check-mutant-equivalence:
+	$(PYTHON) checks/mutant_equivalence.py --work $(BUILD)/checks/mutants
+
 include tb/bench.mk
 include tools/sim.mk
 # own checks read the routed netlist
@@ -33,8 +38,6 @@ CHECK_NETLIST = $(FLOW_DIR)/final.v
 
 include tools/tools.mk
 include tools/checks.mk
-include eco/eco.mk
-include tools/eco.mk
 include x4/x4.mk
 include x4/views.mk
 
@@ -96,18 +99,17 @@ check-views: views
 	  --lef $(VIEW_DIR)/hurley_sova.lef --slow $(VIEW_DIR)/hurley_sova_ss.lib --fast $(VIEW_DIR)/hurley_sova_ff.lib
 
 # continuous integration: each step runs, and the summary line counts them
-# Groups run side by side, each its steps in order. Release 1.0's layout is built first, while
+# Groups run side by side, each its steps in order. The three-lane layout is built first, while
 # the derivative's layout (the lane, then the top level, which reads the lane's views) and the
-# sources of all three (bench runs and the sign-off command's source checks) run beside it; once
-# release 1.0's layout is routed, its routed checks and its other checks with release 1.1's ECO
-# run as two groups side by side. Inputs that the groups share are made first. The groups that
-# build layouts keep the eight threads of the recorded runs, since a layout repeats exactly only
-# at its thread count.
-RELEASE_CI_SOURCE_STEPS := model-test bench function-ci eco-model-test eco-bench eco-function-ci
+# sources of both (bench runs and the sign-off command's source checks) run beside it; once the
+# three-lane layout is routed, its routed checks and its other checks run as two groups side by
+# side. Inputs that the groups share are made first. The groups that build layouts keep the eight
+# threads of the recorded runs, since a layout repeats exactly only at its thread count.
+RELEASE_CI_SOURCE_STEPS := model-test bench function-ci check-mutant-equivalence
 RELEASE_CI_LAYOUT_STEPS := synth place timing final
 RELEASE_CI_ROUTED_STEPS := check-routed correlate
 RELEASE_CI_CHECK_STEPS := check-floorplan early picture check-scan-shift check-reset-x check-slvt check-views \
-                          check-equivalence eco-final eco-check-scan-shift eco-check-equivalence
+                          check-equivalence
 CI_STEPS := $(RELEASE_CI_SOURCE_STEPS) $(RELEASE_CI_LAYOUT_STEPS) $(RELEASE_CI_ROUTED_STEPS) $(RELEASE_CI_CHECK_STEPS)
 X4_CI_LAYOUT_STEPS := $(X4_LAYOUT_STEPS)
 X4_CI_SOURCE_STEPS := $(X4_SOURCE_STEPS)
@@ -138,17 +140,15 @@ check-routed: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack --out build/signoff/routed
 
 # the whole sign-off run and the own checks of every configuration, from a clean checkout to GDS,
-# one sign-off run at a time: release 1.0, the first-error ECO on it (release 1.1), then the
-# derivative's lane and top level, and the own checks across the derivative's levels
-# ECO_SIGNOFF_ARGS=--record writes release 1.1's figures to runs/signoff.csv, which holds the
-# figures of the latest release of each configuration; SIGNOFF_ARGS, LANE_SIGNOFF_ARGS and
-# X4_SIGNOFF_ARGS pass options to the other runs.
-signoff: final eco-final lane-views x4-final
+# one sign-off run at a time: the three-lane block, then the derivative's lane and top level, and
+# the own checks across the derivative's levels. SIGNOFF_ARGS, LANE_SIGNOFF_ARGS and
+# X4_SIGNOFF_ARGS pass options to the runs (--record writes a configuration's figures to
+# runs/signoff.csv).
+signoff: final lane-views x4-final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory check-floorplan check-scan-shift check-reset-x check-slvt check-views check-equivalence correlate \
+	$(MAKE) --no-print-directory check-floorplan check-scan-shift check-reset-x check-slvt check-views check-equivalence \
+	  check-mutant-equivalence correlate \
 	  CORRELATE_SIGNOFF=build/signoff/hurley_sova || status=1; \
-	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks eco-timing || status=1; \
 	signoff run $(LANE_CONFIG) $(LANE_SIGNOFF_ARGS) || status=1; \
 	signoff run $(X4_CONFIG) $(X4_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory x4-checks || status=1; \
@@ -167,7 +167,7 @@ ci-group:
 	done
 
 ci:
-	@$(MAKE) --no-print-directory setup eco-src x4-src
+	@$(MAKE) --no-print-directory setup x4-src
 	@mkdir -p $(CI_LOG_DIR); start=$$(date +%s); \
 	{ $(call ci_group_run,release_layout); \
 	  $(call ci_group_run,release_routed) & $(call ci_group_run,release_checks) & wait; } & \

@@ -1,7 +1,6 @@
-# Release 1.1: the first-error field, made as an ECO on release 1.0's routed layout.
-# The patches under eco/ change a copy of the sources in build/eco/src; the sources in rtl/,
-# tb/, model/ and tests/ stay those of release 1.0. Included by the top Makefile after the
-# layout rules, whose stamps it uses.
+# Release 1.1: the first-error field, made as an ECO on release 1.0's routed layout. The sources
+# now hold the field, so the Makefile no longer includes this file or tools/eco.mk; both run at
+# commit 3d32774, where the patches under eco/ changed a copy of the sources in build/eco/src.
 
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src

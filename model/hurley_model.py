@@ -243,6 +243,7 @@ class Verdict(NamedTuple):
     low_margin: int
     burst: int
     no_reference: int
+    first_error: int
 
     def pack(self, lane=0):
         return (self.track & 0x1F
@@ -251,7 +252,8 @@ class Verdict(NamedTuple):
                 | self.errors << 9
                 | self.low_margin << 20
                 | self.burst << 31
-                | self.no_reference << 42)
+                | self.no_reference << 42
+                | self.first_error << 43)
 
 
 def unpack_verdict(word):
@@ -260,7 +262,8 @@ def unpack_verdict(word):
                    errors=word >> 9 & 0x7FF,
                    low_margin=word >> 20 & 0x7FF,
                    burst=word >> 31 & 0x7FF,
-                   no_reference=word >> 42 & 1), word >> 7 & 3
+                   no_reference=word >> 42 & 1,
+                   first_error=word >> 43 & 0x3FF), word >> 7 & 3
 
 
 def longest_run(flags):
@@ -271,12 +274,16 @@ def longest_run(flags):
     return longest
 
 
+def first_error(flags):
+    return next((k for k, flag in enumerate(flags) if flag), 0)
+
+
 def grade(decisions, margins, reference, threshold, track=0, seq=0):
     low_margin = sum(1 for margin in margins if margin < threshold)
     if reference is None:
-        return Verdict(track, seq, 0, low_margin, 0, 1)
+        return Verdict(track, seq, 0, low_margin, 0, 1, 0)
     wrong = [d != r for d, r in zip(decisions, reference)]
-    return Verdict(track, seq, sum(wrong), low_margin, longest_run(wrong), 0)
+    return Verdict(track, seq, sum(wrong), low_margin, longest_run(wrong), 0, first_error(wrong))
 
 
 def run_segment(samples, coef_words, g0, g1, threshold, reference=None, track=0, seq=0):
@@ -398,7 +405,8 @@ def main():
         verdict, found = run_segment(samples, coef, cases.g0, cases.g1, threshold,
                                      reference, track)
         line = (f"segment {index:2d} track {track:2d} errors {verdict.errors:4d} "
-                f"low_margin {verdict.low_margin:4d} burst {verdict.burst:4d}")
+                f"low_margin {verdict.low_margin:4d} burst {verdict.burst:4d} "
+                f"first_error {verdict.first_error:4d}")
         if expected is not None:
             ok = expect_words(found) == expected[SEGMENT_WORDS * index:SEGMENT_WORDS * (index + 1)]
             mismatches += not ok

@@ -3,6 +3,7 @@
 // at seg_start, and each stream then fetches its reference chunks ahead into two buffers, taken
 // in decoding order. Runs are joined across block edges through a carry that D passes from block
 // 0 up to block 6, and T's block 7 is joined to it when the verdict is formed at seg_done.
+// From release 1.1 each lane also keeps the lowest index among its segment's errors.
 module grader #(
   parameter int LANES = 4,
   parameter int CHUNK_BITS = 32
@@ -32,6 +33,7 @@ module grader #(
   input  logic [63:0]          fetch_data,
   output logic [LANES-1:0]     verdict_valid,
   output logic [43*LANES-1:0]  verdict_data,
+  output logic [10*LANES-1:0]  verdict_first,
   input  logic [LANES-1:0]     verdict_taken
 );
 
@@ -427,6 +429,63 @@ module grader #(
       end else if (edge_valid[lane] & (edge_joined[lane] > longest[lane])) begin
         longest[lane] <= edge_joined[lane];
       end
+    end
+  end
+
+  // First error (from release 1.1): the lowest bit index whose decision differs from the
+  // reference. The streams grade in decoding order, so the index is a minimum, not the first
+  // error graded. D grades blocks 0 to 6 and T block 7, so an error of D lies below one of T
+  // in the same cycle, and T's index needs only its low seven bits. The lane's candidate is
+  // registered ahead of the comparison with the minimum so far. Its last update lands a cycle
+  // after the counts' last one, when the verdict is formed, as the longest run's does.
+  logic [9:0]       first_pos_d [LANES];
+  logic [6:0]       first_pos_t [LANES];
+  logic [LANES-1:0] first_hit;
+  logic [9:0]       first_candidate [LANES];
+  logic [9:0]       first_error [LANES];
+  logic [LANES-1:0] first_found;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_pos_d[lane] <= in_pos[2*lane];
+      first_pos_t[lane] <= in_pos[2*lane+1][6:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_hit <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        first_hit[lane] <= (compare_valid[2*lane] & compare_error[2*lane])
+                         | (compare_valid[2*lane+1] & compare_error[2*lane+1]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_candidate[lane] <= (compare_valid[2*lane] & compare_error[2*lane])
+                             ? first_pos_d[lane] : {3'b111, first_pos_t[lane]};
+    end
+  end
+
+  // cleared where the counts are, and held with them until the verdict is taken
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (begin_segment[lane]) begin
+        first_found[lane] <= 1'b0;
+        first_error[lane] <= '0;
+      end else if (first_hit[lane] & (~first_found[lane] | (first_candidate[lane] < first_error[lane]))) begin
+        first_found[lane] <= 1'b1;
+        first_error[lane] <= first_candidate[lane];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      verdict_first[10*lane +: 10] = first_error[lane];
     end
   end
 

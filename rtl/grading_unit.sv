@@ -45,6 +45,7 @@ module grading_unit #(
   logic [63:0]         fetch_data;
   logic [LANES-1:0]    verdict_valid;
   logic [43*LANES-1:0] verdict_data;
+  logic [10*LANES-1:0] verdict_first;
   logic [LANES-1:0]    verdict_taken;
 
   ref_buffer #(
@@ -104,6 +105,7 @@ module grading_unit #(
     .fetch_data      (fetch_data),
     .verdict_valid   (verdict_valid),
     .verdict_data    (verdict_data),
+    .verdict_first   (verdict_first),
     .verdict_taken   (verdict_taken)
   );
 
@@ -114,6 +116,7 @@ module grading_unit #(
     .rst_n         (rst_n),
     .verdict_valid (verdict_valid),
     .verdict_data  (verdict_data),
+    .verdict_first (verdict_first),
     .verdict_taken (verdict_taken),
     .reserve       (reserve),
     .can_reserve   (can_reserve),

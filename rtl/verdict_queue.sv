@@ -1,6 +1,7 @@
 // Verdict queue: 2*LANES verdicts in flight, counted from the reservation when a segment opens
 // to the cycle the verdict leaves the port. Lanes hold a formed verdict until it is taken, and
 // they are taken one per cycle in the order they were formed, the lower lane first on a tie.
+// From release 1.1 the verdict carries the first error's index in bits 52:43.
 module verdict_queue #(
   parameter int LANES = 4
 ) (
@@ -8,6 +9,7 @@ module verdict_queue #(
   input  logic                rst_n,
   input  logic [LANES-1:0]    verdict_valid,
   input  logic [43*LANES-1:0] verdict_data,
+  input  logic [10*LANES-1:0] verdict_first,
   output logic [LANES-1:0]    verdict_taken,
   input  logic                reserve,
   output logic                can_reserve,
@@ -145,7 +147,42 @@ module verdict_queue #(
     end
   end
 
-  assign vrd_data = {21'd0, out_data};
+  // First-error field (from release 1.1), kept apart from the entries above. Its entries are
+  // written at the tail on every push, a bypassed verdict's too, so that their write enables
+  // do not wait for vrd_ready. A bypass leaves the tail where it is, and the next stored
+  // verdict writes that entry again before the head can reach it.
+  logic [9:0] push_first;
+  logic [9:0] first_entry [DEPTH];
+  logic [9:0] head_first;
+  logic [9:0] out_first;
+
+  always_comb begin
+    push_first = verdict_first[9:0];
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (eligible[lane]) begin
+        push_first = verdict_first[10*lane +: 10];
+      end
+    end
+    head_first = first_entry[0];
+    for (int index = 1; index < DEPTH; index++) begin
+      if (head == POINTER_BITS'(index)) begin
+        head_first = first_entry[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      first_entry[tail] <= push_first;
+    end
+    if (from_store) begin
+      out_first <= head_first;
+    end else if (bypass) begin
+      out_first <= push_first;
+    end
+  end
+
+  assign vrd_data = {11'd0, out_first, out_data};
 
   // reservations
   logic [COUNT_BITS-1:0] reserved;

@@ -1,8 +1,7 @@
-# The four-lane derivative: release 1.1's function with LANES = 4, built in two levels. The lane
-# sova_lane is hardened once and placed four times by the top level hurley_sova_x4.
-# Its sources are a copy of release 1.1's (build/eco/src) with the patches under x4/ applied, so
-# rtl/, tb/, tests/cases/ and eco/ stay those of releases 1.0 and 1.1. Each level is built by
-# make called again with BLOCK and BUILD set. Included by the top Makefile after eco/eco.mk.
+# The four-lane derivative: the three-lane block's function with LANES = 4, built in two levels.
+# The lane sova_lane is hardened once and placed four times by the top level hurley_sova_x4.
+# Its sources are a copy of rtl/, tb/ and model/ with the patches under x4/ applied. Each level is
+# built by make called again with BLOCK and BUILD set.
 
 X4_BUILD := build/x4
 X4_SRC := $(X4_BUILD)/src
@@ -14,24 +13,25 @@ X4_MAKE = $(MAKE) --no-print-directory BLOCK=hurley_sova_x4 BUILD=$(X4_BUILD)/to
 
 .PHONY: x4-src x4-bench x4-target-bench lane-synth x4-synth
 
-# the derivative's sources, made again when a patch or release 1.1's copy changes
+# the derivative's sources, made again when a patch or a copied file changes
 x4-src: $(X4_SRC)/rtl/hurley_sova.sv
-STAMP_INPUTS_x4_src = $(X4_PATCHES) $(ECO_PATCHES) $(ECO_COPIED) x4/x4.mk
-$(X4_SRC)/rtl/hurley_sova.sv: $(call stamp,x4_src) $(ECO_SRC)/design.json
+X4_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py))
+STAMP_INPUTS_x4_src = $(X4_PATCHES) $(X4_COPIED) x4/x4.mk
+$(X4_SRC)/rtl/hurley_sova.sv: $(call stamp,x4_src)
 	rm -rf $(X4_SRC)
 	mkdir -p $(X4_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(X4_SRC)/
+	cp --parents $(X4_COPIED) $(X4_SRC)/
 	for patch in $(X4_PATCHES); do \
 	  patch -p1 -s -d $(X4_SRC) --no-backup-if-mismatch < $$patch || { echo "x4: $$patch does not apply"; exit 1; }; \
 	done
 
-# release 1.1's bench on the derivative's RTL
+# the three-lane bench on the derivative's RTL
 X4_BENCH_RUNS ?= $(BENCH_RUNS)
 x4-bench: $(X4_SRC)/rtl/hurley_sova.sv
 	$(MAKE) --no-print-directory bench BENCH_BUILD=$(X4_BUILD)/bench BENCH_RUNS="$(X4_BENCH_RUNS)" \
 	  BENCH_SOURCES="$$(echo $(X4_SRC)/rtl/*.sv $(X4_SRC)/tb/models/*.sv x4/models/*.sv $(X4_SRC)/tb/*.sv)"
 
-# the target testbench, a second bench of the top level beside release 1.1's
+# the target testbench, a second bench of the top level
 X4_TARGET_RUNS ?= steady gaps.2
 x4-target-bench: $(X4_SRC)/rtl/hurley_sova.sv
 	$(MAKE) --no-print-directory bench BENCH_TOP=target_tb BENCH_BUILD=$(X4_BUILD)/target_bench BENCH_RUNS="$(X4_TARGET_RUNS)" \
