@@ -41,7 +41,7 @@ reason = "test_mode bypasses the reset synchronizers so that the tester controls
 
 [[allow]]
 what = "constant_output"
-names = ["vrd_data[43]", "vrd_data[44]", "vrd_data[45]", "vrd_data[46]", "vrd_data[47]", "vrd_data[48]", "vrd_data[49]", "vrd_data[50]", "vrd_data[51]", "vrd_data[52]", "vrd_data[53]", "vrd_data[54]", "vrd_data[55]", "vrd_data[56]", "vrd_data[57]", "vrd_data[58]", "vrd_data[59]", "vrd_data[60]", "vrd_data[61]", "vrd_data[62]", "vrd_data[63]"]
+names = ["vrd_data[53]", "vrd_data[54]", "vrd_data[55]", "vrd_data[56]", "vrd_data[57]", "vrd_data[58]", "vrd_data[59]", "vrd_data[60]", "vrd_data[61]", "vrd_data[62]", "vrd_data[63]"]
 reason = "reserved verdict bits, zero by the verdict format"
 
 [[allow]]
