@@ -336,6 +336,20 @@ picoseconds. The mean clock arrival at the port registers is 280.5 ps at SS and 
 ``clk`` (run W7), against 279 and 166 ps in release 1.0, and ``aclk``'s is unchanged. The block
 draws 126.8 mW on the workload run at SS (an estimate).
 
+Releases 1.2 and 2.1
+--------------------
+
+Releases 1.2 (three lanes) and 2.1 (four lanes) have release 1.1's function with the mended
+reference buffer and STATUS described in the interface specification. The ports, modes,
+constraints and port budgets are unchanged. What a buffer manager sees differently: late
+references of a track are dropped as they arrive, references of segments that a core reset lost
+no longer block the reference port, every source order gives right verdicts, and lane_busy stays
+set until the lane's last verdict has left the verdict port. Release 1.2 is laid out whole from
+its sources rather than as an ECO on release 1.0, so its placement, clock tree and timing views
+are new: take every view from ``make views`` (``build/views/``), and release 2.1's from
+``make x4-views``. The sections on the derivative below give release 2.0's figures; those of
+releases 1.2 and 2.1 are in the README and ``runs/reference_buffer.rst`` (run MS6).
+
 
 Four-lane derivative, release 2.0
 ---------------------------------

@@ -917,6 +917,86 @@ and the reasons.
      - -
      - -
      - -
+   * - RB1
+     - 79c929b, mended reference buffer, main build
+     - release 1.0's layout and the derivative, ECO stage
+     - -
+     - +27.0 (release 1.0), +11.4 (top level) / met
+     - 0
+     - +7.2 (release 1.0, FF)
+     - -
+     - -
+     - -
+   * - RB1S
+     - 79c929b, release 1.0's configuration, whole sign-off
+     - sign-off
+     - 86,200
+     - met / met
+     - 0
+     - +7.2 (FF)
+     - -
+     - 0 judged
+     - 12,848
+   * - RB2
+     - 9caef52, main build
+     - top level and release 1.1's ECO
+     - -
+     - -38.3 (top level, vrd_ready), -292.8 (ECO) / met
+     - -800 (top level)
+     - +12.4 (top level)
+     - -
+     - -
+     - -
+   * - RB3
+     - 13af1b5, main build
+     - top level, release 1.0, ECO (port buffer behind the delay cell, not kept)
+     - -
+     - +21.0 (top level), +22.1 (release 1.0), -45.8 (ECO) / met
+     - 0 (ECO failing)
+     - +11.8 (top level)
+     - -
+     - -
+     - -
+   * - RB4
+     - b6930c0, three lanes with first_error from the sources, main build
+     - routed, ECO stage; sign-off failed only structure
+     - 87,079 (synthesized)
+     - +12.3 / met
+     - 0
+     - +7.1 (FF)
+     - -
+     - -
+     - -
+   * - MS6 three lanes
+     - 87827da, clean checkout, make signoff, --record
+     - whole sign-off (OPEN: mutants listed)
+     - 87,079 (synthesized)
+     - +12.3 / met (global route -7.2)
+     - 0
+     - +7.2 (FF)
+     - -
+     - 0 judged
+     - 13,061
+   * - MS6 lane
+     - 87827da, clean checkout, make signoff, --record
+     - whole sign-off
+     - 24,396 (synthesized)
+     - +14.8 / -
+     - 0
+     - +9.7 (FF)
+     - -
+     - 0 judged
+     - 3,483
+   * - MS6 top
+     - 87827da, clean checkout, make signoff, --record
+     - whole sign-off
+     - 15,847 (synthesized)
+     - +24.5 / met (global route +23.3)
+     - 0
+     - +11.8 (FF)
+     - -
+     - 0 judged
+     - 3,187
 
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925

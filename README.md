@@ -3,23 +3,77 @@
 Hurley-SOVA is the write-verify detector of an enterprise tape controller. It detects the
 read-back of 32 freshly written tracks with pattern-dependent noise-predictive soft-output Viterbi
 lanes, compares the decisions with the written bits, and returns one 64-bit verdict per 1,024-bit
-segment (bit errors, low-margin bits, longest burst, and from release 1.1 the first bad bit). The
-block is one flat level on ASAP7 with
-three detector lanes, a dispatcher, a reference buffer, a grader and an AXI4-Lite register file:
-85,242 synthesized cells and 21 SRAMs in a 444.9 x 77.5 um strip, closed at 1.12 GHz at SS,
-0.63 V, 100 C. Three lanes verify the 32 tracks at three quarters of the top tape speed. Because
-the block is one level, its own timing is the flat timing. Release 1.1 adds the verdict's
-first_error field as a functional ECO on release 1.0's routed layout (568 cells added, none
-moved). The four-lane derivative `hurley_sova_x4`, with release 1.1's function at the top tape
-speed, is built in two levels from the same repository, signed off at both levels from a clean
-checkout (run MS4) and released as 2.0 with hand-off views of the whole block; its capacitance
-correlation is still open.
+segment (bit errors, low-margin bits, longest burst and the first bad bit). The block is one flat
+level on ASAP7 with three detector lanes, a dispatcher, a reference buffer, a grader and an
+AXI4-Lite register file: 87,079 synthesized cells and 21 SRAMs in a 444.9 x 77.5 um strip,
+closed at 1.12 GHz at SS, 0.63 V, 100 C. Three lanes verify the 32 tracks at three quarters of the
+top tape speed. The four-lane derivative `hurley_sova_x4` verifies them at the top tape speed and is
+built in two levels from the same sources. The current releases are 1.2 (three lanes) and 2.1
+(four lanes), which mend five faults of the reference buffer and of STATUS found in releases 1.1
+and 2.0 (`runs/reference_buffer.rst`). Their capacitance correlation is still open.
 
-![Placed layout: lane 0, lane 1, the hub with the reference banks and the coefficient table, lane 2](runs/placed.png)
+![Routed layout of release 1.2 (run MS6): lane 0, lane 1, the hub with the reference banks and the coefficient table, lane 2](runs/routed.png)
 
 ## Targets and results
 
-### Release 2.0: the four-lane derivative
+### Releases 1.2 and 2.1: the mended reference buffer
+
+Release 1.2 is the three-lane block `hurley_sova` and release 2.1 the four-lane derivative
+`hurley_sova_x4`, both at commit 87827da (the commits after it change records, the mutant
+proof's failing case and the pending list's text only). They mend five faults of releases 1.1 and 2.0: late or
+released references of one track, a dropped opening beside a graded segment, and the reference of
+a segment lost to a core reset could each block the reference port for good; a segment far ahead
+of an older one was graded against the wrong bits; and STATUS.lane_busy cleared while verdicts
+still waited at the port. The reference buffer now keeps a discard mark per seq, frees a slot in
+grading only by that segment's own release, releases references whose segments were lost, and
+takes lookups as they come; lane_busy stays set until the lane's last verdict has left the port
+(specification, section "Reference buffer"; interface, sections "Registers" and "Reference
+port"). The testbench has a directed case for each fault in its existing runs. The three-lane
+block now holds release 1.1's first-error field in its own sources and is laid out whole, so the
+first-error ECO of release 1.1 (`eco/`, `tools/eco.mk`) no longer takes part in the build; those
+files run at 3d32774. The derivative's sources are the three-lane sources with `x4/1_lanes.patch`.
+
+The figures below come from run MS6: one `make signoff THREADS=8` from a clean checkout of 87827da
+with an empty build folder and an empty HOME, beside the specification's lock, with `--record` on
+all three configurations (3,999 s). It signed off the lane (SIGNOFF PASS, 27 checks) and the four-
+lane top level (SIGNOFF PASS, 29 checks, `lock`, `levels` and `goals` among them), and ended the
+three-lane block in SIGNOFF OPEN with 27 checks passed and only `mutants` failing, on its listed
+tool row; `record` wrote each configuration's rows of `runs/signoff.csv`. Every own check passed on
+the three-lane block (floorplan, scan shift, reset, SLVT share, views, equivalence, the mutant proof
+and the correlation check with its capacitance row listed), and the ten own checks across the
+derivative's levels passed.
+Timing, power and IR rest on the SRAMs' typical-only views and are estimates.
+
+| Target | Required | Release 1.2 (three lanes) | Release 2.1 (lane, top level) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | OPEN: 27 checks pass, `mutants` listed (tool row) | lane PASS (27 checks), top level PASS (29; `lock`, `levels`, `goals`) |
+| Core and AXI clocks, every mode and corner | met | +12.3 ps (functional, SS); shift +2.84 ns | lane +14.8 ps, top level +24.5 ps (functional, SS); shift +3.89 ns and +2.21 ns |
+| Hold | met at every corner | +7.2 ps (FF) | lane +9.7 ps, top level +11.8 ps (FF) |
+| Lane throughput, verdict latency | at least 92.9%, at most 320 cycles | 93.84%, 302 cycles | 94.70%, 302 cycles |
+| Cells: planned 80,000 (LANES from 2 to 4); top level at most 31,000 | nearest with LANES; ceiling | 87,079 synthesized | 113,350 at all levels (24,396 synthesized in a lane, 15,847 in the top level, 15,818 of them logic) |
+| Die area | at most 34,476 um2; at most 42,957 um2 | 34,475.8 um2 (444.9 x 77.5 um) | 42,956.2 um2 (497.2 x 86.4 um) |
+| Static IR drop | at most 3%; each level's share at most 1.5%, at a lane's cells at most 3% | 1.33% | lane 0.59%, top level 1.04%; at a lane's cells 1.00% (own check) |
+| Power at SS on the workload | reported | 127.2 mW | 153.3 mW, 25.3 mW in each lane |
+| Coverage, mutants | 90%; 85% and 70% | 99.6% and 98.9%; 96.7% and 65% (13 of 20, open) | 99.77% and 99.05%; 93.3% and 70% |
+| SLVT share of all cells | at most 32% | 0% of 97,000 cells (own check) | 0% of 127,262 cells, each lane counted four times (own check) |
+| Scan, reset, floorplan, equivalence, views (own checks) | pass | 64 chains of 211 to 232 flip-flops; no unknown control output after reset; floorplan; equal to the RTL; 454 pins | 64 chains of 278 to 318; reset; both floorplans; both levels equal to their RTL; hand-off views (34 files, supply pins on M8 and M9) |
+| Lane port budgets, flat timing (own checks) | every pin within budget; flat timing within 5 ps | - | budgets pass at SS and FF (scan inputs up to 445.7 of 590 ps, scan outputs 528.7 of 660); flat timing passes in both modes at SS and FF |
+| Global-route capacitance within 10% of extracted | 90% of nets over 20 um | 65.7% of 6,954 (open) | lane 72.1% of 1,137, top level 56.8% of 4,398 (open) |
+| Global-route WNS within 25 ps of signed-off WNS | 25 ps for each clock | `clk` 19.5 ps (-7.2 against +12.3), `aclk` 23.3 ps | lane 15.1 ps; top level `clk` 1.2 ps, `aclk` 17.0 ps |
+
+Open for releases 1.2 and 2.1, each listed in `signoff/pending`: the control mutants of the
+three-lane configuration (13 of 20, bar 14), where the seventh survivor changes no output and the
+project's own proof shows it (the sign-off command leaves it undecided, so the row is a tool row);
+and the global-route capacitance correlation at all three levels. The requirements' hand-over
+condition, both correlation targets met in one signed-off run, is therefore unmet, as for every
+earlier release.
+
+### Earlier releases
+
+The sections below give releases 2.0, 1.1 and 1.0 as they were signed off at their own commits.
+All three have the reference buffer's faults that releases 1.2 and 2.1 mend.
+
+#### Release 2.0: the four-lane derivative
 
 Release 2.0 is the four-lane derivative `hurley_sova_x4` at commit 13c5559. It has
 release 1.1's function with four lanes, so it verifies the 32 tracks at the top tape speed of
@@ -91,7 +145,7 @@ level 60.3%, target 90%; both listed in `signoff/pending`). Both WNS targets are
 requirements' hand-over condition, both correlation targets met in one signed-off run, is
 therefore unmet for release 2.0, as for releases 1.0 and 1.1.
 
-### Release 1.1
+#### Release 1.1
 
 Release 1.1 adds first_error (verdict bits 52:43, the lowest bit index whose decision differs from
 the reference) and changes nothing else at the ports. It is release 1.0's routed layout with the
@@ -129,7 +183,7 @@ correlation is not run on release 1.1: the ECO does not redo the global route, s
 correlation check runs on release 1.0's layout, and its pending row stands for that
 configuration.
 
-### Release 1.0
+#### Release 1.0
 
 Release 1.0 is commit 00aeea8. Its figures come from run W5, a `make signoff` from a clean
 checkout of that commit (record `runs/release_1_0.rst`), which ended in SIGNOFF PASS with the
@@ -159,75 +213,36 @@ Timing, power and IR figures rest on the SRAMs' typical-only views and are estim
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and the review table (`doc/`); the bit-exact reference
-model and its bench data; the RTL with three lanes, frozen at 121bef1 with one later change for
-review row C7 (bbb4259); the self-checking testbench, whose seed drives the port timing of every
-run; the constraints of both modes; synthesis, floorplan, power grid, scan, placement, clock trees,
-routing, the ECO stage (setup and hold judged at both corners) and the GDS; the hand-off views and the integration notes
-(`doc/integration.rst`). Run W5 passes every check of the sign-off command that applies,
-among them bench and gate-level simulation, coverage, mutants, equivalence, the rtl proof
-(without a retimed entry, since synthesis now names the registers as the RTL does), crossings,
-slack in both modes at SS, TT and FF, clocks, electrical, LVS, routing, DRC, power, IR drop and
-the die-area goal. The project's own checks pass on the final netlist: scan shift through all 64
-chains, no unknown control output after reset, SLVT share, the floorplan check, the hand-off
-views, the equivalence proof against the RTL and the correlation check.
+Closed for releases 1.2 and 2.1: the specification, the interface, the integration notes and the
+review table (`doc/`); the bit-exact reference model and its bench data; the RTL, with the first-error
+field and the mended reference buffer and STATUS; the self-checking testbench with a directed
+case for each of the five faults; the constraints of both modes; the three-lane layout flow and
+the derivative's two levels to GDS with their views; and run MS6, which signs off the lane and
+the top level and passes every own check of all three levels. The three-lane block's sign-off is
+OPEN on its listed mutant row.
 
-Closed for release 1.1: the first_error field in the specification and interface, the RTL, model
-and bench patches (`eco/`), the functional ECO on the routed layout (`flow/eco_patch.py`,
-`flow/functional_eco.tcl`) and its own sign-off configuration. Run W7 passes every check of the
-sign-off command on the ECO's configuration, `frozen` and the ECO's goals among them, and the
-own checks pass on the ECO's netlist: floorplan, scan shift through all 64 chains, reset, SLVT,
-the hand-off views with release 1.0's abstract pins, and equivalence in two proofs (netlist
-against the patched RTL's synthesis, and that synthesis against the patched RTL).
-
-Closed for the four-lane derivative (release 2.0): its sources (`x4/`, RTL frozen at a92d7f2),
-the two levels' layout flows to GDS, the lane's views at SS, TT and FF written with its on-chip
-variation, the lane's port budgets by pin group with the top level's layout held to them, the
-lanes' clock lead derived from the lane's views, each level's own layer values and capacitance
-model, the second setup repair at the top level's global route, both sign-off configurations
-with the locked outline and cell ceiling, the hand-off views of the whole block (`make x4-views`:
-GDS with the lanes merged, abstract with supply pins on M8 and M9, Liberty at SS, TT and FF,
-both levels' netlists, parasitics and constraints) and the derivative's integration notes, and
-run MS4 (SIGNOFF PASS for all four configurations from a clean checkout) with its release runs
-MS4R. The own checks across the levels, each shown failing on a damaged input
-(`tests/x4_*_fails.sh`), pass on MS4's layouts: flat timing in both modes at SS and FF, the
-lane's budgets, scan shift through all 64 chains, reset, SLVT share, the IR drop across the
-levels, both floorplans, the equivalence of both levels, the hand-off views and, with the WNS row
-off the list (X9), the correlation check, which passes with the capacitance rows listed. The top
-level's nine surviving mutants are traced, and a second testbench catches the one that lacked a
-test. Review rows D1 to D5 pass.
+Closed for the earlier releases, at their commits: release 1.0 (run W5, 00aeea8), release 1.1's
+first-error ECO on release 1.0's layout (run W7, 3d32774) and release 2.0 (runs MS4 and MS4R,
+d8f599d and 13c5559).
 
 Open, listed in `signoff/pending` with its figure:
 
 | Row | Figure | Cause |
 |---|---|---|
-| `sova_lane.correlation_capacitance`, `hurley_sova_x4.correlation_capacitance` | 72.1% of the lane's 1,137 and 60.3% of the top level's 4,310 nets over 20 um within 10% (MS4) | Each level has its own fitted layer values and model (67.2% and 58.4% on release 1.0's). The misses are release 1.0's: the neighbours that the detailed route sets, worst in the lane's bank group and along the top level's channel edges. A blockage over the channel's edges gained about two points for 26 router violations and was not kept (`runs/x4_correlation.rst`). Both WNS targets are met (lane 15.1 ps, top level 10.9 ps apart). The hand-over condition, both correlation targets met in one signed-off run, is therefore unmet for release 2.0, as for release 1.0. |
-| `correlation_capacitance` | 65.7% of the 6,919 nets over 20 um within 10% of the sign-off command's extraction, against 90% (W5 and W6; 64.8% of the signal nets) | The estimate is rescaled net by net by a model of the router's demand around each route and the wiring at the pins. Four attempts of different kinds are in `runs/correlation.rst`. The fourth kept the next track free beside every long net (trial D3): a net's capacitance then followed its routed wire (92.0% within 10% of a fit to the routed lengths), but the global route foresees each net's routed lengths and layers no better than before (41.1%), so the refitted model reached only 67.7%, and the rule cost 21 ps of setup and was taken out. What is left is the detailed route's departure from each net's global route. |
+| `hurley_sova:mutants:control` (tool row) | 13 of 20 control mutants caught, against 14 (MS6) | Six survivors are the traced ones of earlier runs, which change no port from legal inputs (`runs/signoff_third_whole.rst`). The seventh was drawn in place of a caught mutant of the discard logic that the mend removed; it inverts bit 1 of lane 0's read-slot count, of which only bit 7 leaves the counter, at the same step. The sign-off command leaves it undecided, and `make check-mutant-equivalence` proves that it changes no output (`runs/reference_buffer.rst`). |
+| `correlation_capacitance` | 65.7% of the three-lane block's 6,954 nets over 20 um within 10% of the sign-off command's extraction, against 90% (MS6) | The estimate is rescaled net by net by a model of the router's demand around each route and the wiring at the pins. Four attempts of different kinds are in `runs/correlation.rst`; what is left is the detailed route's departure from each net's global route. |
+| `sova_lane.correlation_capacitance`, `hurley_sova_x4.correlation_capacitance` | 72.1% of the lane's 1,137 and 56.8% of the top level's 4,398 nets over 20 um within 10% (MS6) | Each level has its own fitted layer values and model. The misses are those of the three-lane block: the neighbours that the detailed route sets, worst in the lane's bank group and along the top level's channel edges (`runs/x4_correlation.rst`). |
 
-The sign-off command's release run on the same build (`signoff run --release`, W5R) ended in
-SIGNOFF PASS with 28 checks, its `record` check among them (the figures match `runs/signoff.csv`).
-Its clone had no specification lock beside it, so `lock` was not judged there. The release run on
-W6's build (W6R), made beside the lock, ended in SIGNOFF PASS with 29 checks, `lock` and `record`
-among them.
-The release bars judge only the command's own checks, so the open capacitance row above does not
-stop them. The requirements' hand-over asks for both correlation targets met in one signed-off
-run, and that is not yet the case.
+The WNS targets are met at every level (three lanes 19.5 ps, lane 15.1 ps, top level 1.2 ps
+apart). No release run (`signoff run --release`) was made on MS6's build; the three-lane block's
+open mutant row would stop it.
 
-The setup margin of `clk` fell from +30.8 ps (W4) to +14.2 ps (W5) when synthesis began naming
-the registers as the RTL does. Runs N0 to N2 (`runs/synthesis_naming.rst`) lay out the netlists
-before and after with four placement seeds each: the old one gives +4.2 to +24.3 ps at global
-route and the new one +9.9 to +36.9 ps, so the fall is a draw of synthesis and placement, not a
-cost of the names. A setup repair aimed 30 ps past the clock gained on three seeds but lost 40 ps
-on the fourth, and was not adopted.
-
-Also open, and not a pending row: the abstract LEF of releases 1.0 and 1.1 blocks M9 over the
-whole die, its 44 M9 pin shapes of each rail included (the views check with its supply-layer
-test, run by hand on MS4's release build, finds all 88 under the blockage). Both releases keep
-building byte for byte, so the abstract stays as it is and the integration notes say so; the
-derivative's abstract leaves a gap around each supply strap. The IR figure feeds each rail at its 44 M9 pin shapes, which is
-the block's own share of the drop. The chip's bump pitch is not fixed yet, so no run with the bumps
-as sources has been made. The seven mutants that survived in W3 are traced in
-`runs/signoff_third_whole.rst`, with the testbench's known gaps; W5 leaves the same counts.
+Also open, and not a pending row: with two lanes, one directed case of the `disable` run fails
+(a reference complete by its segment's 32nd beat is dropped by the mark of the segment four
+before it, when the references of the two segments between were left out), which the interface
+now names as the one case in which such a reference is dropped (`runs/reference_buffer.rst`).
+The IR figure feeds each rail at its M9 pin shapes, which is the block's own share of the drop; the
+chip's bump pitch is not fixed yet, so no run with the bumps as sources has been made.
 
 ## Building and testing
 
@@ -236,36 +251,30 @@ The test command, which CI runs on a clean checkout, is:
     make ci
 
 It runs the model's self-checks; the testbench's runs, with the extra seeds of the port-stress
-runs; the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks;
-synthesis, the layout to the routed design, the ECO stage and GDS; placed timing, the floorplan
-and scan check and the early sign-off run; the sign-off command's `macros`, `grid`, `routing` and
-`slack` checks on the final design and, on their output, the correlation of the global route's
-capacitance and WNS with sign-off's; the scan shift, reset, SLVT, hand-off view and equivalence
-checks; then, for release 1.1, the patched model's self-checks and bench runs, the sign-off
-command's `lock`, `design` and `bench` checks on the ECO's configuration, the ECO on CI's routed
-layout, and the scan shift and equivalence checks on the ECO's netlist. For the four-lane
-derivative it runs its testbench and the sign-off command's source checks at both levels
-(mutants and coverage on the top level's configuration), and the lane's and the top level's
-flows at full size through detailed routing, with the early sign-off run on each placement, the
-routed checks at both levels, the floorplan and scan check of both levels, the equivalence of
-both levels' last netlists and the views check on the top level's own views. The steps run in five groups side by side: release 1.0's layout,
-then its routed checks beside its other checks and release 1.1's ECO; the derivative's layout;
-and the bench and source runs of all three configurations. It ends with a line
-`N passed, N failed of N steps`. On a clean clone of ecfdc4b with an empty HOME it gave 41
-passed, 0 failed in 1,370 s (about 23 minutes, while run MS4 shared the machine), with the
-derivative's second testbench (`make x4-target-bench`) and the top level's views check on its own
-views (`make x4-views-ci`) among the steps. `make signoff` builds both releases to GDS and runs the whole sign-off on
-all four configurations (both releases, the lane and the four-lane top level), one after the
-other, with the own checks on every final netlist and across the derivative's levels
-(`make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` also writes both configurations'
-rows of `runs/signoff.csv`). `make views` writes the hand-off views (GDS, abstract LEF, Liberty at
-SS and FF, netlist, SPEF and SDC) of release 1.0 into `build/views/` and of release 1.1 into
-`build/eco/views/`; `make x4-views` writes the derivative's (GDS, abstract LEF, Liberty at SS, TT
-and FF, both levels' netlists, SPEF at each corner and SDC of both modes) into `build/x4/views/`
-from both levels' sign-off runs, and `make x4-check-views` checks them. Single steps: `make bench`, `make sim`, `make synth`, `make place`,
-`make route`, `make eco`, `make final`, `make check-floorplan`, `make early`, `make correlate`,
-and for release 1.1 `make eco-src`, `make eco-bench`, `make eco-synth`, `make eco-final`,
-`make eco-timing` and `make eco-checks`. Results go under `build/`.
+runs; the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks and the
+proof of the listed equivalent mutant; synthesis, the layout to the routed design, the ECO stage
+and GDS; placed timing, the floorplan and scan check and the early sign-off run; the sign-off
+command's `macros`, `grid`, `routing` and `slack` checks on the final design and, on their output,
+the correlation of the global route's capacitance and WNS with sign-off's; and the scan shift,
+reset, SLVT, hand-off view and equivalence checks. For the four-lane derivative it runs its
+testbench and second testbench, the sign-off command's source checks at both levels (mutants and
+coverage on the top level's configuration), and the lane's and the top level's flows at full size
+through detailed routing, with the early sign-off run on each placement, the routed checks at both
+levels, the floorplan and scan check of both levels, the equivalence of both levels' last netlists
+and the views check on the top level's own views. The steps run in four groups side by side: the
+three-lane layout, then its routed checks beside its other checks; the derivative's layout; and
+the bench and source runs of both. It ends with a line `N passed, N failed of N steps`. On a clean clone of c306a5a with an empty HOME it gave CI_RESULT.
+`make signoff` builds both configurations to GDS and runs the whole sign-off on the three-lane
+block, the lane and the four-lane top level, one after the other, with the own checks on every
+final netlist and across the derivative's levels (`SIGNOFF_ARGS=--record`,
+`LANE_SIGNOFF_ARGS=--record` and `X4_SIGNOFF_ARGS=--record` also write their rows of
+`runs/signoff.csv`). `make views` writes the three-lane block's hand-off views (GDS, abstract LEF,
+Liberty at SS and FF, netlist, SPEF and SDC) into `build/views/`; `make x4-views` writes the
+derivative's (GDS, abstract LEF, Liberty at SS, TT and FF, both levels' netlists, SPEF at each
+corner and SDC of both modes) into `build/x4/views/` from both levels' sign-off runs, and
+`make x4-check-views` checks them. Single steps: `make bench`, `make sim`, `make synth`,
+`make place`, `make route`, `make eco`, `make final`, `make check-floorplan`, `make early`,
+`make correlate` and `make check-mutant-equivalence`. Results go under `build/`.
 
 The layout flow is a small library in `flow/` with the block's own settings, floorplan, clock,
 ECO, layer values and capacitance model in `flow/hurley_sova/`, described in "Hurley-SOVA layout
@@ -289,8 +298,8 @@ runs each step.
 | `model/` | reference model, its self-checks and the bench data generator |
 | `tests/cases/` | bench data written by the generator |
 | `tests/` | scripts that show each own check failing on a damaged input |
-| `eco/` | release 1.1's patches to the RTL, model, bench and design description, and their make rules |
-| `x4/` | the four-lane derivative's patch to release 1.1's sources, models of the library cells it places, and its make rules |
+| `eco/` | release 1.1's first-error ECO: patches and make rules, which run at 3d32774 and are no longer part of the build |
+| `x4/` | the four-lane derivative's patch to the sources, models of the library cells it places, and its make rules |
 | `designs/` | design descriptions of the derivative's two levels |
 | `constraints/` | SDC by mode |
 | `flow/` | layout flow library, technology set-up generator, correlation scripts |
