@@ -270,8 +270,8 @@ low from the next cycle. Every reference beat behind it waits as well, whatever 
 ``ref_ready`` rises again once the slot is freed, which is when the older segment's verdict is
 formed or its reference is released. A segment is therefore graded only if its reference can
 enter after the verdict of the segment two before it in its track is formed and still be complete
-at its lookup. A segment that opens right after the last beat of the segment two before it in its
-track, as with two open segments of one track in turn, gets no_reference.
+at its lookup. A segment that opens right after the last beat of a graded segment two before it in
+its track, as with two open segments of one track in turn, gets no_reference.
 
 The buffer manager may also send the references of segments that the block lost to a core reset.
 Such a reference is released when the next segment of its track is looked up, and until then a
@@ -398,8 +398,9 @@ Hurley-SOVA specification (Clocks, resets and test). At the ports it looks as fo
      - Beats are accepted as usual. Opening beats are dropped and their references released,
        and those segments get no verdict. Open segments finish with the set they hold.
      - Verdicts of open segments come as usual.
-     - No transfer. A response not yet given is lost. A commit copy already started finishes,
-       and one not yet started does not happen, so the track keeps a whole set.
+     - No transfer from the third edge. A write taken on the second edge is not carried out, and
+       its response is lost. A response not yet given is lost. A commit copy already started
+       finishes, and one not yet started does not happen, so the track keeps a whole set.
    * - ``aresetn`` rises
      - Opening beats are still dropped, because enable is clear.
      - as usual
