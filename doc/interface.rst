@@ -244,25 +244,21 @@ Reference port
 --------------
 
 A reference beat transfers like a sample beat. While no beat waits, the port takes a beat at
-least every second cycle, except that it pauses while the reference buffer serves a lookup,
-release or dropped opening or the grader reads the bank of the held beat, for at most
-12 ``LANES`` cycles in a row. The rate stays far above what the references need. A reference is
-16 beats in order, the first with ``ref_first`` set, and references of different tracks may be
-interleaved beat by beat. Each track's references come in the order of its segments. A reference
-may begin only when it is at most two segments ahead of the oldest segment of its track that has
-not been sent in full, because the 2-bit seq cannot tell it from the reference of the segment four
-before it.
+least every second cycle, except that it pauses while the reference buffer serves a lookup or
+release or the grader reads the bank of the held beat, for at most 12 ``LANES`` cycles in a row.
+The rate stays far above what the references need. A reference is 16 beats in order, the first
+with ``ref_first`` set, and references of different tracks may be interleaved beat by beat. Each
+track's references come in the order of its segments. A reference may begin only when it is at
+most two segments ahead of the oldest segment of its track that has not been sent in full, and
+only before the 121st sample beat of its own segment has transferred. The 2-bit seq cannot tell a
+reference from that of the segment four before or after it, and these rules keep them apart.
 
 The grader looks up a segment's reference when the lane starts to write the segment's block 2.
 That happens after the segment's 32nd sample beat has transferred, so a reference whose 16th
-beat has transferred by then is always in time, unless the references of the two segments
-before it in its track were both left out and the segment four before it missed its own. That
-segment's discard mark then takes the reference for its own late one and drops it, until the
-segment two after the marked one is looked up or its opening dropped. A reference that completes
-after the 32nd sample beat may or may not be in time. A
-reference that is not complete at the lookup gives a verdict with no_reference set, and the rest
-of it is dropped as it arrives if it begins at most two segments late (Hurley-SOVA specification,
-Reference buffer).
+beat has transferred by then is always in time. A reference that completes after the 32nd
+sample beat may or may not be in time. A reference that is not complete at the lookup gives a
+verdict with no_reference set, and the rest of it is dropped as it arrives (Hurley-SOVA
+specification, Reference buffer).
 
 Each track has two slots, one for even and one for odd seq. A first beat whose slot still holds
 the reference of the segment two before it waits in the holding register, and ``ref_ready`` is
@@ -273,9 +269,12 @@ enter after the verdict of the segment two before it in its track is formed and 
 at its lookup. A segment that opens right after the last beat of a graded segment two before it in
 its track, as with two open segments of one track in turn, gets no_reference.
 
-The buffer manager may also send the references of segments that the block lost to a core reset.
-Such a reference is released when the next segment of its track is looked up, and until then a
-first beat that needs its slot waits.
+The buffer manager may also send, under the same rules, the references of segments whose opening
+beats the block dropped or that it lost to a core reset. The block drops the sample beats of such
+a segment, and each of them releases the segment's reference, so it holds its slot at the latest
+until a few cycles after the segment's last sample beat, and a first beat that needs the slot
+waits until then. A reference sent outside these rules may be graded against another segment of
+its track with the same seq.
 
 Verdict port
 ------------

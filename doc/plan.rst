@@ -248,21 +248,31 @@ The reference port delivers 16 beats of 64 written bits per segment. Bit i of be
 written bit of position 64 w + i. The tag is ``ref_track``, ``ref_seq`` and ``ref_first``, with the
 same meaning as for samples. References arrive in the order of their segments per track, and
 references of different tracks may be interleaved beat by beat. A reference may begin only when it
-is at most two segments ahead of the oldest segment of its track that has not been sent in full.
-For example, with segments 4, 5 and 6 of a track open, the reference of segment 7 may begin only
-after segment 4's last beat. The rule keeps every reference of a track apart from the one four
-segments earlier, which has the same seq.
+is at most two segments ahead of the oldest segment of its track that has not been sent in full,
+and only before the 121st sample beat of its own segment has transferred. For example, with
+segments 4, 5 and 6 of a track open, the reference of segment 7 may begin only after segment 4's
+last beat, and the reference of segment 4 only before its 121st beat. A reference that begins
+therefore belongs to the oldest segment of its track not yet sent in full or to one of the two
+after it, and these three have different seq values. The second rule keeps a late reference apart
+from the one four segments on, which has the same seq.
 
 Each track has two slots of 16 words, slot = seq mod 2, in bank track / 4 at word
 32 (track mod 4) + 16 slot + beat. So 32 tracks x 2 slots x 16 words fill the eight banks.
 
 A slot is empty, filling (with its seq and beat count), complete, or in grading once its segment
-has looked it up. Each track also has a discard mark for each of the four seq values, set for a
-reference that missed its lookup and may still arrive. An accepted reference beat is handled as
-follows.
+has looked it up. Each track also has a discard mark for each of the four seq values, set by a
+lookup that finds no complete reference of its seq. The mark is cleared when the dispatcher sends
+that segment's 121st sample beat to its lane. Until then only the marked segment's own reference
+can begin with that seq, since the reference four segments on may begin only once the segment
+after the marked one has been sent in full. The dispatcher also reports each sample beat that it
+drops because no open segment takes it. Such a beat belongs to a segment whose opening was
+dropped or that the block lost to a core reset, and a reference with its track and seq will never
+be read. An accepted reference beat is handled as follows.
 
-#. If it is a first beat and its seq is marked, the beat and the rest of that reference are
-   dropped.
+#. A first beat is dropped with the rest of its reference if the mark of its seq is set while it
+   is held, or if a sample beat with its track and seq is dropped after its first cycle in the
+   holding register. A sample beat dropped in that first cycle transferred before the reference
+   and may belong to the segment four back.
 #. If a slot of the track is filling this seq, the beat is written there.
 #. If it is a first beat and the slot for its seq is empty, or holds a complete reference of the
    same seq that was never looked up, the slot starts filling. That older reference belongs to a
@@ -271,43 +281,35 @@ follows.
    register until the slot is freed, and ``ref_ready`` falls.
 #. Otherwise the beat is dropped.
 
-A first beat that is dropped by rule 1 or starts filling clears the marks of its seq and of the
-two seqs before it, because references of a track come in order and those will never come.
-
 When a segment's decoding starts (see below), the grader looks up its reference. If the slot is
 complete for that seq, the segment is graded against it, and the slot is freed by that segment's
 release when its verdict is formed. Otherwise the verdict says no reference and counts only
-low-margin bits. A slot filling that seq is freed at once, so the rest of the reference is dropped
-by rule 5. If nothing of it has arrived, its seq is marked, unless a later reference of the track
-has already begun, in which case it will never come. A later reference is one in the other slot
-with seq + 1 that has not been looked up, one in this slot with the other tag (seq + 2), or seq + 1
-in grading for a segment that opened after this one. A slot in grading for a segment that opened
-earlier holds seq - 3 or seq - 2, so it never counts.
+low-margin bits, and the seq is marked. A slot filling that seq is freed at once, so the rest of
+the reference is dropped by rule 5. A slot in grading is only ever freed by its own segment's
+release, so a lookup with the same tag never touches it.
 
-The same happens for a segment whose opening beat was dropped because opening was disabled. Its
-reference is freed if it has begun, and its seq is marked otherwise. A slot in grading is only
-ever freed by its own segment's release, so a drop or lookup with the same tag never touches it.
+A dropped sample beat frees an unread slot of its track and seq, unless a first beat starts
+filling that slot in the same cycle. The references of a segment whose opening was dropped, or
+that the block lost to a core reset, are therefore freed at the next sample beat of that segment,
+or dropped by rule 1. A reference begins before its segment's 121st beat, so at least eight of
+that segment's beats follow its first beat, and the slot is free again at the latest a few cycles
+after the segment's last beat.
 
-A mark lapses at the lookup or drop of seq + 2 of the track, so a late reference is recognised
-while it is at most two segments late. One that comes later takes a slot like a new reference and
-is released as described next.
-
-References of segments that the block lost, for example to a core reset, are still sent by the
-buffer manager. At each lookup or drop of seq s, an unread reference of seq s - 1 in the other
-slot is released unless a segment of that track and seq has opened and still waits for its lookup.
-Segments of a track open in order, so such a reference belongs to a segment that will never look it
-up. The reference in this slot with the other tag is released in the same way when the first beat
-of seq s waits behind it, because it must then be seq s - 2. After a core reset the port can
-therefore wait for a lost reference only until the next segment of its track is looked up.
+A reference that breaks the rules of the port can still be stored and never read. At each lookup
+of seq s, an unread reference of seq s - 1 in the other slot is released unless a segment of that
+track and seq has opened and still waits for its lookup. The reference in this slot with the
+other tag is released in the same way when the first beat of seq s waits behind it, because it
+must then be seq s - 2. Segments of a track open in order, so such a reference belongs to a
+segment that will never look it up.
 
 The held beat of the port goes in any cycle without a control action or a fetch from its bank.
-In a window of W cycles there are at most 3 ``LANES`` control actions (a lookup and a release per
-lane, and at most ``LANES`` dropped openings) and at most 3 + W / 32 fetches per stream, so the
-beat waits at most 12 ``LANES`` cycles in a row.
+In a window of W cycles there are at most 2 ``LANES`` control actions (a lookup and a release per
+lane) and at most 3 + W / 32 fetches per stream, so the beat waits at most 12 ``LANES`` cycles in
+a row. The dispatcher's reports do not take the port.
 
-Lookups are taken as they come. A lookup waits only for dropped openings, releases and the
-lookups of lower lanes, which takes a few cycles (at most two in the testbench runs). That is far
-less than the period before D decodes block 0, whatever order the source sends its segments in.
+Lookups are taken as they come. A lookup waits only for releases and the lookups of lower lanes,
+which takes a few cycles (at most two in the testbench runs). That is far less than the period
+before D decodes block 0, whatever order the source sends its segments in.
 
 A segment's decoding starts when its lane begins the period that writes its block 2 (after 256
 samples), one period before D decodes block 0. The reference must be complete by then.

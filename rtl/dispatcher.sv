@@ -37,7 +37,10 @@ module dispatcher #(
   input  logic               can_reserve,
   output logic               reserve,
   output logic [LANES-1:0]   open_lane,
-  output logic               drop_valid,
+  output logic               sample_event_valid,
+  output logic               sample_event_stray,
+  output logic [4:0]         sample_event_track,
+  output logic [1:0]         sample_event_seq,
   output logic [4:0]         opening_track,
   output logic [1:0]         opening_seq,
 
@@ -95,6 +98,7 @@ module dispatcher #(
   logic             match_credit;
   logic             match_loading;
   logic             match_fresh;
+  logic             match_lapse;
   logic             any_free;
   logic [1:0]       free_lane;
 
@@ -104,6 +108,7 @@ module dispatcher #(
     match_credit  = 1'b0;
     match_loading = 1'b0;
     match_fresh   = 1'b0;
+    match_lapse   = 1'b0;
     any_free      = 1'b0;
     free_lane     = 2'd0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -113,6 +118,7 @@ module dispatcher #(
         match_credit  = credit[lane] != 2'd0;
         match_loading = entry_loading[lane];
         match_fresh   = entry_count[lane] == 7'd0;
+        match_lapse   = entry_count[lane] == 7'd120;
       end
     end
     for (int lane = LANES - 1; lane >= 0; lane--) begin
@@ -337,22 +343,36 @@ module dispatcher #(
     if (!rst_n) begin
       reserve    <= 1'b0;
       open_lane  <= '0;
-      drop_valid <= 1'b0;
     end else begin
       reserve    <= open_segment;
-      drop_valid <= drop_disabled;
       for (int lane = 0; lane < LANES; lane++) begin
         open_lane[lane] <= open_segment && free_lane == 2'(lane);
       end
     end
   end
 
-  // tag of the last opening beat, opened or dropped
+  // tag of the last segment opened
   always_ff @(posedge clk) begin
-    if (drop_disabled | open_segment) begin
+    if (open_segment) begin
       opening_track <= hold_track;
       opening_seq   <= hold_seq;
     end
+  end
+
+  // Reference buffer notices: a beat of no open segment dropped, whose segment was dropped at its
+  // opening or lost to a core reset, or a segment's 121st beat sent to its lane.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_event_valid <= 1'b0;
+    end else begin
+      sample_event_valid <= drop_unmatched | (send_beat & match_lapse);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_event_stray <= drop_unmatched;
+    sample_event_track <= hold_track;
+    sample_event_seq   <= hold_seq;
   end
 
   // lane activity for STATUS

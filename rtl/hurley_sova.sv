@@ -161,7 +161,10 @@ module hurley_sova #(
   logic             can_reserve;
   logic             reserve;
   logic [LANES-1:0] open_lane;
-  logic             drop_valid;
+  logic             sample_event_valid;
+  logic             sample_event_stray;
+  logic [4:0]       sample_event_track;
+  logic [1:0]       sample_event_seq;
   logic [4:0]       opening_track;
   logic [1:0]       opening_seq;
   logic [LANES-1:0] lane_busy;
@@ -196,7 +199,10 @@ module hurley_sova #(
     .can_reserve   (can_reserve),
     .reserve       (reserve),
     .open_lane     (open_lane),
-    .drop_valid    (drop_valid),
+    .sample_event_valid (sample_event_valid),
+    .sample_event_stray (sample_event_stray),
+    .sample_event_track (sample_event_track),
+    .sample_event_seq   (sample_event_seq),
     .opening_track (opening_track),
     .opening_seq   (opening_seq),
     .lane_busy     (lane_busy | lane_pending),
@@ -390,7 +396,10 @@ module hurley_sova #(
     .seg_track     (seg_track),
     .seg_seq       (seg_seq),
     .seg_done      (seg_done),
-    .drop_valid    (drop_valid),
+    .sample_event_valid (sample_event_valid),
+    .sample_event_stray (sample_event_stray),
+    .sample_event_track (sample_event_track),
+    .sample_event_seq   (sample_event_seq),
     .opening_track (opening_track),
     .opening_seq   (opening_seq),
     .reserve       (reserve),

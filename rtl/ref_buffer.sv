@@ -1,11 +1,13 @@
 // Reference buffer: holds the written bits of up to two segments per track in eight banks, with
 // one slot per track and seq parity. A beat from the port sits in a one-beat holding register
-// while the slot rules decide to write, drop or wait. The grader's lookups and releases and the
-// dispatcher's dropped openings are serialized through one control register, which takes the track
-// state ahead of the port for that cycle. Each track keeps a discard mark per seq for references
-// that missed their lookup, and a lookup or drop releases an unread older reference whose segment
-// is not waiting for its lookup. The grader's word fetches always win a bank over a port write, so
-// a fetch returns a fixed three cycles later.
+// while the slot rules decide to write, drop or wait. The grader's lookups and releases are
+// serialized through one control register, which takes the track state ahead of the port for
+// that cycle. A lookup without a complete reference sets a discard mark for its seq, which drops
+// the late reference until the segment's 121st sample beat has gone to its lane. A sample beat
+// of no open segment releases an unread reference with its tag, since that segment was dropped
+// or lost to a core reset. A lookup also releases an unread older reference whose segment does
+// not wait for its lookup. The grader's word fetches always win a bank over a port write, so a
+// fetch returns a fixed three cycles later.
 module ref_buffer #(
   parameter int LANES = 4
 ) (
@@ -17,7 +19,10 @@ module ref_buffer #(
   input  logic [4:0]         ref_track,
   input  logic [1:0]         ref_seq,
   input  logic               ref_first,
-  input  logic               drop_valid,
+  input  logic               sample_event_valid,
+  input  logic               sample_event_stray,
+  input  logic [4:0]         sample_event_track,
+  input  logic [1:0]         sample_event_seq,
   input  logic [4:0]         opening_track,
   input  logic [1:0]         opening_seq,
   input  logic [LANES-1:0]   open_lane,
@@ -40,13 +45,9 @@ module ref_buffer #(
   localparam logic [1:0] COMPLETE = 2'd2;
   localparam logic [1:0] GRADING  = 2'd3;
 
-  localparam logic [1:0] KIND_DROP    = 2'd0;
-  localparam logic [1:0] KIND_RELEASE = 2'd1;
-  localparam logic [1:0] KIND_LOOKUP  = 2'd2;
-
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
-  // per-track state, one read and one write per cycle
+  // per-track state, one read and one write per cycle, and one write for a sample event
   logic [1:0] slot_state [32][2];
   logic       slot_high  [32][2];
   logic [3:0] beat_count [32];
@@ -58,13 +59,13 @@ module ref_buffer #(
   logic [4:0]  hold_track;
   logic [1:0]  hold_seq;
   logic        hold_first;
+  logic        hold_fresh;
+  logic        hold_marked;
+  logic        hold_strayed;
 
   // control register
-  logic                 drop_pending;
-  logic [4:0]           drop_pending_track;
-  logic [1:0]           drop_pending_seq;
   logic                 control_valid;
-  logic [1:0]           control_kind;
+  logic                 control_release;
   logic [LANE_BITS-1:0] control_lane;
   logic [4:0]           control_track;
   logic [1:0]           control_seq;
@@ -106,29 +107,9 @@ module ref_buffer #(
     end
   end
 
-  // segments in grading, and which lanes' segments opened before each lane's
-  logic [LANES-1:0] graded;
-  logic [LANES-1:0] opened_before [LANES];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        opened_before[lane] <= '0;
-      end
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (open_lane[lane]) begin
-          opened_before[lane] <= ~(LANES'(1) << lane);
-        end else begin
-          opened_before[lane] <= opened_before[lane] & ~open_lane;
-        end
-      end
-    end
-  end
-
-  // control arbitration, drops first, then releases, then lookups
+  // control arbitration, releases first, then lookups
   logic                 pick_valid;
-  logic [1:0]           pick_kind;
+  logic                 pick_release;
   logic [LANE_BITS-1:0] pick_lane;
   logic [4:0]           pick_track;
   logic [1:0]           pick_seq;
@@ -139,32 +120,25 @@ module ref_buffer #(
 
   always_comb begin
     pick_valid = 1'b0;
-    pick_kind = KIND_DROP;
+    pick_release = 1'b0;
     pick_lane = '0;
-    pick_track = drop_pending_track;
-    pick_seq = drop_pending_seq;
     request_grant = '0;
-    if (drop_pending) begin
-      pick_valid = 1'b1;
-    end else begin
-      for (int lane = LANES - 1; lane >= 0; lane--) begin
-        if (lookup_request[lane]) begin
-          pick_valid = 1'b1;
-          pick_kind = KIND_LOOKUP;
-          pick_lane = LANE_BITS'(lane);
-        end
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lookup_request[lane]) begin
+        pick_valid = 1'b1;
+        pick_lane = LANE_BITS'(lane);
       end
-      for (int lane = LANES - 1; lane >= 0; lane--) begin
-        if (release_request[lane]) begin
-          pick_valid = 1'b1;
-          pick_kind = KIND_RELEASE;
-          pick_lane = LANE_BITS'(lane);
-        end
-      end
-      pick_track = request_track[5*pick_lane +: 5];
-      pick_seq = request_seq[2*pick_lane +: 2];
-      request_grant[pick_lane] = pick_valid;
     end
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (release_request[lane]) begin
+        pick_valid = 1'b1;
+        pick_release = 1'b1;
+        pick_lane = LANE_BITS'(lane);
+      end
+    end
+    pick_track = request_track[5*pick_lane +: 5];
+    pick_seq = request_seq[2*pick_lane +: 2];
+    request_grant[pick_lane] = pick_valid;
   end
 
   // open segments of seq - 1 and seq - 2 of the track that still wait for their lookup
@@ -182,22 +156,18 @@ module ref_buffer #(
     end
   end
 
-  assign lookup_grant = (pick_kind == KIND_LOOKUP) ? request_grant : '0;
+  assign lookup_grant = pick_release ? '0 : request_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drop_pending <= 1'b0;
       control_valid <= 1'b0;
     end else begin
-      drop_pending <= drop_valid;
       control_valid <= pick_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    drop_pending_track <= opening_track;
-    drop_pending_seq <= opening_seq;
-    control_kind <= pick_kind;
+    control_release <= pick_release;
     control_lane <= pick_lane;
     control_track <= pick_track;
     control_seq <= pick_seq;
@@ -220,8 +190,6 @@ module ref_buffer #(
   logic       same_seq;
   logic       filling_seq;
   logic [1:0] seq_previous;
-  logic [1:0] seq_before;
-  logic [1:0] seq_next;
 
   assign track = control_valid ? control_track : hold_track;
   assign seq = control_valid ? control_seq : hold_seq;
@@ -237,11 +205,31 @@ module ref_buffer #(
   assign same_seq = high == seq[1];
   assign filling_seq = (state == FILLING) & same_seq;
   assign seq_previous = seq - 2'd1;
-  assign seq_before = seq - 2'd2;
-  assign seq_next = seq + 2'd1;
+
+  // sample events: a stray beat of no open segment, or a segment's 121st beat sent to its lane
+  logic       event_stray;
+  logic       event_lapse;
+  logic       event_slot;
+  logic [1:0] event_state;
+  logic       event_high;
+  logic       event_frees;
+  logic       event_holds;
+
+  assign event_stray = sample_event_valid & sample_event_stray;
+  assign event_lapse = sample_event_valid & ~sample_event_stray;
+  assign event_slot = sample_event_seq[0];
+  assign event_state = slot_state[sample_event_track][event_slot];
+  assign event_high = slot_high[sample_event_track][event_slot];
+  assign event_frees = event_stray & ((event_state == FILLING) | (event_state == COMPLETE))
+                     & (event_high == sample_event_seq[1]);
+  // A stray beat in the first cycle of a held first beat transferred before it, so it may belong
+  // to the segment four back.
+  assign event_holds = event_stray & hold_valid & hold_first & ~hold_fresh
+                     & (sample_event_track == hold_track) & (sample_event_seq == hold_seq);
 
   // port beat rules
-  logic       marked;
+  logic       held_mark;
+  logic       held_late;
   logic       hold_opens;
   logic       hold_waits;
   logic       hold_go;
@@ -249,16 +237,18 @@ module ref_buffer #(
   logic       port_write;
   logic [3:0] port_beat;
 
+  // A held first beat is dropped once it has seen the mark of its seq or a stray beat of its tag.
   // A complete slot of the same seq was never looked up. Its segment lies four back, so nothing
   // will read it and the new reference takes the slot.
-  assign marked = hold_first & marks[hold_seq];
-  assign hold_opens = hold_first & ~marked & ((state == EMPTY) | ((state == COMPLETE) & same_seq));
-  assign hold_waits = hold_first & ~marked & ~filling_seq & ~hold_opens;
+  assign held_mark = discard[hold_track][hold_seq];
+  assign held_late = hold_first & (hold_marked | held_mark | hold_strayed | event_holds);
+  assign hold_opens = hold_first & ~held_late & ((state == EMPTY) | ((state == COMPLETE) & same_seq));
+  assign hold_waits = hold_first & ~held_late & ~filling_seq & ~hold_opens;
 
   // a control action or a fetch from the same bank goes first
   assign hold_go = hold_valid & ~control_valid & ~(fetch_valid & (fetch_track[4:2] == hold_track[4:2]));
   assign hold_done = hold_go & ~hold_waits;
-  assign port_write = hold_go & ~marked & (filling_seq | hold_opens);
+  assign port_write = hold_go & ~held_late & (filling_seq | hold_opens);
   assign port_beat = filling_seq ? count : 4'd0;
 
   // Ready stays low while the holding register is full, which also keeps its data stable for
@@ -282,73 +272,44 @@ module ref_buffer #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    hold_fresh <= accept;
+    if (accept) begin
+      hold_marked <= 1'b0;
+      hold_strayed <= 1'b0;
+    end else begin
+      hold_marked <= hold_marked | (hold_valid & held_mark);
+      hold_strayed <= hold_strayed | event_holds;
+    end
+  end
+
   // control action
-  logic control_release;
+  logic control_lookup;
   logic control_hit;
   logic held_same;
   logic own_stale;
   logic own_free;
   logic other_free;
-  logic later_begun;
-  logic control_mark;
 
-  // A lane that opened after this lookup's segment and graded seq + 1 of the track shows that
-  // the reference of seq + 1 has come. The same tag in grading for a lane that opened before
-  // belongs to seq - 3.
-  logic younger_graded;
-
-  always_comb begin
-    younger_graded = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (graded[lane] & ~opened_before[control_lane][lane] & (LANE_BITS'(lane) != control_lane)
-          & (request_track[5*lane +: 5] == control_track) & (request_seq[2*lane +: 2] == seq_next)) begin
-        younger_graded = control_kind == KIND_LOOKUP;
-      end
-    end
-  end
-
-  assign control_release = control_valid & (control_kind == KIND_RELEASE);
-  assign control_hit = control_valid & (control_kind == KIND_LOOKUP) & (state == COMPLETE) & same_seq;
+  assign control_lookup = control_valid & ~control_release;
+  assign control_hit = control_lookup & (state == COMPLETE) & same_seq;
 
   // An unread reference of seq - 1 belongs to a segment that opened earlier. Unless that segment
-  // still waits for its lookup, it was lost (to a core reset, say) and is released. The other seq
-  // in this slot is normally seq + 2, begun early, but with this seq's first beat held behind it
-  // it is seq - 2 and is released in the same way.
+  // still waits for its lookup, nothing will read it and it is released. The other seq in this
+  // slot is normally seq + 2, begun early, but with this seq's first beat held behind it it is
+  // seq - 2 and is released in the same way.
   assign held_same = hold_valid & hold_first & (hold_track == track) & (hold_seq == seq);
   assign own_stale = own_unread & ~same_seq & held_same & ~control_before_waits;
-  assign own_free = control_release ? ((state == GRADING) & same_seq)
-                  : control_valid & ((own_unread & same_seq & ~control_hit) | own_stale);
-  assign other_free = control_valid & ~control_release & other_unread & (other_high == seq_previous[1])
-                    & ~control_previous_waits;
-
-  // no mark once a later reference of the track has begun, because this one will never come
-  assign later_begun = (other_unread & (other_high == seq_next[1])) | (own_unread & ~same_seq & ~own_stale)
-                     | younger_graded;
-  assign control_mark = control_valid & ~control_release & ~(own_unread & same_seq) & ~later_begun;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      graded <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (control_valid & (control_lane == LANE_BITS'(lane))) begin
-          if (control_hit) begin
-            graded[lane] <= 1'b1;
-          end
-          if (control_release) begin
-            graded[lane] <= 1'b0;
-          end
-        end
-      end
-    end
-  end
+  assign own_free = control_release ? control_valid & (state == GRADING) & same_seq
+                  : control_lookup & ((own_unread & same_seq & ~control_hit) | own_stale);
+  assign other_free = control_lookup & other_unread & (other_high == seq_previous[1]) & ~control_previous_waits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_done <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        lookup_done[lane] <= control_valid & (control_kind == KIND_LOOKUP) & (control_lane == LANE_BITS'(lane));
+        lookup_done[lane] <= control_lookup & (control_lane == LANE_BITS'(lane));
       end
     end
   end
@@ -358,9 +319,12 @@ module ref_buffer #(
   end
 
   // next state of the track under access
+  logic       main_write;
   logic [1:0] state_next;
   logic [1:0] other_state_next;
   logic [3:0] marks_next;
+
+  assign main_write = control_valid | hold_go;
 
   always_comb begin
     state_next = state;
@@ -376,21 +340,11 @@ module ref_buffer #(
       if (other_free) begin
         other_state_next = EMPTY;
       end
-      // A late reference is recognised for two segments. After that its mark would drop the
-      // reference four segments on.
-      if (~control_release) begin
-        marks_next[seq_before] = 1'b0;
-      end
-      if (control_mark) begin
+      // a lookup without its reference drops the late one
+      if (control_lookup & ~control_hit) begin
         marks_next[seq] = 1'b1;
       end
     end else begin
-      // references of a track come in order, so the two before a new one will never come
-      if (hold_done & hold_first) begin
-        marks_next[seq] = 1'b0;
-        marks_next[seq_previous] = 1'b0;
-        marks_next[seq_before] = 1'b0;
-      end
       if (port_write & filling_seq & (count == 4'd15)) begin
         state_next = COMPLETE;
       end
@@ -404,6 +358,8 @@ module ref_buffer #(
     end
   end
 
+  // A stray beat frees its tag's slot unless a new first beat takes that slot in the same cycle.
+  // The segment's 121st beat ends its mark.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int index = 0; index < 32; index++) begin
@@ -411,10 +367,24 @@ module ref_buffer #(
         slot_state[index][1] <= EMPTY;
         discard[index] <= '0;
       end
-    end else if (control_valid | hold_go) begin
-      slot_state[track][slot] <= state_next;
-      slot_state[track][~slot] <= other_state_next;
-      discard[track] <= marks_next;
+    end else begin
+      for (int index = 0; index < 32; index++) begin
+        for (int side = 0; side < 2; side++) begin
+          if (main_write & (track == 5'(index))) begin
+            slot_state[index][side] <= (1'(side) == slot) ? state_next : other_state_next;
+          end
+          if (event_frees & (sample_event_track == 5'(index)) & (event_slot == 1'(side))
+              & ~(port_write & hold_opens & (track == 5'(index)) & (slot == 1'(side)))) begin
+            slot_state[index][side] <= EMPTY;
+          end
+        end
+        if (control_valid & (track == 5'(index))) begin
+          discard[index] <= marks_next;
+        end
+        if (event_lapse & (sample_event_track == 5'(index))) begin
+          discard[index][sample_event_seq] <= 1'b0;
+        end
+      end
     end
   end
 
