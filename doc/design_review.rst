@@ -195,9 +195,9 @@ after the tree, 2,340 hold buffers, SRAM inputs +17.7 ps) and the first whole si
      - After a core reset, the late-reference rule kept discarding good references, and every
        fourth segment of a track lost its check.
      - serious
-     - No discard mark is set if a later reference of the track has already begun, a stored
-       first beat clears the marks of the two seqs before it, and a mark lapses at the lookup or
-       drop two segments on.
+     - A reference begins before its segment's 121st sample beat, and a discard mark lasts
+       from its segment's lookup to that beat. The sample beats of a segment lost to the reset
+       release its reference.
      - ``+test=late_ref``, after a core reset
      - passes
    * - C7
@@ -206,10 +206,9 @@ after the tree, 2,340 hold buffers, SRAM inputs +17.7 ps) and the first whole si
        dropped, and that segment lost its check. The source rule "at most two segments ahead"
        also left open where it counts from.
      - serious
-     - A slot goes into grading at its lookup, and only a reference that has not been looked up,
-       or seq + 1 in grading for a segment that opened later, counts as later. A reference may
-       begin at most two segments ahead of the oldest segment of its track not yet sent in full,
-       and the testbench checks its own source against it.
+     - A slot goes into grading at its lookup, and a lookup never touches a slot in grading. A
+       reference may begin at most two segments ahead of the oldest segment of its track not yet
+       sent in full, and the testbench checks its own source against it.
      - ``+test=late_ref``, track 7 sequences, one of them with the lookup of seq s + 1 ready
        before that of seq s
      - passes
