@@ -184,11 +184,13 @@ def read_signoff_wns(report_path, setup_report):
         group = re.search(r"^Path Group: (.+)$", block, re.M)
         end = re.search(r"^Endpoint: (\S+)", block, re.M)
         slack = re.search(r"^\s*([-0-9.]+)\s+slack \((?:MET|VIOLATED)\)", block, re.M)
-        check = re.search(r"library (setup|recovery) time", block)
+        # A path to an output port is a setup check against its output delay.
+        check = re.search(r"library (setup|recovery) time|(output) external delay", block)
         if block.strip() and not (group and end and slack and check):
             raise CannotRun(f"{setup_report}: a path without group, endpoint, slack or check")
         if block.strip():
-            paths.append((group.group(1), end.group(1), float(slack.group(1)), check.group(1)))
+            kind = "setup" if check.group(2) else check.group(1)
+            paths.append((group.group(1), end.group(1), float(slack.group(1)), kind))
     setups = [path for path in paths if path[3] == "setup"]
     if not setups:
         raise CannotRun(f"{setup_report}: no setup path")
