@@ -82,3 +82,19 @@ x4-correlation-bins:
 	$(PYTHON) flow/correlation_bins.py --flow-dir $(X4_FIT_DIR) --signoff-dir $(X4_FIT_SIGNOFF) \
 	  --setup $(X4_FIT_SETUP) --estimate $(X4_BINS_ESTIMATE) --layer-rc $(X4_BINS_LAYER_RC) --units $(X4_FIT_UNITS) \
 	  --report $(X4_FIT_WORK)/correlation_bins.txt
+
+# layer values and model fitted to several layouts of a level together
+# X4_POOL lists FLOW_DIR:SIGNOFF_DIR:LABEL for each layout. Every layout must have been built with
+# the values of X4_FIT_IN_FORCE, because the fit reprices each estimate from them.
+X4_POOL ?=
+X4_POOL_NOTE ?= Every layout was built with the values of $(X4_FIT_IN_FORCE).
+.PHONY: x4-fit-pooled
+x4-fit-pooled:
+	$(if $(word 2,$(X4_POOL)),,$(error X4_POOL must list two layouts or more))
+	@grep -q '^set_layer_rc .*-capacitance' $(X4_FIT_IN_FORCE) \
+	  || { echo "x4-fit-pooled: $(X4_FIT_IN_FORCE) holds no layer values; give X4_FIT_IN_FORCE"; exit 2; }
+	@mkdir -p $(X4_FIT_WORK)
+	cp $(X4_FIT_IN_FORCE) $(X4_FIT_WORK)/in_force.tcl
+	$(PYTHON) flow/pooled_fit.py --design $(LEVEL) --setup $(X4_FIT_SETUP) --in-force $(X4_FIT_WORK)/in_force.tcl \
+	  --out $(X4_FIT_OUT) $(foreach layout,$(X4_POOL),--layout $(subst :, ,$(layout))) \
+	  --note "$(X4_POOL_NOTE)"
