@@ -763,3 +763,190 @@ still listed. With the row taken off the list (13c5559) it passed on MS4's build
 Not checked: the lane was not built with the second repair, since it sets no margin and its
 target is met. T10 was built at four threads and XR13 at eight; their DEFs and netlists are equal
 byte for byte. The timing figures rest on the SRAMs' typical-only views and are estimates.
+
+The top level's fall after release 2.0
+--------------------------------------
+
+The top level's share fell from 60.3% of 4,310 nets (release 2.0, MS4) to 56.8% of 4,398 (release
+2.1, MS6) and 54.5% of 4,122 on 12a6ff7 (CC0). Only the hub's RTL changed in between, and the flow
+not at all. The layer values and the model in force were fitted to XW4 on a6b14e9. We built
+release 2.0's top level again from d8f599d (MS4B), and its DEF gave MS4's figures (60.3%, setup
++33.1 ps, hold +10.6 ps), so the three layouts could be compared net by net with one tool.
+
+Cause
+~~~~~
+
+A refit can't bring the figure back, because the fall lies in the layouts. The same model terms
+fitted to each layout in-sample foresee 60.2% of MS4B, 56.7% of MS6 and 57.3% of CC0. Against
+these the XW4 files give 60.3%, 56.8% and 54.5%, so they cost nothing on the older two layouts and
+2.8 points on CC0. A fit to one layout foresees the others worse than the XW4 files do (below).
+
+What differs is what the detailed router makes of the same guides. All three global routes put
+about 36,000 um of the long nets on M2, but the router keeps 88% of it on MS4B against 70% on MS6
+and 68% on CC0, and it puts the rest on M5 and M6 (M5 1.19, 1.37 and 1.36 times the guides). On
+the routed wire of the long nets, the extraction per um of M4 rose from 0.202 to 0.221 fF/um and
+of M6 from 0.195 to 0.213 fF/um between MS4B and CC0, because these layers now carry the wire
+that M2 lost. The estimate is priced on the guides, so the new misses are low. Nets foreseen
+short rose from 820 to 1,028 while those foreseen high stayed near 850, and the median ratio
+moved from 0.993 to 0.976. The fall shows in every bin (below), not in one part of the hub.
+Among the 1,730 nets with one name in MS4B and CC0, 414 left the 10% band and 348 joined it, and
+of the 257 among them whose guides kept their length within 5%, 58 left and 50 joined. The
+estimate of one net moves by that much between two layouts of one flow.
+
+The hub grew with each release (15,437, 15,860 and 16,564 cells in synthesis, 5,623, 5,675 and
+5,728 um2), and the cells of the top level placed in the channel over the lanes rose from 2,548 to
+2,891 and 3,391, most of them beside the hub (683 over lane 2 between 360 and 400 um on CC0, 221 on
+MS4B). We did not show that these cells make the router leave M2. The router's share on M2 also
+moves with the layer values alone (CC1 and CC2 below, from one netlist), so we take the M2 share
+as a property of each route, which the global route does not foresee.
+
+.. list-table:: Bins of the three layouts, current files (share within 10%, nets)
+   :header-rows: 1
+
+   * - Bin
+     - MS4B (d8f599d)
+     - MS6 (87827da)
+     - CC0 (12a6ff7)
+   * - all
+     - 60.3% of 4,310
+     - 56.8% of 4,398
+     - 54.5% of 4,122
+   * - foreseen high / low
+     - 893 / 820
+     - 851 / 1,050
+     - 849 / 1,028
+   * - script's region lane, hub, link
+     - 56.6%, 62.0%, 51.2%
+     - 50.1%, 58.8%, 51.2%
+     - 46.5%, 56.0%, 50.7%
+   * - mostly on M2, M5, M6
+     - 55.4%, 66.7%, 55.6%
+     - 47.9%, 61.5%, 53.5%
+     - 46.8%, 55.3%, 48.0%
+   * - 50 to 100 um
+     - 57.8%
+     - 53.9%
+     - 49.2%
+   * - fanout 1
+     - 54.3%
+     - 50.2%
+     - 48.6%
+   * - the reference buffer's nets
+     - 48.4% of 581
+     - 43.2% of 553
+     - 37.1% of 498
+   * - routed over guides on M2 / M5 / M6
+     - 0.877 / 1.185 / 1.122
+     - 0.700 / 1.374 / 1.238
+     - 0.680 / 1.359 / 1.209
+
+Each fit was then judged on the other layouts. The estimates were priced again from the XW4
+values by each net's guides, as the model's own repricing does:
+
+.. list-table:: A fit to some layouts judged on each (share within 10%)
+   :header-rows: 1
+
+   * - Fitted to
+     - MS4B
+     - MS6
+     - CC0
+   * - XW4 (the files in force)
+     - 60.3%
+     - 56.8%
+     - 54.5%
+   * - MS4B
+     - 60.2%
+     - 56.0%
+     - 55.1%
+   * - MS6
+     - 57.6%
+     - 56.7%
+     - 56.3%
+   * - CC0
+     - 57.7%
+     - 56.3%
+     - 57.3%
+   * - MS4B and MS6
+     - 59.5%
+     - 56.4%
+     - 56.6%
+   * - all three
+     - 59.1%
+     - 56.4%
+     - 57.2%
+
+Trials
+~~~~~~
+
+Each trial is the top level built by ``make x4-final THREADS=8`` on the lane of MS6 (its DEF is
+equal to MS6's), ``make x4-check-routed`` and ``make x4-correlate`` against that run and the
+lane's run ``lane_routed``. CC1 is the fit of ``make x4-fit`` to CC0 (f8668fa, branch ``cc1``).
+CC2 fits both files to MS4B, MS6 and CC0 together (1984c35, branch ``cc2``). 3546565 commits
+CC2's files as ``flow/pooled_fit.py`` writes them through ``make x4-fit-pooled``, and its layout is
+CC3. The two sets differ only in the factor for nets without guides, because the generator takes
+its median over all three layouts. CC3's final DEF is equal to CC2's byte for byte, and so are its
+figures.
+
+.. list-table:: The top level before and after
+   :header-rows: 1
+
+   * - Figure
+     - CC0
+     - CC1
+     - CC2
+   * - nets over 20 um within 10% (in-sample fit)
+     - 54.5% of 4,122
+     - 53.0% of 4,160 (57.3%)
+     - 56.3% of 4,034 (57.7%)
+   * - estimate / extraction (10th, 50th, 90th percentile)
+     - 0.832 0.976 1.190
+     - 0.836 0.994 1.227
+     - 0.860 1.007 1.223
+   * - global route, setup clk / aclk, hold (ps)
+     - +27.2 / +213.4, +9.5
+     - +15.8 / +163.0, +4.4
+     - +32.8 / +118.3, +10.0
+   * - routed check, setup / hold (ps)
+     - +13.1 / +9.5
+     - +22.8 / +11.6
+     - +22.3 / +10.1
+   * - WNS apart, clk / aclk (ps)
+     - 14.1 / 17.7
+     - 7.0 / 1.2
+     - 10.5 / 3.7
+   * - router violations, global-route congestion (gcells)
+     - 0, 69
+     - 0, 23
+     - 0, 82
+   * - routed over guides on M2
+     - 0.680
+     - 0.741
+     - 0.895
+
+CC1 loses 1.5 points against CC0, and 4.3 points against its own fit. The fit follows the router's
+choices on one layout, and a new layout makes other choices. CC2 gains 1.8 points over CC0,
+close to the 2.1 points that the two older layouts had foreseen for CC0, and keeps the timing and
+the router clean. On CC2 the router kept 90% of the M2 guides, and 329 of its 378 misses mostly on
+M2 are now foreseen high, so the M2 share still swings between layouts and the pooled fit only
+splits the difference.
+
+Fix
+~~~
+
+The committed files come from ``make x4-fit-pooled``, which fits the layer values and the model
+to several layouts of a level at once. ``X4_POOL`` lists each layout's flow folder, sign-off
+run and label. Every layout must have been built with the values of ``X4_FIT_IN_FORCE``, and the
+header of the model gives the share of each layout that a fit to the others foresees (d8f599d
+58.2%, 87827da 56.3%, 12a6ff7 56.6%). The correlation check also counts a setup path to an output
+port as a setup check (1ab2c68). CC1's routed run listed ``s_axi_rdata[9]`` among aclk's worst
+paths, and the check had stopped there, unable to run.
+
+Not run, and not checked
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No fit regains 60.3% on the current sources, in-sample or on a rebuilt layout. The shares of the
+trials rest on one route each, and on MS4B, MS6 and CC0 alone the same files ranged over
+5.8 points, so CC2's gain is within that spread. No whole sign-off ran on a trial; the routed
+checks ran macros, grid, routing and slack. We did not trace why the router keeps less of M2 on one
+layout than another, and the channel's cells were not kept out of the channel to test it. The lane
+was not touched. The timing figures rest on the SRAMs' typical-only views and are estimates.
