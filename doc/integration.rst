@@ -165,6 +165,7 @@ distance from the die's south-west corner, so that the neighbours can be placed 
        (51.3), AXI4-Lite ``s_axi_*`` with ``test_mode`` (55.9) and ``aresetn`` (56.9) among
        them (51.7 to 63.3), ``scan_in`` (72.2 to 76.3), the unused address bits (76.4 to 76.7)
      - AXI interconnect, test controller
+
 The east edge has no pins.
 
 Power
@@ -336,19 +337,23 @@ picoseconds. The mean clock arrival at the port registers is 280.5 ps at SS and 
 ``clk`` (run W7), against 279 and 166 ps in release 1.0, and ``aclk``'s is unchanged. The block
 draws 126.8 mW on the workload run at SS (an estimate).
 
-Releases 1.2 and 2.1
+Releases 1.3 and 2.2
 --------------------
 
-Releases 1.2 (three lanes) and 2.1 (four lanes) have release 1.1's function with the mended
-reference buffer and STATUS described in the interface specification. The ports, modes,
-constraints and port budgets are unchanged. What a buffer manager sees differently: late
-references of a track are dropped as they arrive, references of segments that a core reset lost
-no longer block the reference port, every source order gives right verdicts, and lane_busy stays
-set until the lane's last verdict has left the verdict port. Release 1.2 is laid out whole from
-its sources rather than as an ECO on release 1.0, so its placement, clock tree and timing views
-are new: take every view from ``make views`` (``build/views/``), and release 2.1's from
-``make x4-views``. The sections on the derivative below give release 2.0's figures; those of
-releases 1.2 and 2.1 are in the README and ``runs/reference_buffer.rst`` (run MS6).
+Releases 1.3 (three lanes) and 2.2 (four lanes) have release 1.1's function with the reference
+buffer and STATUS described in the interface specification. The ports, modes, constraints and
+port budgets are unchanged. What a buffer manager sees differently: a reference must begin before
+its segment's 121st sample beat, and every in-rule reference is graded against its own segment
+only. Late references are dropped as they arrive, and the references of segments whose opening
+was dropped or that a core reset lost are released by those segments' own sample beats, so they
+hold the reference port no longer than a few cycles after the segment's last beat. Every source
+order gives right verdicts, and lane_busy stays set until the lane's last verdict has left the
+verdict port. Releases 1.2 and 2.1 had the same ports but could drop an in-time reference or
+grade a late one against the segment four on. Release 1.3 is laid out whole from its sources, so
+its placement, clock tree and timing views are new: take every view from ``make views``
+(``build/views/``), and release 2.2's from ``make x4-views``. The sections on the derivative below
+give release 2.0's figures; those of releases 1.3 and 2.2 are in the README and
+``runs/reference_segments.rst`` (run MS7).
 
 
 Four-lane derivative, release 2.0
