@@ -997,6 +997,76 @@ and the reasons.
      - -
      - 0 judged
      - 3,187
+   * - RS1 three lanes
+     - 12a6ff7, reference buffer after the port's new rule, main build
+     - routed, ECO stage; sign-off's routed checks
+     - 86,226 (synthesized)
+     - +19.7 / met (ECO stage +21.1, global route +16.4)
+     - 0
+     - +7.5 (FF)
+     - -
+     - 0 judged
+     - -
+   * - RS1 top (CC0)
+     - 12a6ff7, main build, the lane unchanged
+     - routed, ECO stage; sign-off's routed checks
+     - 16,564 (synthesized)
+     - +13.1 / met (ECO stage +20.0, global route +27.2)
+     - 0
+     - +9.5 (FF)
+     - -
+     - 0 judged
+     - -
+   * - CC1
+     - 12a6ff7 with the top level's layer values and model fitted to CC0 alone (not kept)
+     - routed; sign-off's routed checks
+     - 16,564 (synthesized)
+     - +22.8 / met (global route +15.8)
+     - 0
+     - +11.6 (FF)
+     - -
+     - 0 judged
+     - -
+   * - CC2, CC3
+     - 93da2e6, layer values and model fitted to three layouts together
+     - routed; sign-off's routed checks
+     - 16,564 (synthesized)
+     - +22.3 / met (global route +32.8)
+     - 0
+     - +10.1 (FF)
+     - -
+     - 0 judged
+     - -
+   * - MS7 three lanes
+     - 0d5a75e, clean checkout, make signoff, --record
+     - whole sign-off (OPEN: mutants listed)
+     - 86,205 (synthesized)
+     - +19.7 / met (global route +16.4)
+     - 0
+     - +7.5 (FF)
+     - -
+     - 0 judged
+     - 12,907
+   * - MS7 lane
+     - 0d5a75e, clean checkout, make signoff, --record
+     - whole sign-off
+     - 24,396 (synthesized)
+     - +14.8 / -
+     - 0
+     - +9.7 (FF)
+     - -
+     - 0 judged
+     - 3,483
+   * - MS7 top
+     - 0d5a75e, clean checkout, make signoff, --record
+     - whole sign-off
+     - 16,551 (synthesized)
+     - +22.3 / met (global route +32.8)
+     - 0
+     - +10.1 (FF)
+     - -
+     - 0 judged
+     - 3,229
 
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925
@@ -1056,6 +1126,11 @@ model fitted on B1, and R9 is the first layout that the model was not fitted on.
 
 R8 rebuilt R7's layout unchanged. Its global route is timed on the estimate rescaled by the
 capacitance model, which moves the global-route figures only.
+
+RS1 and the trials CC0 to CC3 are in ``reference_segments.rst`` and ``x4_correlation.rst``
+(section "The top level's fall after release 2.0"), MS4B there being release 2.0's top level
+built again from d8f599d, which gave MS4's figures. MS7 is one ``make signoff`` from a clean
+checkout of 0d5a75e; its record is ``reference_segments.rst``.
 
 RTL freeze is at 121bef1. The one later RTL change, bbb4259, answers review row C7, which a
 failing directed test showed. The outline is frozen with the freeze: a core of 440.6 x 73.2 um (8,159
