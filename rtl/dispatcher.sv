@@ -16,6 +16,11 @@ module dispatcher #(
   input  logic [1:0]         smp_seq,
   input  logic               smp_first,
 
+  // first beat of a reference taken at the reference port this cycle, and its tag
+  input  logic               ref_begin,
+  input  logic [4:0]         ref_begin_track,
+  input  logic [1:0]         ref_begin_seq,
+
   input  logic               enable,
   input  logic [7:0]         target_g0,
   input  logic [7:0]         target_g1,
@@ -59,6 +64,7 @@ module dispatcher #(
   logic [4:0]  buffer_track [2];
   logic [1:0]  buffer_seq   [2];
   logic        buffer_first [2];
+  logic        buffer_behind [2];
   logic        read_pointer;
   logic        write_pointer;
   logic        hold_valid;
@@ -66,12 +72,14 @@ module dispatcher #(
   logic [4:0]  hold_track;
   logic [1:0]  hold_seq;
   logic        hold_first;
+  logic        hold_behind;
 
   assign hold_valid = buffer_valid[read_pointer];
   assign hold_data  = buffer_data[read_pointer];
   assign hold_track = buffer_track[read_pointer];
   assign hold_seq   = buffer_seq[read_pointer];
   assign hold_first = buffer_first[read_pointer];
+  assign hold_behind = buffer_behind[read_pointer];
 
   // lane table
   logic [LANES-1:0] entry_valid;
@@ -198,6 +206,33 @@ module dispatcher #(
         buffer_track[entry] <= smp_track;
         buffer_seq[entry]   <= smp_seq;
         buffer_first[entry] <= smp_first;
+      end
+    end
+  end
+
+  // A beat is behind a reference of its tag when that reference's first beat transferred in the
+  // same cycle as the beat or while the beat waited here. Such a reference belongs to a later
+  // segment than the beat's, so a report of the beat must not touch it.
+  logic accept_behind;
+  logic hold_now_behind;
+  logic entry_now_behind [2];
+
+  assign accept_behind   = ref_begin && ref_begin_track == smp_track && ref_begin_seq == smp_seq;
+  assign hold_now_behind = hold_behind | (ref_begin && ref_begin_track == hold_track && ref_begin_seq == hold_seq);
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      entry_now_behind[entry] = ref_begin && ref_begin_track == buffer_track[entry]
+                                && ref_begin_seq == buffer_seq[entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (accept && write_pointer == 1'(entry)) begin
+        buffer_behind[entry] <= accept_behind;
+      end else if (entry_now_behind[entry]) begin
+        buffer_behind[entry] <= 1'b1;
       end
     end
   end
@@ -360,12 +395,14 @@ module dispatcher #(
   end
 
   // Reference buffer notices: a beat of no open segment dropped, whose segment was dropped at its
-  // opening or lost to a core reset, or a segment's 121st beat sent to its lane.
+  // opening or lost to a core reset, or a segment's 121st beat sent to its lane. A dropped beat
+  // behind a reference of its tag is not reported, since that reference is of a later segment,
+  // and so the buffer acts only on references that began before the beat transferred.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample_event_valid <= 1'b0;
     end else begin
-      sample_event_valid <= drop_unmatched | (send_beat & match_lapse);
+      sample_event_valid <= (drop_unmatched & ~hold_now_behind) | (send_beat & match_lapse);
     end
   end
 

@@ -5,7 +5,8 @@
 // that cycle. A lookup without a complete reference sets a discard mark for its seq, which drops
 // the late reference until the segment's 121st sample beat has gone to its lane. A sample beat
 // of no open segment releases an unread reference with its tag, since that segment was dropped
-// or lost to a core reset. A lookup also releases an unread older reference whose segment does
+// or lost to a core reset; the dispatcher reports such a beat only where no reference of its tag
+// began after it transferred. A lookup also releases an unread older reference whose segment does
 // not wait for its lookup. The grader's word fetches always win a bank over a port write, so a
 // fetch returns a fixed three cycles later.
 module ref_buffer #(
@@ -59,7 +60,6 @@ module ref_buffer #(
   logic [4:0]  hold_track;
   logic [1:0]  hold_seq;
   logic        hold_first;
-  logic        hold_fresh;
   logic        hold_marked;
   logic        hold_strayed;
 
@@ -222,9 +222,8 @@ module ref_buffer #(
   assign event_high = slot_high[sample_event_track][event_slot];
   assign event_frees = event_stray & ((event_state == FILLING) | (event_state == COMPLETE))
                      & (event_high == sample_event_seq[1]);
-  // A stray beat in the first cycle of a held first beat transferred before it, so it may belong
-  // to the segment four back.
-  assign event_holds = event_stray & hold_valid & hold_first & ~hold_fresh
+  // The dispatcher reports no stray beat that transferred after a held first beat of its tag.
+  assign event_holds = event_stray & hold_valid & hold_first
                      & (sample_event_track == hold_track) & (sample_event_seq == hold_seq);
 
   // port beat rules
@@ -273,7 +272,6 @@ module ref_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    hold_fresh <= accept;
     if (accept) begin
       hold_marked <= 1'b0;
       hold_strayed <= 1'b0;
