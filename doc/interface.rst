@@ -271,10 +271,13 @@ its track, as with two open segments of one track in turn, gets no_reference.
 
 The buffer manager may also send, under the same rules, the references of segments whose opening
 beats the block dropped or that it lost to a core reset. The block drops the sample beats of such
-a segment, and each of them releases the segment's reference, so it holds its slot at the latest
-until a few cycles after the segment's last sample beat, and a first beat that needs the slot
-waits until then. A reference sent outside these rules may be graded against another segment of
-its track with the same seq.
+a segment, and each of them that transferred after the reference began releases it, so the
+reference holds its slot at the latest until a few cycles after the segment's last sample beat,
+and a first beat that needs the slot waits until then. A dropped beat acts only on a reference
+whose first beat transferred before it, however long the beat waits in the block, so it never
+frees or drops the reference of the segment four on, which is in time under the rules above. A
+reference sent outside these rules may be graded against another segment of its track with the
+same seq.
 
 Verdict port
 ------------

@@ -76,8 +76,8 @@ An accepted beat is handled as follows.
 #. Otherwise, if ``smp_first`` is clear, the beat is dropped. This is how the block finds the
    framing again after its own reset.
 #. Otherwise it opens a segment. While opening is disabled (enable bit clear, or the AXI domain in
-   reset) the opening beat is accepted and dropped, and the reference buffer is told to release
-   that segment's reference (see below), so the rest of the segment is dropped by rule 2. Otherwise
+   reset) the opening beat is accepted and dropped, and the rest of the segment is dropped by
+   rule 2, whose beats release that segment's reference (see below). Otherwise
    the beat waits in the holding register until a lane is free, a verdict queue entry can be
    reserved and the coefficient table is not busy. It then takes the lowest-numbered free lane.
    An opening beat that waits is dropped in the same way if opening becomes disabled meanwhile.
@@ -264,15 +264,19 @@ has looked it up. Each track also has a discard mark for each of the four seq va
 lookup that finds no complete reference of its seq. The mark is cleared when the dispatcher sends
 that segment's 121st sample beat to its lane. Until then only the marked segment's own reference
 can begin with that seq, since the reference four segments on may begin only once the segment
-after the marked one has been sent in full. The dispatcher also reports each sample beat that it
-drops because no open segment takes it. Such a beat belongs to a segment whose opening was
-dropped or that the block lost to a core reset, and a reference with its track and seq will never
-be read. An accepted reference beat is handled as follows.
+after the marked one has been sent in full. The dispatcher also reports sample beats that it
+drops because no open segment takes them. Such a beat belongs to a segment whose opening was
+dropped or that the block lost to a core reset, and a reference with its track and seq that began
+before the beat transferred belongs to that segment and will never be read. A reference of that
+tag that began later belongs to the segment four on, since the lost segment had to be sent in full
+first. A dropped beat can wait behind another beat in the dispatcher's two-entry buffer for many
+cycles (an opening beat while its set is loaded or while it waits for a lane, or a beat whose lane
+FIFO is full), so the dispatcher marks each buffered beat when a first reference beat with its
+track and seq transfers in the beat's own cycle or while the beat waits, and never reports a
+marked beat. An accepted reference beat is handled as follows.
 
 #. A first beat is dropped with the rest of its reference if the mark of its seq is set while it
-   is held, or if a sample beat with its track and seq is dropped after its first cycle in the
-   holding register. A sample beat dropped in that first cycle transferred before the reference
-   and may belong to the segment four back.
+   is held, or if a sample beat with its track and seq is reported while it is held.
 #. If a slot of the track is filling this seq, the beat is written there.
 #. If it is a first beat and the slot for its seq is empty, or holds a complete reference of the
    same seq that was never looked up, the slot starts filling. That older reference belongs to a
@@ -288,12 +292,13 @@ low-margin bits, and the seq is marked. A slot filling that seq is freed at once
 the reference is dropped by rule 5. A slot in grading is only ever freed by its own segment's
 release, so a lookup with the same tag never touches it.
 
-A dropped sample beat frees an unread slot of its track and seq, unless a first beat starts
+A reported sample beat frees an unread slot of its track and seq, unless a first beat starts
 filling that slot in the same cycle. The references of a segment whose opening was dropped, or
-that the block lost to a core reset, are therefore freed at the next sample beat of that segment,
-or dropped by rule 1. A reference begins before its segment's 121st beat, so at least eight of
-that segment's beats follow its first beat, and the slot is free again at the latest a few cycles
-after the segment's last beat.
+that the block lost to a core reset, are therefore freed by the first of that segment's beats that
+transfers after the reference began, or dropped by rule 1. A reference begins before its
+segment's 121st beat, so at least eight of that segment's beats follow its first beat. At most two
+of them are still in the dispatcher's buffer when the reference four on may begin, so the slot is
+free again before that reference arrives.
 
 A reference that breaks the rules of the port can still be stored and never read. At each lookup
 of seq s, an unread reference of seq s - 1 in the other slot is released unless a segment of that
