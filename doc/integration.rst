@@ -337,6 +337,18 @@ picoseconds. The mean clock arrival at the port registers is 280.5 ps at SS and 
 ``clk`` (run W7), against 279 and 166 ps in release 1.0, and ``aclk``'s is unchanged. The block
 draws 126.8 mW on the workload run at SS (an estimate).
 
+Releases 1.4 and 2.3
+--------------------
+
+Releases 1.4 (three lanes) and 2.3 (four lanes) have the function of releases 1.3 and 2.2, with
+the same ports, modes, constraints, port budgets and reference port rules. A sample beat that the
+block drops because no open segment takes it now releases only a reference whose first beat
+transferred before that sample beat, so the in-time reference of the segment four on is graded
+even when the dropped beat waits in the block behind an opening. Releases 1.3 and 2.2 gave that
+segment no_reference. Both releases are laid out again from their sources: take every view from
+``make views`` and ``make x4-views``. Their figures are in the README and
+``runs/reference_segments.rst`` (run MS8).
+
 Releases 1.3 and 2.2
 --------------------
 

@@ -213,3 +213,121 @@ The top level's capacitance stays at CC3's figure and below release 2.0's 60.3%,
 given in ``x4_correlation.rst``. The three-lane ``aclk`` difference of 24.3 ps meets the 25 ps
 target with little to spare; its paths were not studied further, since ``aclk`` has 164.5 ps of
 slack.
+
+A dropped beat and the reference four on
+----------------------------------------
+
+Releases 1.3 and 2.2 let every sample beat of no open segment free an unread slot of its track and
+seq, and drop a held first beat of that tag after its first cycle in the holding register. The
+dispatcher reports such a beat when it drops it, which can be many cycles after the beat
+transferred, because a beat waits in the dispatcher's two-entry buffer behind an opening beat
+whose set is loaded, or behind a beat whose lane FIFO is full. In the failing case a segment A is
+lost to a core reset at its 10th beat, and its last beat is held behind another track's opening
+beat. The buffer manager may send the reference of the segment four on (E, same seq) as soon as A
+has been sent in full, so E's reference begins while A's last beat still waits. The report of that
+beat then freed E's filling slot, or dropped E's first beat held behind the reference of C, and E
+got no_reference although its reference was in time. The same happens with A's opening dropped
+while enable is clear.
+
+The mend is b5a2d07. The dispatcher marks each buffered sample beat when a first reference beat of
+the same track and seq transfers in the beat's own cycle or while the beat waits, and it never
+reports a marked beat. Such a reference began after the beat, so it belongs to a later segment. A
+dropped beat therefore acts only on references that began before it transferred, however long it
+waits, and the reference buffer's one-cycle allowance is gone. The lost segment's own reference is
+still released, since it begins before the segment's 121st beat, and at most two of the eight
+beats after that are still buffered when the reference four on may begin. The port rules are
+unchanged, and so are throughput (93.84%), latency (302 cycles) and the port's pause bound.
+
+Tests of the mend
+~~~~~~~~~~~~~~~~~
+
+One testbench task (``lost_tail_case``) runs the three cases: track T sends segments A to E (seq 3,
+0, 1, 2, 3), A and B are lost, and the sample source holds A's last beat until another track's
+opening beat has gone and sends it right behind that beat, so the block holds it while the opening's
+set loads. E's reference begins as soon as the two-ahead rule allows. The run fails with "so the
+case was not reached" unless A's last beat follows B's, comes right after the opening and before
+E's first reference beat, and ``smp_ready`` stays low from that beat through E's first reference
+beat. These checks were seen to fire with the hold removed and with E's reference delayed by 30
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - Run, case
+     - Before the mend (396e4be)
+     - After (b5a2d07)
+   * - ``core_reset``, track 28: A and B lost to a core reset
+     - segment 63 got no_reference, expected errors 4, burst 1, first_error 215
+     - pass
+   * - ``core_reset``, track 30: as track 28, with C's reference sent after the reset, so E's
+       first beat waits for its slot
+     - segment 69 got no_reference, expected errors 1, burst 1, first_error 76
+     - pass
+   * - ``disable``, track 28: A's and B's openings dropped while enable is clear
+     - segment 56 got no_reference, expected errors 4, burst 1, first_error 215
+     - pass
+
+Each case fails and passes so with ``LANES = 2``, 3 and 4 and on the four-lane derivative's
+sources, and on the mend seeds 1 to 8 of both runs pass in every configuration. Throughput and
+latency do not change (93.84% and 94.70%, 302 cycles). The cases have weaknesses. E's reference
+always begins in the first cycle of the dropped beat's wait, which lasts about 12 cycles, and only
+the wait for an opening's set is covered, not the waits for a lane, a verdict queue entry or a full
+lane FIFO. The check that the beat is still held reads ``smp_ready``, so a change to the sample
+port's buffering would make the cases report "not reached".
+
+Layouts of the mend
+~~~~~~~~~~~~~~~~~~~
+
+Each trial started from MS7's build and redid the stages whose inputs changed, at ``THREADS=8``,
+and was judged by the routed checks and the correlation check against them. The lane's sources
+did not change, so the lane stays MS7's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Layout
+     - Capacitance within 10%
+     - WNS apart (ps), slack
+   * - T1
+     - top level of 396e4be, global route with M2 at 0.45 of its tracks (the others at 0.8)
+     - 54.6% of 4,065
+     - ``clk`` 12.0, ``aclk`` 2.6; setup +17.8 ps
+   * - T1N
+     - top level of 396e4be, detailed router with its timing turned off
+     - 59.1% of 4,026
+     - ``clk`` 15.1, ``aclk`` 3.6; setup +17.7 ps
+   * - T2
+     - top level of b5a2d07, flow unchanged
+     - 55.4% of 4,136
+     - ``clk`` 16.5, ``aclk`` 8.8; setup +16.1 ps, hold +11.5 ps
+   * - T2N
+     - top level of b5a2d07, detailed router with its timing turned off
+     - 59.5% of 4,138
+     - ``clk`` 0.7, ``aclk`` 8.9; setup -1.1 ps (``vrd_ready`` to the verdict queue)
+   * - T3
+     - three lanes of b5a2d07, flow unchanged
+     - 66.7% of 7,211
+     - ``clk`` 4.3, ``aclk`` 32.5 (over 25); setup met
+   * - T3N
+     - three lanes of b5a2d07, detailed router with its timing turned off
+     - 65.4% of 7,212
+     - ``clk`` 0.7, ``aclk`` 36.7; setup met
+
+The detailed router, when it times the nets, sets their layers and spacing by slack, which the
+global route cannot foresee. Long nets change layers wholesale: of the top level's nets whose
+guides lie mostly on M2 (71% of their guides), only 27% of the routed wire stays on M2, and 38%
+goes to M4 and 24% to M6. With its timing turned off the router still moves as much wire between
+layers, but the top level's share rose by 3.7 and 4.1 points on two netlists (T1N, T2N). It did not
+reach release 2.0's 60.3%, and on T2N the ECO stage left ``clk`` 9.1 ps short on the ``vrd_ready``
+input paths by its own timing (sign-off -1.1 ps), which its repair may not touch with the cells
+held in place. On the three lanes the same change lost 1.3 points (T3N). Fewer global-route
+tracks on M2 (T1) moved the guides but not the routed wire. None of these was kept.
+
+Refits did not help either. The three-lane layer values and model fitted to MS7's and T3's layouts
+together foresee 67.0% of T3's nets and 67.3% of MS7's, within a point of the files in force, and
+the top level's fitted to T1N and T2N foresee 57.7% and 57.0% of them, below the files in force on
+the same layouts. So the mend's layout is built with the flow and fitted files of release 1.3 and
+2.2. Scaling every estimate by one factor would have put T2N at 60.5% (factor 1.01) but T1N only
+at 59.4%, which is within the spread between two netlists and was not pursued.
