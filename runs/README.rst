@@ -1067,6 +1067,36 @@ and the reasons.
      - -
      - 0 judged
      - 3,229
+   * - MS8 three lanes
+     - eb5429d, clean checkout, make signoff, --record
+     - whole sign-off (OPEN: mutants listed)
+     - 86,910 (synthesized)
+     - +18.3 / met (global route +14.0)
+     - 0
+     - +8.9 (FF)
+     - -
+     - 0 judged
+     - -
+   * - MS8 lane
+     - eb5429d, clean checkout, make signoff, --record
+     - whole sign-off
+     - 24,396 (synthesized)
+     - +14.8 / -
+     - 0
+     - +9.7 (FF)
+     - -
+     - 0 judged
+     - -
+   * - MS8 top
+     - eb5429d, clean checkout, make signoff, --record
+     - whole sign-off
+     - 16,530 (synthesized)
+     - +16.1 / met (global route -0.4)
+     - 0
+     - +11.5 (FF)
+     - -
+     - 0 judged
+     - -
 
 Synthesis slacks (S1, S2) are the synthesis tool's estimate with ideal clocks and fan-out wires,
 before any repair. Areas of synthesis runs include the macros (9,370 um2 with four lanes, 7,925
@@ -1130,7 +1160,9 @@ capacitance model, which moves the global-route figures only.
 RS1 and the trials CC0 to CC3 are in ``reference_segments.rst`` and ``x4_correlation.rst``
 (section "The top level's fall after release 2.0"), MS4B there being release 2.0's top level
 built again from d8f599d, which gave MS4's figures. MS7 is one ``make signoff`` from a clean
-checkout of 0d5a75e; its record is ``reference_segments.rst``.
+checkout of 0d5a75e; its record is ``reference_segments.rst``. MS8 is the same from a clean checkout of eb5429d,
+and the trials T1 to T3N of its layout are in ``reference_segments.rst``, section "Layouts of
+the mend".
 
 RTL freeze is at 121bef1. The one later RTL change, bbb4259, answers review row C7, which a
 failing directed test showed. The outline is frozen with the freeze: a core of 440.6 x 73.2 um (8,159

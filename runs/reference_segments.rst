@@ -331,3 +331,36 @@ the top level's fitted to T1N and T2N foresee 57.7% and 57.0% of them, below the
 the same layouts. So the mend's layout is built with the flow and fitted files of release 1.3 and
 2.2. Scaling every estimate by one factor would have put T2N at 60.5% (factor 1.01) but T1N only
 at 59.4%, which is within the spread between two netlists and was not pursued.
+
+MS8 is one ``make signoff THREADS=8`` from a clean checkout of eb5429d with an empty HOME and
+``--record`` on all three configurations (4,280 s). It repeats trials T3 and T2 exactly. The
+three lanes ended SIGNOFF OPEN with 27 checks passed and ``mutants`` on its listed tool row (13 of
+20, the same survivors, 109 among them), the lane and the top level SIGNOFF PASS with 27 and 29
+checks, and every own check passed. Its bench ran without the three cases above, which were
+committed after eb5429d and run in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (SS), hold (FF)
+     - Capacitance within 10%
+     - WNS, global route against signed off (ps)
+   * - three lanes
+     - +18.3 ps, +8.9 ps
+     - 66.7% of 7,211 nets
+     - ``clk`` +14.0 / +18.3, ``aclk`` +214.6 / +182.1 (32.5 apart, open)
+   * - lane
+     - +14.8 ps, +9.7 ps
+     - 72.1% of 1,137
+     - ``clk`` -0.3 / +14.8
+   * - top level
+     - +16.1 ps, +11.5 ps
+     - 55.4% of 4,136
+     - ``clk`` -0.4 / +16.1, ``aclk`` +160.6 / +151.8
+
+The three-lane ``aclk`` miss lies on the input path ``s_axi_arvalid`` to ``s_axi_arready``. Its
+data path is 545 ps at the global route and 576 ps signed off, since the wires of its buffers
+extract 10 to 18% above the estimate, while sign-off takes the port's reference register 25 ps
+earlier on the tree and the capture clock arrives 26 ps earlier, which nearly cancel. On release
+1.3's layout the same path was 24.3 ps apart.

@@ -1,19 +1,19 @@
 name,figure,value
 hurley_sova,bench_lane_throughput_pct,93.84
 hurley_sova,bench_verdict_latency_cycles,302
-hurley_sova,cell_area_um2,12906.6
+hurley_sova,cell_area_um2,12924.1
 hurley_sova,core_area_um2,32237.7
 hurley_sova,die_area_um2,34475.8
 hurley_sova,excepted_endpoints,12
 hurley_sova,exceptions,5
-hurley_sova,hold_slack_ns,0.007479
+hurley_sova,hold_slack_ns,0.008928
 hurley_sova,max_delays_ns,0.8928
 hurley_sova,period_ns,0.8928
-hurley_sova,power_mw,127.128
-hurley_sova,setup_slack_ns,0.019725
-hurley_sova,synth_cells,86205
-hurley_sova,timed_endpoints,76982
-hurley_sova,wire_length_um,538896
+hurley_sova,power_mw,126.976
+hurley_sova,setup_slack_ns,0.018281
+hurley_sova,synth_cells,86910
+hurley_sova,timed_endpoints,76987
+hurley_sova,wire_length_um,542984
 hurley_sova-eco,bench_lane_throughput_pct,93.84
 hurley_sova-eco,bench_verdict_latency_cycles,302
 hurley_sova-eco,cell_area_um2,12760.4
@@ -31,19 +31,19 @@ hurley_sova-eco,timed_endpoints,76682
 hurley_sova-eco,wire_length_um,541633
 hurley_sova_x4,bench_lane_throughput_pct,94.7
 hurley_sova_x4,bench_verdict_latency_cycles,302
-hurley_sova_x4,cell_area_um2,3229.05
+hurley_sova_x4,cell_area_um2,3223.35
 hurley_sova_x4,core_area_um2,40453.8
 hurley_sova_x4,die_area_um2,42956.2
 hurley_sova_x4,excepted_endpoints,12
 hurley_sova_x4,exceptions,5
-hurley_sova_x4,hold_slack_ns,0.010053
+hurley_sova_x4,hold_slack_ns,0.011488
 hurley_sova_x4,max_delays_ns,0.8928
 hurley_sova_x4,period_ns,0.8928
-hurley_sova_x4,power_mw,153.207
-hurley_sova_x4,setup_slack_ns,0.022319
-hurley_sova_x4,synth_cells,16551
-hurley_sova_x4,timed_endpoints,25110
-hurley_sova_x4,wire_length_um,252806
+hurley_sova_x4,power_mw,153.273
+hurley_sova_x4,setup_slack_ns,0.016058
+hurley_sova_x4,synth_cells,16530
+hurley_sova_x4,timed_endpoints,25115
+hurley_sova_x4,wire_length_um,258531
 sova_lane,bench_lane_throughput_pct,94.7
 sova_lane,bench_verdict_latency_cycles,302
 sova_lane,cell_area_um2,3483.29
