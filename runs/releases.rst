@@ -2,8 +2,127 @@ Earlier releases
 ================
 
 These releases are given as they were signed off at their own commits, with the figures of the
-runs that signed them off. Each has reference buffer faults that releases 1.3 and 2.2 mend
-(``reference_segments.rst``, and ``reference_buffer.rst`` for releases 1.0 to 2.0).
+runs that signed them off. Each has reference buffer faults that later releases mend, the last of them
+releases 1.4 and 2.3 (``reference_segments.rst``, and ``reference_buffer.rst`` for releases 1.0 to 2.0).
+
+Releases 1.3 and 2.2: late and lost references
+-----------------------------------------------
+
+
+Release 1.3 is the three-lane block ``hurley_sova`` and release 2.2 the four-lane derivative
+``hurley_sova_x4``, both at commit 0d5a75e (the commits after it change records and documents
+only). They mend three faults of the reference buffer in releases 1.2 and 2.1, which showed at
+the ports of both configurations and with ``LANES = 2``: an in-time reference was dropped by the
+discard mark of the segment four before it, and a late reference, or the reference of a segment
+lost to a core reset, was graded as the segment four on with no_reference clear. With a 2-bit seq
+the port rules of release 1.2 left some of these cases impossible to tell apart, so the rule on
+the buffer manager is tightened in terms it sees at its ports: a reference may begin only before
+its segment's 121st sample beat has transferred, besides at most two segments ahead (interface,
+section "Reference port"). The buffer follows it with two reports from the dispatcher. A discard
+mark lasts from a lookup without a complete reference until that segment's 121st beat is sent to
+its lane, and every sample beat that no open segment takes frees an unread slot of its track and
+seq (specification, section "Reference buffer"). References in time are never dropped, and the
+exception that release 1.2 had added to "always in time" is gone. Throughput, latency and the
+reference port's pause bound are unchanged. The testbench has directed cases for the faults in its
+existing runs, the two-lane case of track 26 among them, and for each fault one of them failed on
+the sources of releases 1.2 and 2.1 with 2, 3 and 4 lanes. The record is
+``runs/reference_segments.rst``.
+
+The derivative's lane ``sova_lane`` is hardened once and placed four times by the top level (plan,
+section "Four-lane derivative"). Its sources are the three-lane sources with ``x4/1_lanes.patch``
+(``make x4-src``). The lane's own sources did not change after release 2.1, and MS7 rebuilt it
+with release 2.1's figures. ``make lane-final lane-views`` builds the lane and its views, ``make x4-final`` the top
+level and ``make x4-views`` the hand-off views of the whole block.
+
+The figures below come from run MS7: one ``make signoff THREADS=8`` from a clean checkout of 0d5a75e
+with an empty build folder and an empty HOME, beside the specification's lock, with ``--record`` on
+all three configurations (4,005 s). It signed off the lane (SIGNOFF PASS, 27 checks) and the four-
+lane top level (SIGNOFF PASS, 29 checks, ``lock``, ``levels`` and ``goals`` among them), and ended the
+three-lane block in SIGNOFF OPEN with 27 checks passed and only ``mutants`` failing, on its listed
+tool row; ``record`` wrote each configuration's rows of ``runs/signoff.csv``. Every own check passed on
+the three-lane block (floorplan, scan shift, reset, SLVT share, views, equivalence, the mutant proof
+and the correlation check with its capacitance row listed), and the ten own checks across the
+derivative's levels passed.
+Timing, power and IR rest on the SRAMs' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 1.3 (three lanes)
+     - Release 2.2 (lane, top level)
+   * - Sign-off
+     - SIGNOFF PASS
+     - OPEN: 27 checks pass, ``mutants`` listed (tool row)
+     - lane PASS (27 checks), top level PASS (29; ``lock``, ``levels``, ``goals``)
+   * - Core and AXI clocks, every mode and corner
+     - met
+     - +19.7 ps (functional, SS); shift +2.40 ns
+     - lane +14.8 ps, top level +22.3 ps (functional, SS); shift +3.89 ns and +2.47 ns
+   * - Hold
+     - met at every corner
+     - +7.5 ps (FF)
+     - lane +9.7 ps, top level +10.1 ps (FF)
+   * - Lane throughput, verdict latency
+     - at least 92.9%, at most 320 cycles
+     - 93.84%, 302 cycles
+     - 94.70%, 302 cycles
+   * - Cells: planned 80,000 (LANES from 2 to 4); top level at most 31,000
+     - nearest with LANES; ceiling
+     - 86,205 synthesized
+     - 114,054 at all levels (24,396 synthesized in a lane, 16,551 in the top level, 16,522 of them logic)
+   * - Die area
+     - at most 34,476 um2; at most 42,957 um2
+     - 34,475.8 um2 (444.9 x 77.5 um)
+     - 42,956.2 um2 (497.2 x 86.4 um)
+   * - Static IR drop
+     - at most 3%; each level's share at most 1.5%, at a lane's cells at most 3%
+     - 1.04%
+     - lane 0.59%, top level 0.76%; at a lane's cells 1.00% (own check)
+   * - Power at SS on the workload
+     - reported
+     - 127.1 mW
+     - 153.2 mW, 25.3 mW in each lane
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 99.5% and 98.7%; 96.7% and 65% (13 of 20, open)
+     - 99.61% and 98.84%; 93.3% and 70%
+   * - SLVT share of all cells
+     - at most 32%
+     - 0% of 95,866 cells (own check)
+     - 0% of 128,096 cells, each lane counted four times (own check)
+   * - Scan, reset, floorplan, equivalence, views (own checks)
+     - pass
+     - 64 chains of 211 to 232 flip-flops; no unknown control output after reset; floorplan; equal to the RTL; 454 pins
+     - 64 chains of 277 to 318; reset; both floorplans; both levels equal to their RTL; hand-off views (34 files, supply pins on M8 and M9)
+   * - Lane port budgets, flat timing (own checks)
+     - every pin within budget; flat timing within 5 ps; port-register skew at most 44.6 ps
+     - -
+     - budgets pass at SS and FF (scan inputs up to 431.4 of 590 ps, scan outputs 562.1 of 660); flat timing agrees in both modes at SS and FF (worst 3.1 ps); skew 14.2 ps (SS) and 11.9 ps (FF)
+   * - Global-route capacitance within 10% of extracted
+     - 90% of nets over 20 um
+     - 67.1% of 6,938 (open)
+     - lane 72.1% of 1,137, top level 56.3% of 4,034 (open)
+   * - Global-route WNS within 25 ps of signed-off WNS
+     - 25 ps for each clock
+     - ``clk`` 3.3 ps (+16.4 against +19.7), ``aclk`` 24.3 ps
+     - lane 15.1 ps; top level ``clk`` 10.5 ps, ``aclk`` 3.7 ps
+
+
+Open for releases 1.3 and 2.2, each listed in ``signoff/pending``: the control mutants of the
+three-lane configuration (13 of 20, bar 14), where the seventh survivor changes no output and the
+project's own proof shows it (the sign-off command, version 1.6d, still leaves it undecided, so
+the row is a tool row); and the global-route capacitance correlation at all three levels. The top
+level's figure fell from release 2.0's 60.3% of 4,310 nets to 56.3% of 4,034, although its
+layer values and model were fitted anew to three layouts together. The fall lies in the layouts.
+On the same guides the detailed router kept 70% and 68% of the long nets' M2 on the layouts of
+release 2.1 and of 12a6ff7, where release 2.0's layout kept 88%, and moved the rest to M5 and M6,
+so the estimate priced on the guides falls short. The same model fitted to each of these three
+layouts alone foresees 60.2%, 56.7% and 57.3% of its nets (``runs/x4_correlation.rst``, section
+"The top level's fall after release 2.0"). The requirements'
+hand-over condition, both correlation targets met in one signed-off run, is therefore unmet, as
+for every earlier release.
 
 Releases 1.2 and 2.1: the mended reference buffer
 -------------------------------------------------

@@ -93,7 +93,7 @@ release.
 ## Earlier releases
 
 `runs/releases.rst` gives each earlier release as it was signed off at its own commit, with its
-table of figures. Each has reference buffer faults that releases 1.3 and 2.2 mend.
+table of figures. Each has reference buffer faults that releases 1.4 and 2.3 mend.
 
 | Release | Configuration | Commit | Run | Sign-off |
 |---|---|---|---|---|
