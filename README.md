@@ -163,7 +163,8 @@ levels, the floorplan and scan check of both levels, the equivalence of both lev
 and the views check on the top level's own views. The steps run in four groups side by side: the
 three-lane layout, then its routed checks beside its other checks; the derivative's layout; and
 the bench and source runs of both. It ends with a line `N passed, N failed of N steps`. On a clean clone
-of 0d5a75e with an empty HOME it gave 36 passed, 0 failed of 36 steps in 1,708 s (run CI4).
+of 247d87b, which holds the three new testbench cases, with an empty HOME it gave 36 passed,
+0 failed of 36 steps in 1,909 s (run CI5). The commits after 247d87b change records and documents only.
 `make signoff` builds both configurations to GDS and runs the whole sign-off on the three-lane
 block, the lane and the four-lane top level, one after the other, with the own checks on every
 final netlist and across the derivative's levels (`SIGNOFF_ARGS=--record`,
